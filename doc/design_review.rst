@@ -1,0 +1,172 @@
+Design review
+=============
+
+The design was reviewed before design work by reviewers who had no part in
+it, working concrete cases through it. Rows 1 to 9 are the findings of the
+design review. Rows 10 to 14 are those of the second review, held on the
+fixed design before the RTL. Every finding was fixed in the design, and the
+last column names the bench run (by its plusargs), model run or sign-off
+check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 30 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A 24-row job on two columns with rows 20 to 23 in digit 0x0B. The
+       prefix sum pushes the child {start 20, count 4}, and a free sorter can
+       fetch it before the scatter or the flush has written indices 20 to 22.
+       A sorter's runs can likewise be fetched from the result buffer while
+       its beats still wait for the port. Stale elements are sorted and rows
+       are lost.
+     - high
+     - A group is popped only when every write into its range has been
+       accepted. Pass watermarks, a flush in pop order, and runs pushed after
+       the sorter's last beat is accepted.
+     - ``+test=stalls`` (``wr_ready`` low for long stretches, small
+       children), ``+test=directed``; the model's 24-row case and early-pop
+       check (``model/run_all.py``)
+   * - 2
+     - Consecutive groups of 4,096 uniform keys. Each scatter leaves about 750
+       open lines, and flushing them from the pointer words before the next
+       histogram pass made a group take about 2,930 cycles for 2,048 stream
+       beats (about 24 GB/s).
+     - high
+     - A 128-cycle walk moves the open-line state into slot 3 and clears the
+       counts. The flush runs during the next histogram pass in pop order,
+       and the next scatter waits for it.
+     - ``+test=workload`` (``FIGURE pass_mbps``, ``FIGURE pass_gap_cycles``),
+       ``+test=groups`` (four consecutive groups of 4,096); the queue model's
+       flush figures
+   * - 3
+     - Completed lines parked in slot 3 behind an 8-entry queue stalled 2.4 to
+       2.6% of the cycles of a 64K-element pass against a 0.1% allowance, and
+       a parked beat had no address without a pointer read.
+     - high
+     - A spill store in the four slot-3 macros behind a 16-entry flop FIFO,
+       spilling above 4 and refilling below 3, 192 rows, with each spilled
+       beat's address and mask in flops.
+     - the queue model on 4,096, 64K and 1M elements (``model/run_all.py``);
+       ``+test=workload`` against 34,100 MB/s; ``+test=abort`` (scatter with
+       spilled beats)
+   * - 4
+     - With ``DEPTH`` = 12 a fixed rule of 2 to 16 elements sends a
+       14-element child to a sorter, which overflows. A one-row job matches no
+       rule and never writes its result.
+     - medium
+     - Groups of 1 to ``DEPTH`` go to a sorter and larger ones take two
+       passes. A one-element group is written without a run, and a job of no
+       rows ends at once.
+     - ``+test=directed`` (0, 1, 2, ``DEPTH``, ``DEPTH`` + 1 and 17 rows);
+       the model's row-count cases at ``DEPTH`` 12, 16 and 24; mutants and
+       coverage at the chosen ``DEPTH``
+   * - 5
+     - With synchronous resets and clock gates throughout, a gate whose enable
+       starts low is closed on the first reset edge, its flops never reset,
+       and a stale valid bit later drives ``wr_valid`` or merges into a
+       sorter group.
+     - high
+     - Every clock gate is open while its domain's synchronized reset is
+       active, and each reset's minimum length counts those edges.
+     - ``+test=reset`` and ``+test=reset_sweep`` on the netlists from random
+       and all-ones start states; the four-state reset simulation
+   * - 6
+     - An abort or a stack overflow during a 64K-element scatter with
+       ``wr_ready`` low. Queued, spilled and open beats and sorter output
+       still wait, a descriptor on ``desc_valid`` cannot be withdrawn, old
+       beats later land in the next job's buffers, and the next job starts
+       with stale counts.
+     - high
+     - The error end counts a presented descriptor as issued, drops the
+       issued fetches' beats, completes the write on ``wr_valid``, discards
+       the rest, clears the counts, and raises END and ``irq`` only when both
+       ports are idle.
+     - ``+test=abort`` (in the histogram, in the scatter with spilled beats,
+       in the flush, with sorters busy) and ``+test=overflow``, each followed
+       by a job checked in full
+   * - 7
+     - ``rst_core_n`` low alone: a START is accepted by ``config_regs`` and
+       never seen by the core, and the host waits forever. ``rst_cfg_n`` low
+       alone in a scatter: the base addresses return to 0 and later writes go
+       near address 0.
+     - high
+     - The AXI4-Lite readies stay low while either reset is active, the core
+       copies every job field at START, and a control reset alone leaves a
+       running job and its status as they were.
+     - ``+test=reset`` (each reset alone and both in mid-traffic, a request
+       in the first cycle after each), ``+test=reset_sweep``
+   * - 8
+     - The grid at 25% of the M6 and M7 tracks, fed from an array starting at
+       (20, 20), drops 21 to 22 mV on M6 and M7 alone, over the 21 mV limit.
+     - medium
+     - The starting share is 35%, and the feed arrays are centred so that no
+       point of the core is more than 28 um from a feed point of either
+       supply.
+     - the sign-off IR check of the routed design with the feed points of
+       ``make feed-points``; the track-share check
+   * - 9
+     - During a scatter the write port is full, so a 16-element sorter group
+       (about 5 beats) costs 0.5% of a 4,096 pass. Sorter groups are not
+       line-aligned, so the four sorters are bounded by the port at about 3.4
+       elements a cycle.
+     - medium
+     - Scatter and flush beats have priority on the port and a sorter holds
+       its output while it waits. The sorters' rate is stated as bounded by
+       the port.
+     - ``+test=workload`` (``FIGURE pass_mbps`` with sorters active); a run
+       of sorter groups with the port free that measures the retire rate
+   * - 10
+     - Keys that repeat every 256 indices, scattered on digit 3, put the
+       same bucket phase in every lane, so all four lanes complete lines on
+       the same beats. The beat queue overflows and a pass runs at about
+       28 GB/s.
+     - high
+     - Lane steering: element e of a beat goes to lane (e + r) mod 4, with r
+       from an LFSR reloaded at the start of every histogram and scatter
+       pass.
+     - the queue model, periodic keys with and without steering;
+       ``+test=groups`` (key = index mod 256)
+   * - 11
+     - A histogram pass whose scatter is skipped leaves its counts. The walk
+       would clear them but overwrites the slot-3 records of open lines that
+       still wait for their flush, and without a clear the next histogram
+       counts on top of stale counts.
+     - high
+     - A count-only clear of the four 128x64 macros at the start of every
+       job and after every skipped scatter. Slot 3 is left alone.
+     - ``+test=stalls`` (sparse key masks, where a one-bucket digit follows a
+       long scatter whose lines still wait for their flush);
+       ``+test=random`` (equal keys and one-bucket digits)
+   * - 12
+     - A core reset in mid-traffic. The slice forgets its fetches, but the
+       column reader goes on sending beats of an old fetch, which are taken
+       as the next job's data.
+     - high
+     - Integration requirement: the column reader and the writer reset with
+       ``rst_core_n``.
+     - ``+test=reset`` (core reset in mid-traffic, with the bench's reader
+       and writer reset by ``rst_core_n``)
+   * - 13
+     - Nothing limits the skew between the ``clk_core`` and ``clk_cfg``
+       ports, while paths between them are timed as synchronous paths with
+       8 ps of hold uncertainty.
+     - medium
+     - Integration limit of 20 ps either way at the block boundary, added as
+       inter-clock setup and hold uncertainty in both directions in the
+       ``func`` constraints.
+     - the sign-off timing run in ``func`` at SS and FF
+   * - 14
+     - A fetch whose start is not a multiple of four: the element positions
+       within the stream beats were not defined, so reader and slice could
+       disagree on which index each element holds.
+     - high
+     - The stream is packed. Element 0 of a fetch's first beat is its start
+       index, a fetch has exactly ceil(count / 4) beats, and only the last
+       beat has unused elements, at its top.
+     - ``+test=directed`` (sorter groups at unaligned starts, the children
+       of its jobs of ``DEPTH`` + 1 to 300 rows), ``+test=random``

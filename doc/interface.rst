@@ -1,0 +1,527 @@
+Interface
+=========
+
+Plover-RSU is seen through five interfaces: the element stream from the column
+reader, the fetch descriptor port to the column reader, the write port to the
+writer, the AXI4-Lite control port with its interrupt, and the clock, reset and
+test pins. Every port is registered inside the slice. All times are in cycles
+of the clock named for the port.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 10 52
+
+   * - Port
+     - Width
+     - Dir
+     - Clock
+     - Meaning
+   * - ``clk_core``
+     - 1
+     - in
+     - 
+     - core clock, 937.5 ps
+   * - ``clk_cfg``
+     - 1
+     - in
+     - 
+     - control clock, ``clk_core`` divided by 2, rising edges aligned
+   * - ``scan_clk``
+     - 1
+     - in
+     - 
+     - scan shift clock, 5 ns, used only when ``scan_mode`` is 1
+   * - ``rst_core_n``
+     - 1
+     - in
+     - async
+     - core reset, active low
+   * - ``rst_cfg_n``
+     - 1
+     - in
+     - async
+     - control reset, active low
+   * - ``scan_mode``
+     - 1
+     - in
+     - static
+     - 1 selects ``scan_clk`` on every clock tree and holds the synchronized resets inactive
+   * - ``scan_en``
+     - 1
+     - in
+     - scan_clk
+     - 1 shifts the scan chains and opens every clock gate
+   * - ``scan_in[7:0]``
+     - 8
+     - in
+     - scan_clk
+     - scan chain inputs
+   * - ``scan_out[7:0]``
+     - 8
+     - out
+     - scan_clk
+     - scan chain outputs
+   * - ``s_axis_tdata[255:0]``
+     - 256
+     - in
+     - clk_core
+     - four elements, element i in bits 64i+63:64i
+   * - ``s_axis_tlast``
+     - 1
+     - in
+     - clk_core
+     - last beat of a fetch
+   * - ``s_axis_tvalid``
+     - 1
+     - in
+     - clk_core
+     - beat valid
+   * - ``s_axis_tready``
+     - 1
+     - out
+     - clk_core
+     - beat accepted when high with ``s_axis_tvalid``
+   * - ``desc_data[63:0]``
+     - 64
+     - out
+     - clk_core
+     - fetch descriptor
+   * - ``desc_valid``
+     - 1
+     - out
+     - clk_core
+     - descriptor valid
+   * - ``desc_ready``
+     - 1
+     - in
+     - clk_core
+     - descriptor accepted when high with ``desc_valid``
+   * - ``wr_addr[39:0]``
+     - 40
+     - out
+     - clk_core
+     - byte address of a 32-byte line, bits 4:0 zero
+   * - ``wr_data[255:0]``
+     - 256
+     - out
+     - clk_core
+     - four elements, element i at ``wr_addr + 8i``
+   * - ``wr_mask[3:0]``
+     - 4
+     - out
+     - clk_core
+     - bit i set when element i is written, never all zero
+   * - ``wr_valid``
+     - 1
+     - out
+     - clk_core
+     - write valid
+   * - ``wr_ready``
+     - 1
+     - in
+     - clk_core
+     - write accepted when high with ``wr_valid``
+   * - ``s_axil_awaddr[11:0]``
+     - 12
+     - in
+     - clk_cfg
+     - write address
+   * - ``s_axil_awvalid``, ``s_axil_awready``
+     - 1, 1
+     - in, out
+     - clk_cfg
+     - write address handshake
+   * - ``s_axil_wdata[31:0]``
+     - 32
+     - in
+     - clk_cfg
+     - write data
+   * - ``s_axil_wstrb[3:0]``
+     - 4
+     - in
+     - clk_cfg
+     - byte strobes
+   * - ``s_axil_wvalid``, ``s_axil_wready``
+     - 1, 1
+     - in, out
+     - clk_cfg
+     - write data handshake
+   * - ``s_axil_bresp[1:0]``
+     - 2
+     - out
+     - clk_cfg
+     - write response, always OKAY (0)
+   * - ``s_axil_bvalid``, ``s_axil_bready``
+     - 1, 1
+     - out, in
+     - clk_cfg
+     - write response handshake
+   * - ``s_axil_araddr[11:0]``
+     - 12
+     - in
+     - clk_cfg
+     - read address
+   * - ``s_axil_arvalid``, ``s_axil_arready``
+     - 1, 1
+     - in, out
+     - clk_cfg
+     - read address handshake
+   * - ``s_axil_rdata[31:0]``
+     - 32
+     - out
+     - clk_cfg
+     - read data
+   * - ``s_axil_rresp[1:0]``
+     - 2
+     - out
+     - clk_cfg
+     - read response, always OKAY (0)
+   * - ``s_axil_rvalid``, ``s_axil_rready``
+     - 1, 1
+     - out, in
+     - clk_cfg
+     - read data handshake
+   * - ``irq``
+     - 1
+     - out
+     - clk_cfg
+     - high while the interrupt is pending and enabled
+
+Every valid/ready pair follows the AXI rules: a source that has raised valid
+holds it and its data unchanged until the transfer, and a source never waits
+for ready before raising valid. The slice raises ``desc_valid`` and
+``wr_valid`` without looking at the ready inputs.
+
+Elements and buffers
+--------------------
+
+An element is 64 bits, with the key in bits 63:32 and the row ID in bits 31:0.
+Keys are unsigned and sorted ascending, column 0 first. The order of rows that
+are equal on every key column is free.
+
+Four buffers are named by a 2-bit code.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Buffer
+     - Read by the column reader
+     - Written by the slice
+   * - 0
+     - table
+     - yes, element i has row ID i
+     - never
+   * - 1
+     - work buffer A
+     - yes
+     - at ``A_BASE + 8 * index``
+   * - 2
+     - work buffer B
+     - yes
+     - at ``B_BASE + 8 * index``
+   * - 3
+     - result
+     - yes
+     - at ``R_BASE + 8 * index``
+
+For any buffer and index, the column reader returns the key of the named column
+of the row whose ID is held at that index, together with that row ID. When a
+job ends with END = SORTED, index i of the result buffer, for every i below
+ROWS, holds the row ID of rank i in bits 31:0. Bits 63:32 of a result element
+hold the key of the column on which that element was finished, and are not
+part of the result.
+
+Fetch descriptors
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 27:0
+     - start index
+   * - 55:28
+     - count minus one
+   * - 57:56
+     - column
+   * - 59:58
+     - digit, 0 for key bits 31:24 up to 3 for key bits 7:0
+   * - 61:60
+     - buffer
+   * - 63:62
+     - zero
+
+The column reader ignores the digit field. Fetches are answered in the order in
+which they were accepted on the descriptor port. The slice may have several
+fetches outstanding.
+
+Element stream
+--------------
+
+The stream is packed. A fetch of ``count`` elements from ``start`` is answered
+by exactly ``ceil(count / 4)`` beats. Element 0 of the first beat is index
+``start``, and element j of beat k is index ``start + 4k + j``. Only the last
+beat can hold unused elements, and they are at its top; their contents are
+ignored. ``s_axis_tlast`` is 1 on the last beat of each fetch and 0 on the
+others. The slice counts beats against its own record of the fetches and does
+not rely on ``s_axis_tlast``. A beat whose ``s_axis_tlast`` disagrees with that
+count sets TLAST_ERROR in STATUS and is otherwise taken as the count says.
+
+The column reader sends beats only for fetches that the slice has issued. The
+slice can hold ``s_axis_tready`` low at any time.
+
+Write port
+----------
+
+A write stores the elements whose mask bits are set at ``wr_addr + 8i``. The
+address is ``base[buffer] + 8 * index`` rounded down to 32 bytes, so the first
+and last lines of a region can be partial, and two lanes or a lane and a sorter
+can write disjoint elements of one line in two separate writes. Two writes to
+the same line never set the same mask bit within one job's writes to one
+buffer region of one pass.
+
+Writes are issued in order on one port. Scatter and flush beats of a radix pass
+have priority over sorter beats when both are waiting; the order between beats
+of different sorters is free. The slice relies on one property of the writer:
+a write accepted before a descriptor is accepted is seen by that fetch. Every
+fetch that the slice issues covers only indices whose writes have all been
+accepted.
+
+Registers
+---------
+
+Offsets are byte addresses on ``s_axil_awaddr`` and ``s_axil_araddr``. Bits 1:0
+of an address are ignored. Every register is 32 bits wide. Bits that the table
+does not name read as 0 and ignore writes. Reads of an offset that the table
+does not name return 0, and writes there are ignored. Both responses are always
+OKAY. A write honours ``s_axil_wstrb`` for each byte.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 8 10 60
+
+   * - Offset
+     - Name
+     - Access
+     - Domain
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - cfg
+     - 0x50525355
+   * - 0x004
+     - CTRL
+     - WO
+     - cfg
+     - bit 0 START, bit 1 ABORT; writing 1 issues the command, reads return 0
+   * - 0x008
+     - STATUS
+     - RO
+     - core
+     - bit 0 BUSY, bits 3:1 END, bit 4 TLAST_ERROR
+   * - 0x00C
+     - IRQ
+     - RW
+     - cfg, core
+     - bit 0 ENABLE (cfg), bit 1 PENDING (core, write 1 to clear)
+   * - 0x010
+     - ROWS
+     - RW
+     - cfg
+     - bits 28:0 row count of the next job
+   * - 0x014
+     - COLUMNS
+     - RW
+     - cfg
+     - bits 1:0 key columns of the next job, minus one
+   * - 0x018
+     - A_BASE_LO
+     - RW
+     - cfg
+     - bits 31:5 of the base address of buffer A; bits 4:0 read 0
+   * - 0x01C
+     - A_BASE_HI
+     - RW
+     - cfg
+     - bits 7:0 are address bits 39:32
+   * - 0x020
+     - B_BASE_LO
+     - RW
+     - cfg
+     - as A_BASE_LO, for buffer B
+   * - 0x024
+     - B_BASE_HI
+     - RW
+     - cfg
+     - as A_BASE_HI, for buffer B
+   * - 0x028
+     - R_BASE_LO
+     - RW
+     - cfg
+     - as A_BASE_LO, for the result buffer
+   * - 0x02C
+     - R_BASE_HI
+     - RW
+     - cfg
+     - as A_BASE_HI, for the result buffer
+   * - 0x030
+     - CYCLES
+     - RO
+     - core
+     - ``clk_core`` cycles from the start of the last job to its end, or so far; saturates
+   * - 0x034
+     - PASSES
+     - RO
+     - core
+     - histogram passes of the last job
+   * - 0x038
+     - SORTER_GROUPS
+     - RO
+     - core
+     - groups sent to the insertion sorters in the last job
+   * - 0x03C
+     - STACK_PEAK
+     - RO
+     - core
+     - bits 10:0 deepest stack of the last job
+
+Every RW field resets to 0. The core-held fields reset with ``rst_core_n`` to
+BUSY 0, END NONE, TLAST_ERROR 0, PENDING 0 and counters 0.
+
+END takes these values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - END
+     - Name
+     - Meaning
+   * - 0
+     - NONE
+     - no job has ended since the core reset, or a job is running
+   * - 1
+     - SORTED
+     - the result buffer holds the sorted row IDs
+   * - 2
+     - OVERFLOW
+     - a push found the 1,024-entry stack full; the result buffer is undefined
+   * - 3
+     - ABORTED
+     - ABORT ended the job; the result buffer is undefined
+   * - 4
+     - BAD_ROWS
+     - ROWS was above 2^28; nothing was fetched or written
+
+Jobs
+----
+
+Writing 1 to START while BUSY is 0 copies ROWS, COLUMNS and the three base
+addresses into the core, clears END, TLAST_ERROR, PENDING and the counters, and
+sets BUSY. A START written while BUSY is 1 is ignored. A later write of ROWS,
+COLUMNS or a base address, during a job or after it, takes effect at the next
+START only. A job of no rows ends at once with END = SORTED, and writes
+nothing. The slice reads the table with fetches of buffer 0 and writes only
+buffers A, B and the result, within indices 0 to ROWS - 1.
+
+Writing 1 to ABORT while BUSY is 1 ends the job with END = ABORTED. ABORT while
+BUSY is 0 does nothing. START and ABORT written together act as ABORT when
+BUSY is 1 and as START when it is 0.
+
+A job ends when its result is complete, when a push finds the stack full, or
+on ABORT. On an error end (OVERFLOW or ABORTED) the slice counts a descriptor
+already presented on ``desc_valid`` as issued and keeps it presented until it
+is accepted, accepts and drops every beat of the issued fetches, lets the
+write already presented on ``wr_valid`` complete, and issues no other write.
+At every end, BUSY falls and END, PENDING and ``irq`` are raised only when no
+fetch is outstanding, no beat is owed and ``wr_valid`` is low. The next START
+then finds the slice clean.
+
+``irq`` is ENABLE and PENDING, registered on ``clk_cfg``. It rises at most 4
+``clk_cfg`` cycles after BUSY falls.
+
+AXI4-Lite behaviour
+-------------------
+
+The slave takes one write and one read at a time. It raises ``s_axil_awready``
+and ``s_axil_wready`` together, for one cycle, when both ``s_axil_awvalid`` and
+``s_axil_wvalid`` are high and no write response is waiting. It raises
+``s_axil_arready`` when ``s_axil_arvalid`` is high and no read data is waiting.
+A read and a write can be accepted in the same cycle. When they meet on one
+register, the read returns the value from before the write. The ready outputs
+are low while either synchronized reset is active.
+
+A command or a clear written to the core takes effect in the core before the
+write response is raised. STATUS and the core-held registers are read from
+the core and are at most 2 ``clk_cfg`` cycles old.
+
+Resets
+------
+
+Both resets are asynchronous inputs, active low, each synchronized in its own
+domain. Each must be held low for at least its minimum length, with both clocks
+running, and may be released in any cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - What it resets
+     - What it leaves
+   * - ``rst_core_n``
+     - 16 ``clk_core`` cycles
+     - every job, fetch, beat and write of the core, the stack, the lanes, the
+       beat queue, the sorters, STATUS, PENDING and the counters
+     - ROWS, COLUMNS, the base addresses and ENABLE
+   * - ``rst_cfg_n``
+     - 8 ``clk_cfg`` cycles
+     - ROWS, COLUMNS, the base addresses, ENABLE and the AXI4-Lite slave, with
+       any transfer in progress on it
+     - a running job, STATUS, PENDING and the counters
+   * - both
+     - the longer of the two
+     - everything
+     - nothing
+
+From the fourth ``clk_core`` rising edge after ``rst_core_n`` falls until the
+second edge after it rises, ``s_axis_tready``, ``desc_valid`` and ``wr_valid``
+are low. From the fourth ``clk_core`` rising edge after either reset falls
+until the second ``clk_cfg`` rising edge after both are high, every AXI4-Lite
+ready and valid output is low. A request presented in the first cycle after a
+reset ends is taken once the ready rises.
+
+The column reader and the writer must be reset with ``rst_core_n``. The slice
+forgets its fetches and writes at a core reset, so a reader that went on
+sending beats of an old fetch would have them taken as data of the next job.
+The integration notes state this requirement.
+
+A START, ABORT or PENDING clear in transfer to the core when ``rst_core_n``
+falls is lost. After a core reset STATUS reads BUSY 0 and END NONE, whatever
+was in transfer. A command whose write response was returned has taken effect.
+
+Scan
+----
+
+With ``scan_mode`` 1 every register is clocked by ``scan_clk``, the
+synchronized resets are inactive, and ``scan_en`` 1 shifts the eight chains
+from ``scan_in[k]`` to ``scan_out[k]``. ``scan_mode`` is held at 0 in
+functional operation, and ``scan_out`` then carries no meaning.
+
+Performance
+-----------
+
+With ``wr_ready`` held high and a stream that is always valid, a histogram or
+scatter pass moves four elements a cycle on groups of 4,096 or more, with at
+most 0.1% of its cycles stalled. This holds for uniform, periodic (key = index
+mod 256) and sorted keys. It does not hold for keys whose scattered digit is
+the same for all four elements of every beat and changes from beat to beat
+(key = (index / 4) mod 256): every lane then completes a line on the same beats,
+and the reference model stalls such a pass for 35.6% of its cycles. Each
+insertion sorter retires one element a cycle while the write port takes its
+beats.
