@@ -1,0 +1,459 @@
+Sorter, control and clocking units
+==================================
+
+Four insertion sorters take the groups of up to ``DEPTH`` elements, a
+register block on ``clk_cfg`` holds the job and passes commands to the core,
+and thin wrappers put the kit's SRAM macros and clock cells behind ports of
+the design's own. Every unit runs on its own gated clock and takes a
+synchronous active-high ``reset`` from a ``reset_sync``. Times are given in
+cycles of the unit's clock, and cycle 0 is the cycle in which the named input
+is high.
+
+Insertion sorter
+----------------
+
+``insertion_sorter`` sorts a group of 1 to ``DEPTH`` elements on the 32-bit key
+of its column and writes it back at the same indices of the result buffer. The
+parameter ``DEPTH`` is 16 and may be set from 12 to 24. Four instances are
+used.
+
+The sorter holds an array of ``DEPTH`` entries of 64 bits, each with a valid
+bit. The group is loaded into the array in arrival order, element j in entry
+j, and is then sorted in place by insertion: entries 0 to k - 1 hold the first
+k elements in ascending order, and element k is read out of entry k and
+inserted. The array therefore doubles as the load buffer, and a load beat is
+never refused. After the last insertion the entries are read out in order,
+one a cycle, and packed into line-aligned beats. Runs of equal keys are
+recorded while the elements are read out and are presented after the last beat
+has been accepted.
+
+Ports
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 8 58
+
+   * - Port
+     - Width
+     - Dir
+     - Meaning
+   * - ``abort``
+     - 1
+     - in
+     - one-cycle pulse, drops the group and returns to idle
+   * - ``idle``
+     - 1
+     - out
+     - no group held, ``start`` is taken
+   * - ``start``
+     - 1
+     - in
+     - one cycle, only while ``idle``
+   * - ``start_index``
+     - 28
+     - in
+     - index of the group's first element
+   * - ``start_count``
+     - clog2(DEPTH+1)
+     - in
+     - elements in the group, 1 to ``DEPTH``
+   * - ``start_column``
+     - 2
+     - in
+     - key column of the group
+   * - ``start_last_column``
+     - 1
+     - in
+     - 1 on the job's last column, no runs are reported
+   * - ``result_base``
+     - 35
+     - in
+     - line address of the result buffer (address bits 39:5)
+   * - ``load_valid``, ``load_data``, ``load_elements``
+     - 1, 256, 3
+     - in
+     - stream beats of the group's fetch in order, with 1 to 4 valid elements at the bottom
+   * - ``beat_valid``, ``beat_ready``
+     - 1, 1
+     - out, in
+     - output beat handshake
+   * - ``beat_line``, ``beat_data``, ``beat_mask``
+     - 35, 256, 4
+     - out
+     - line address, elements and element mask of the beat
+   * - ``run_valid``, ``run_ready``
+     - 1, 1
+     - out, in
+     - run handshake
+   * - ``run_index``, ``run_count``, ``run_column``
+     - 28, clog2(DEPTH+1), 2
+     - out
+     - first index and length of a run of equal keys, and ``start_column`` + 1
+
+``start_index``, ``start_count``, ``start_column``, ``start_last_column`` and
+``result_base`` are sampled in the ``start`` cycle. ``start_index`` and
+``result_base`` feed an adder in that cycle, so both must come from registers.
+Load beats are taken from
+the cycle after ``start``, and beats presented while the sorter is not loading
+are ignored.
+
+Pipeline
+~~~~~~~~
+
+A group of N elements whose beats arrive back to back, with ``beat_ready``
+held high, passes through these cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Cycle
+     - Action
+   * - 0
+     - ``start``: the group fields are registered and the sorter leaves idle
+   * - 1 to ceil(N/4)
+     - load beats write entries 4b to 4b + 3
+   * - 2 + j
+     - element j is read from entry j into the incoming register
+   * - 3 + j
+     - element j is inserted, for j from 0 to N - 1
+   * - N + 3 + j
+     - entry j is read into the incoming register
+   * - N + 4 + j
+     - element j is written to the line buffer, or completes a beat
+   * - 2N + 5
+     - ``idle`` is high, when the group had no run
+
+An element is read in the cycle after its beat arrives, so a slower stream
+delays the insertions but not their order. When the group has runs, the sorter
+spends one cycle entering the run phase and presents one run a cycle while
+``run_ready`` is high. A group of three equal keys is idle again 13 cycles
+after ``start``.
+
+Compare and shift
+~~~~~~~~~~~~~~~~~
+
+The insertion is one of the two loops that the architecture closes in one
+cycle. The key of the incoming register is compared with the key of every
+valid entry, and each entry takes one of four inputs at the next edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Condition for entry i
+     - Next value
+   * - entry i - 1 valid and greater than the new key
+     - entry i - 1 (moves up)
+   * - otherwise, entry i valid and greater, or entry i the first invalid entry
+     - the new element
+   * - otherwise, a load beat for the row of entry i
+     - the beat's element i mod 4
+   * - otherwise
+     - unchanged
+
+Entries above the first invalid one are never moved, so elements waiting to
+be inserted stay where they were loaded. An equal key is not greater, so a new
+element goes above every element with the same key and ties keep their
+arrival order. The read of the next element happens in the same cycle as the
+insertion, from an entry that the insertion does not write.
+
+The loop runs from the incoming key register through the broadcast to
+``DEPTH`` 32-bit magnitude comparators, the select of each entry, which drives
+the 64 bits of its own entry and of the entry above, and the four-input select
+to the entry register. In a trial placement of one sorter at ``DEPTH`` = 16
+(SS, 0.63 V, 100 C, LVT cells, ideal clock, 28 ps uncertainty and a 5% late
+derate) it closed with 5.7 ps of slack. This is an estimate, since the tree,
+its skew and the wires of the full block were not included. SLVT cells on the
+comparators and selects are the planned remedy.
+
+Output beats
+~~~~~~~~~~~~
+
+During the drain the incoming register holds the element being written out,
+and ``taken`` counts the elements read. Element j goes to slot
+(``start_index`` + j) mod 4 of its line. An element for slots 0 to 2 that is
+not the group's last is written to a three-slot line buffer. The element for
+slot 3, or the group's last element, is not stored: it completes the beat
+directly from the incoming register, and ``beat_valid`` is high while it is
+held there. ``beat_data`` takes each of slots 0 to 2 from the line buffer or
+from the incoming register, and ``beat_mask`` has a bit for every slot that
+holds an element of the group. The first and the last beat of a group can be
+partial. ``beat_line`` is ``result_base`` + (``start_index`` >> 2) for the first
+beat and counts up by one with every accepted beat.
+
+``beat_valid``, ``beat_data`` and ``beat_mask`` come from registers through
+the slot select. ``beat_ready`` only enables registers: the line buffer mask,
+the slot counter, the line counter, the incoming register and the read
+counter. While ``beat_ready`` is low the beat and the read are held, and one
+element a cycle is retired while it is high.
+
+Runs
+~~~~
+
+While the entries are read out, the key of each element read is compared with
+the key of the element before it, held in the incoming register. A match sets
+bit p of a ``DEPTH`` - 1 bit pair mask, meaning that elements p and p + 1 have
+equal keys. Nothing is recorded on the last column. Runs are the blocks of set
+bits. Once the last beat has been accepted, the lowest block is taken in each
+cycle in which no run is waiting or ``run_ready`` is high. Adding the lowest
+set bit to the mask clears that block and sets the bit above it, which gives
+the run's last element. ``run_index`` is ``start_index`` plus the run's first
+position, ``run_count`` is its length, at least 2, and runs are presented in
+ascending index order.
+
+Abort and reset
+~~~~~~~~~~~~~~~
+
+``abort`` and ``reset`` clear the state, the valid bits of the array and the
+incoming register, the line buffer mask and ``run_valid``. ``beat_valid`` and
+``run_valid`` are low and ``idle`` is high in the next cycle. A beat or a run
+accepted in the ``abort`` cycle counts as transferred. The element registers
+are not reset, and every field that a group uses is loaded at ``start``.
+
+Size
+~~~~
+
+There is no separate load buffer, since the array holds both the waiting and
+the sorted elements. The kit has neither a mux cell nor an enable flop, so each array bit
+also carries a four-input select. A trial synthesis of one sorter with the flow's
+synthesis recipe gave these figures, which are estimates until the first
+synthesis of the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``DEPTH``
+     - Flops
+     - Cells
+     - Cell area (um2)
+   * - 12
+     - 1,170
+     - 9,691
+     - 1,196
+   * - 16
+     - 1,438
+     - 12,293
+     - 1,487
+   * - 24
+     - 1,967
+     - 17,128
+     - 2,094
+
+Control registers
+-----------------
+
+``config_regs`` is the AXI4-Lite slave on ``clk_cfg``. It holds the job
+fields, ENABLE and the interrupt output, and passes commands to the core as
+toggles. The register map and the host-visible rules are those of Interface,
+sections Registers, AXI4-Lite behaviour and Resets. STATUS, PENDING and the
+counters are read directly from core registers, and the core decodes the
+commands. All paths between the two clocks are timed as synchronous paths.
+
+Write channel
+~~~~~~~~~~~~~
+
+A write takes effect at the first edge at which ``s_axil_awvalid`` and
+``s_axil_wvalid`` are both high, no write response is waiting and neither
+reset is high. ``s_axil_awready`` and ``s_axil_wready`` are then high together
+for the next cycle, and the handshake completes at its end because the source
+holds valid. ``s_axil_bvalid`` rises in the cycle after the handshake and
+stays high until ``s_axil_bready``. A command toggle therefore flips one
+``clk_cfg`` cycle before the response rises, and the core samples it on the
+``clk_core`` edge half a cycle after the flip. The write is decoded from the
+address, data and strobes at the port, and the read data from the address at
+the port, so each port input passes one decode before a register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Cycle
+     - Write
+   * - 0
+     - both valids high and no response waiting, the write takes effect at the end of the cycle
+   * - 1
+     - ``s_axil_awready`` and ``s_axil_wready`` high
+   * - 2
+     - ``s_axil_bvalid`` high, and in every later cycle until ``s_axil_bready``
+
+A write honours each strobe per byte. A write to CTRL with strobe 0 set flips
+``start_toggle`` for data bit 0 and ``abort_toggle`` for bit 1, and both can
+flip in one write. A write to IRQ with strobe 0 set loads ENABLE from bit 0
+and flips ``pending_clear_toggle`` when bit 1 is 1. The base address fields
+keep bits 39:5 of each address, with bits 31:5 in the LO register and 39:32
+in the HI register.
+
+Read channel
+~~~~~~~~~~~~
+
+The read data is registered at the first edge at which ``s_axil_arvalid`` is
+high and no read data is waiting. ``s_axil_arready`` is high for the next
+cycle, and ``s_axil_rvalid`` is high from the cycle after the handshake until
+``s_axil_rready``. A core-held value is therefore two ``clk_cfg`` cycles old
+at the first edge at which the host can take it. A read and a write accepted
+in the same cycle were both taken at the same earlier edge, so on one register
+the read returns the value from before the write. This includes PENDING, whose
+clear reaches the core only after that edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Cycle
+     - Read
+   * - 0
+     - ``s_axil_arvalid`` high and no read data waiting, the data is registered at the end of the cycle
+   * - 1
+     - ``s_axil_arready`` high
+   * - 2
+     - ``s_axil_rvalid`` high, and in every later cycle until ``s_axil_rready``
+
+Interrupt
+~~~~~~~~~
+
+``irq`` is a ``clk_cfg`` register loaded with ENABLE and PENDING on every
+edge. It follows PENDING within one ``clk_cfg`` cycle.
+
+Core interface
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Signal
+     - Dir
+     - Meaning
+   * - ``rows``, ``columns_minus_one``
+     - out
+     - ROWS and COLUMNS, held
+   * - ``a_base``, ``b_base``, ``result_base``
+     - out
+     - base addresses, bits 39:5, held
+   * - ``start_toggle``, ``abort_toggle``, ``pending_clear_toggle``
+     - out
+     - flip once per command
+   * - ``busy``, ``end_code``, ``tlast_error``, ``pending``
+     - in
+     - STATUS and PENDING from core registers
+   * - ``cycles``, ``passes``, ``sorter_groups``, ``stack_peak``
+     - in
+     - counters from core registers
+
+The core keeps its own copy of each toggle and sees a command when the two
+differ. The copies are cleared by the core reset, so the toggles are cleared
+by ``core_reset`` and not by the control reset. A control reset alone
+therefore never issues a command, and after a core reset the toggles and the
+copies agree.
+
+Resets
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - State
+     - ``reset`` (control)
+     - ``core_reset``
+   * - ROWS, COLUMNS, base addresses, ENABLE, ``irq``
+     - cleared
+     - kept
+   * - command toggles
+     - kept
+     - cleared
+   * - transfer in progress, waiting responses, ready pulses
+     - cleared
+     - cleared
+
+While either reset is high, every ready and valid output is forced low and no
+write is taken. A response waiting when a reset rises is dropped.
+``core_reset`` is a level of the ``clk_core`` domain and can rise in the
+middle of a ``clk_cfg`` cycle. The outputs follow it at once, and the state is
+cleared at the next ``clk_cfg`` edge. A write whose ready cycle is cut short
+by a rising reset has already taken effect, so the fields that the reset
+leaves hold the new value although the handshake did not complete. The first
+request after the resets is taken at the first ``clk_cfg`` edge at which both
+are low.
+
+Clock gating
+~~~~~~~~~~~~
+
+Apart from the reset, the unit changes state only in cycles in which an
+AXI4-Lite valid, ``s_axil_bvalid``, ``s_axil_rvalid``, PENDING or ``irq`` is
+high. Its clock gate can therefore be enabled by those signals and by either
+reset, which it needs because the toggles are cleared by the core reset.
+
+SRAM wrappers
+-------------
+
+Each wrapper instantiates one kit macro with both clock pins on ``clock``. The
+macros have a registered read and one cycle of latency.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 58
+
+   * - Wrapper
+     - Macro
+     - Behaviour
+   * - ``sram_2p_128x64``
+     - ``fakeregfile_128x64``
+     - One read and one write a cycle, with read data in the next cycle. A set
+       bit of ``write_mask`` writes that data bit. A read of the word written
+       in the same cycle returns the old word.
+   * - ``sram_1p_256x64``
+     - ``fakeram_256x64``
+     - One read or one write a cycle while ``enable`` is high, with read data
+       in the next cycle. The read data after a write is undefined.
+
+Read data holds its value in cycles without a read. The kit ships only a
+typical timing view of these macros, so their timing is an estimate.
+
+Behavioural models
+~~~~~~~~~~~~~~~~~~
+
+``models/fakeregfile_128x64.sv`` and ``models/fakeram_256x64.sv`` stand in
+for the macros in simulation, with the pin names of the kit LEF. They write
+the data given, under the mask on the register file, where the kit's own model
+ORs the new data into the old word. The single-port model returns unknown data
+after a write. Memory contents are unknown until written.
+
+Clocking and reset cells
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Cell
+     - Implementation
+     - Behaviour
+   * - ``clock_gate``
+     - ``ICGx1_ASAP7_75t_L``, instance ``gate``
+     - ``gated_clock`` pulses when ``enable`` or ``test_enable`` was high
+       while ``clock`` was low
+   * - ``clock_mux``
+     - ``INVx2_ASAP7_75t_L`` and ``AO22x2_ASAP7_75t_L``, instance ``mux``
+     - ``clock`` is ``clock_1`` when ``select`` is 1, else ``clock_0``
+   * - ``reset_sync``
+     - two flops, ``first_stage`` and ``second_stage``
+     - ``reset`` follows the inverted ``reset_n_async`` two edges late, and is
+       low while ``scan_mode`` is 1
+
+The kit has no clock mux cell, so ``clock_mux`` is an and-or gate with an
+inverter on the select. Its output is pin ``Y`` of instance ``mux``, which the
+constraints name as the root of each clock tree. ``select`` is ``scan_mode``,
+which is static, so the gate never switches between running clocks.
+
+``test_enable`` of every ``clock_gate`` is ``scan_en``, so that every gated
+flop shifts in scan mode. The enable of each gate includes its domain's
+synchronized reset, so that every flop behind it sees the reset edges.
+
+``reset_sync`` has no asynchronous reset, because no scan flop of the kit has
+one. Its first stage samples the asynchronous input and must not end a scan
+chain. An input that changes close to an edge can take one edge more. The
+minimum reset lengths of Interface, section Resets, cover that delay and the
+edges that every pipeline needs to clear.

@@ -1,0 +1,232 @@
+module config_regs (
+  input  logic        clock,
+  input  logic        reset,
+  input  logic        core_reset,
+
+  input  logic [11:0] s_axil_awaddr,
+  input  logic        s_axil_awvalid,
+  output logic        s_axil_awready,
+  input  logic [31:0] s_axil_wdata,
+  input  logic [3:0]  s_axil_wstrb,
+  input  logic        s_axil_wvalid,
+  output logic        s_axil_wready,
+  output logic [1:0]  s_axil_bresp,
+  output logic        s_axil_bvalid,
+  input  logic        s_axil_bready,
+  input  logic [11:0] s_axil_araddr,
+  input  logic        s_axil_arvalid,
+  output logic        s_axil_arready,
+  output logic [31:0] s_axil_rdata,
+  output logic [1:0]  s_axil_rresp,
+  output logic        s_axil_rvalid,
+  input  logic        s_axil_rready,
+  output logic        irq,
+
+  output logic [28:0] rows,
+  output logic [1:0]  columns_minus_one,
+  output logic [39:5] a_base,
+  output logic [39:5] b_base,
+  output logic [39:5] result_base,
+  output logic        start_toggle,
+  output logic        abort_toggle,
+  output logic        pending_clear_toggle,
+
+  input  logic        busy,
+  input  logic [2:0]  end_code,
+  input  logic        tlast_error,
+  input  logic        pending,
+  input  logic [31:0] cycles,
+  input  logic [31:0] passes,
+  input  logic [31:0] sorter_groups,
+  input  logic [10:0] stack_peak
+);
+
+  localparam logic [9:0] ID = 10'h000;
+  localparam logic [9:0] CTRL = 10'h001;
+  localparam logic [9:0] STATUS = 10'h002;
+  localparam logic [9:0] IRQ = 10'h003;
+  localparam logic [9:0] ROWS = 10'h004;
+  localparam logic [9:0] COLUMNS = 10'h005;
+  localparam logic [9:0] A_BASE_LO = 10'h006;
+  localparam logic [9:0] A_BASE_HI = 10'h007;
+  localparam logic [9:0] B_BASE_LO = 10'h008;
+  localparam logic [9:0] B_BASE_HI = 10'h009;
+  localparam logic [9:0] R_BASE_LO = 10'h00A;
+  localparam logic [9:0] R_BASE_HI = 10'h00B;
+  localparam logic [9:0] CYCLES = 10'h00C;
+  localparam logic [9:0] PASSES = 10'h00D;
+  localparam logic [9:0] SORTER_GROUPS = 10'h00E;
+  localparam logic [9:0] STACK_PEAK = 10'h00F;
+
+  localparam logic [31:0] ID_VALUE = 32'h5052_5355;
+
+  logic        any_reset;
+
+  logic        write_take;
+  logic        write_ready;
+  logic        write_response;
+  logic [9:0]  write_address;
+  logic [31:0] write_bytes;
+
+  logic        read_take;
+  logic [9:0]  read_address;
+  logic        read_ready;
+  logic        read_response;
+  logic [31:0] read_value;
+  logic [31:0] a_base_low;
+  logic [31:0] a_base_high;
+  logic [31:0] b_base_low;
+  logic [31:0] b_base_high;
+  logic [31:0] result_base_low;
+  logic [31:0] result_base_high;
+
+  logic        irq_enable;
+  logic        unused_byte_offset;
+
+  // either reset closes the port, so no transfer is taken while the core
+  // or the registers behind it are in reset
+  assign any_reset = reset || core_reset;
+  assign unused_byte_offset = ^{s_axil_awaddr[1:0], s_axil_araddr[1:0]};
+
+  // write channel
+  // a write takes effect at the edge where both valids are first seen, and the
+  // ready pulse follows in the next cycle while valid holds the payload, so a
+  // command toggle has been sampled by the core before the response rises
+  assign write_take = !write_ready && !write_response && s_axil_awvalid && s_axil_wvalid && !any_reset;
+  assign write_address = s_axil_awaddr[11:2];
+  assign write_bytes = {{8{s_axil_wstrb[3]}}, {8{s_axil_wstrb[2]}}, {8{s_axil_wstrb[1]}}, {8{s_axil_wstrb[0]}}};
+
+  always_ff @(posedge clock) begin
+    if (any_reset) begin
+      write_ready <= 1'b0;
+      write_response <= 1'b0;
+    end else begin
+      write_ready <= write_take;
+      if (write_ready) begin
+        write_response <= 1'b1;
+      end else if (s_axil_bready) begin
+        write_response <= 1'b0;
+      end
+    end
+  end
+
+  assign s_axil_awready = write_ready && !any_reset;
+  assign s_axil_wready = write_ready && !any_reset;
+  assign s_axil_bvalid = write_response && !any_reset;
+  assign s_axil_bresp = 2'b00;
+
+  // job registers
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      rows <= '0;
+      columns_minus_one <= '0;
+      a_base <= '0;
+      b_base <= '0;
+      result_base <= '0;
+      irq_enable <= 1'b0;
+    end else if (write_take) begin
+      case (write_address)
+        IRQ: irq_enable <= s_axil_wstrb[0] ? s_axil_wdata[0] : irq_enable;
+        ROWS: rows <= (rows & ~write_bytes[28:0]) | (s_axil_wdata[28:0] & write_bytes[28:0]);
+        COLUMNS: columns_minus_one <= s_axil_wstrb[0] ? s_axil_wdata[1:0] : columns_minus_one;
+        A_BASE_LO: a_base[31:5] <= (a_base[31:5] & ~write_bytes[31:5]) | (s_axil_wdata[31:5] & write_bytes[31:5]);
+        A_BASE_HI: a_base[39:32] <= s_axil_wstrb[0] ? s_axil_wdata[7:0] : a_base[39:32];
+        B_BASE_LO: b_base[31:5] <= (b_base[31:5] & ~write_bytes[31:5]) | (s_axil_wdata[31:5] & write_bytes[31:5]);
+        B_BASE_HI: b_base[39:32] <= s_axil_wstrb[0] ? s_axil_wdata[7:0] : b_base[39:32];
+        R_BASE_LO: result_base[31:5] <= (result_base[31:5] & ~write_bytes[31:5]) | (s_axil_wdata[31:5] & write_bytes[31:5]);
+        R_BASE_HI: result_base[39:32] <= s_axil_wstrb[0] ? s_axil_wdata[7:0] : result_base[39:32];
+        default: ;
+      endcase
+    end
+  end
+
+  // command toggles
+  // the core resets its copies of the toggles with its own reset, so these
+  // follow the core reset and not the control reset
+  always_ff @(posedge clock) begin
+    if (core_reset) begin
+      start_toggle <= 1'b0;
+      abort_toggle <= 1'b0;
+      pending_clear_toggle <= 1'b0;
+    end else if (write_take && s_axil_wstrb[0]) begin
+      if (write_address == CTRL && s_axil_wdata[0]) begin
+        start_toggle <= !start_toggle;
+      end
+      if (write_address == CTRL && s_axil_wdata[1]) begin
+        abort_toggle <= !abort_toggle;
+      end
+      if (write_address == IRQ && s_axil_wdata[1]) begin
+        pending_clear_toggle <= !pending_clear_toggle;
+      end
+    end
+  end
+
+  // read channel
+  // the data is registered at the edge where the read is first seen, so a read
+  // and a write accepted together both act at that edge and the read returns
+  // the value from before the write
+  assign read_take = !read_ready && !read_response && s_axil_arvalid;
+  assign read_address = s_axil_araddr[11:2];
+
+  assign a_base_low = {a_base[31:5], 5'd0};
+  assign a_base_high = {24'd0, a_base[39:32]};
+  assign b_base_low = {b_base[31:5], 5'd0};
+  assign b_base_high = {24'd0, b_base[39:32]};
+  assign result_base_low = {result_base[31:5], 5'd0};
+  assign result_base_high = {24'd0, result_base[39:32]};
+
+  always_comb begin
+    case (read_address)
+      ID: read_value = ID_VALUE;
+      STATUS: read_value = {27'd0, tlast_error, end_code, busy};
+      IRQ: read_value = {30'd0, pending, irq_enable};
+      ROWS: read_value = {3'd0, rows};
+      COLUMNS: read_value = {30'd0, columns_minus_one};
+      A_BASE_LO: read_value = a_base_low;
+      A_BASE_HI: read_value = a_base_high;
+      B_BASE_LO: read_value = b_base_low;
+      B_BASE_HI: read_value = b_base_high;
+      R_BASE_LO: read_value = result_base_low;
+      R_BASE_HI: read_value = result_base_high;
+      CYCLES: read_value = cycles;
+      PASSES: read_value = passes;
+      SORTER_GROUPS: read_value = sorter_groups;
+      STACK_PEAK: read_value = {21'd0, stack_peak};
+      default: read_value = 32'd0;
+    endcase
+  end
+
+  always_ff @(posedge clock) begin
+    if (read_take) begin
+      s_axil_rdata <= read_value;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (any_reset) begin
+      read_ready <= 1'b0;
+      read_response <= 1'b0;
+    end else begin
+      read_ready <= read_take;
+      if (read_ready) begin
+        read_response <= 1'b1;
+      end else if (s_axil_rready) begin
+        read_response <= 1'b0;
+      end
+    end
+  end
+
+  assign s_axil_arready = read_ready && !any_reset;
+  assign s_axil_rvalid = read_response && !any_reset;
+  assign s_axil_rresp = 2'b00;
+
+  // interrupt
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      irq <= 1'b0;
+    end else begin
+      irq <= irq_enable && pending;
+    end
+  end
+
+endmodule
