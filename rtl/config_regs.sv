@@ -2,6 +2,7 @@ module config_regs (
   input  logic        clock,
   input  logic        reset,
   input  logic        core_reset,
+  output logic        core_reset_seen,
 
   input  logic [11:0] s_axil_awaddr,
   input  logic        s_axil_awvalid,
@@ -60,7 +61,7 @@ module config_regs (
 
   localparam logic [31:0] ID_VALUE = 32'h5052_5355;
 
-  logic        any_reset;
+  logic        closed;
 
   logic        write_take;
   logic        write_ready;
@@ -84,35 +85,44 @@ module config_regs (
   logic        unused_byte_offset;
 
   // either reset closes the port, so no transfer is taken while the core
-  // or the registers behind it are in reset
-  assign any_reset = reset || core_reset;
+  // or the registers behind it are in reset. the core reset is registered on
+  // clk_cfg first, so every output comes from clk_cfg flops
+  always_ff @(posedge clock) begin
+    core_reset_seen <= core_reset;
+  end
+
+  assign closed = reset || core_reset_seen;
   assign unused_byte_offset = ^{s_axil_awaddr[1:0], s_axil_araddr[1:0]};
 
   // write channel
   // a write takes effect at the edge where both valids are first seen, and the
   // ready pulse follows in the next cycle while valid holds the payload, so a
   // command toggle has been sampled by the core before the response rises
-  assign write_take = !write_ready && !write_response && s_axil_awvalid && s_axil_wvalid && !any_reset;
+  assign write_take = !write_ready && !write_response && s_axil_awvalid && s_axil_wvalid && !closed;
   assign write_address = s_axil_awaddr[11:2];
   assign write_bytes = {{8{s_axil_wstrb[3]}}, {8{s_axil_wstrb[2]}}, {8{s_axil_wstrb[1]}}, {8{s_axil_wstrb[0]}}};
 
+  // a core reset alone holds a waiting response and hides it until the port
+  // opens again, because the slave itself is not reset. a ready pulse hidden
+  // by the core reset took no handshake, so it leaves no response and the
+  // master repeats the transfer
   always_ff @(posedge clock) begin
-    if (any_reset) begin
+    if (reset) begin
       write_ready <= 1'b0;
       write_response <= 1'b0;
     end else begin
       write_ready <= write_take;
-      if (write_ready) begin
+      if (write_ready && !closed) begin
         write_response <= 1'b1;
-      end else if (s_axil_bready) begin
+      end else if (s_axil_bready && !closed) begin
         write_response <= 1'b0;
       end
     end
   end
 
-  assign s_axil_awready = write_ready && !any_reset;
-  assign s_axil_wready = write_ready && !any_reset;
-  assign s_axil_bvalid = write_response && !any_reset;
+  assign s_axil_awready = write_ready && !closed;
+  assign s_axil_wready = write_ready && !closed;
+  assign s_axil_bvalid = write_response && !closed;
   assign s_axil_bresp = 2'b00;
 
   // job registers
@@ -165,7 +175,7 @@ module config_regs (
   // the data is registered at the edge where the read is first seen, so a read
   // and a write accepted together both act at that edge and the read returns
   // the value from before the write
-  assign read_take = !read_ready && !read_response && s_axil_arvalid;
+  assign read_take = !read_ready && !read_response && s_axil_arvalid && !closed;
   assign read_address = s_axil_araddr[11:2];
 
   assign a_base_low = {a_base[31:5], 5'd0};
@@ -203,21 +213,21 @@ module config_regs (
   end
 
   always_ff @(posedge clock) begin
-    if (any_reset) begin
+    if (reset) begin
       read_ready <= 1'b0;
       read_response <= 1'b0;
     end else begin
       read_ready <= read_take;
-      if (read_ready) begin
+      if (read_ready && !closed) begin
         read_response <= 1'b1;
-      end else if (s_axil_rready) begin
+      end else if (s_axil_rready && !closed) begin
         read_response <= 1'b0;
       end
     end
   end
 
-  assign s_axil_arready = read_ready && !any_reset;
-  assign s_axil_rvalid = read_response && !any_reset;
+  assign s_axil_arready = read_ready && !closed;
+  assign s_axil_rvalid = read_response && !closed;
   assign s_axil_rresp = 2'b00;
 
   // interrupt

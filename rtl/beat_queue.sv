@@ -1,0 +1,511 @@
+module beat_queue #(
+  parameter int ENTRIES = 16,
+  parameter int SPILL_ABOVE = 4,
+  parameter int REFILL_BELOW = 3,
+  parameter int SPILL_ROWS = 192
+) (
+  input  logic                 clock,
+  input  logic                 reset,
+  input  logic                 abort,
+
+  input  logic                 scatter,
+  input  logic                 scatter_start,
+  input  logic                 flush_start,
+  output logic                 flush_done,
+  output logic [25:0]          watermark,
+  output logic                 spill_empty,
+  output logic                 idle,
+  output logic                 advance,
+
+  input  logic [39:5]          work_base,
+  input  logic [39:5]          result_base,
+
+  input  logic [3:0]           lane_beat_valid,
+  input  logic [3:0]           lane_beat_flush,
+  input  logic [3:0][255:0]    lane_beat_data,
+  input  logic [3:0][30:0]     lane_beat_meta,
+
+  output logic                 slot3_enable,
+  output logic                 slot3_write,
+  output logic [7:0]           slot3_row,
+  output logic [3:0][63:0]     slot3_data,
+  input  logic [3:0][63:0]     slot3_read_data,
+
+  input  logic [3:0]           record_open,
+  input  logic [6:0]           record_word,
+
+  output logic [3:0]           flush_read,
+  output logic [7:0]           flush_row,
+  output logic [30:0]          flush_meta,
+
+  input  logic [3:0]           sorter_beat_valid,
+  output logic [3:0]           sorter_beat_ready,
+  output logic [3:0]           sorter_writing,
+  input  logic [3:0][39:5]     sorter_beat_line,
+  input  logic [3:0][255:0]    sorter_beat_data,
+  input  logic [3:0][3:0]      sorter_beat_mask,
+
+  output logic [39:0]          wr_addr,
+  output logic [255:0]         wr_data,
+  output logic [3:0]           wr_mask,
+  output logic                 wr_valid,
+  input  logic                 wr_ready
+);
+
+  localparam int INDEX = $clog2(ENTRIES);
+  localparam int COUNT = $clog2(ENTRIES + 1);
+  localparam int ROWS = ENTRIES / 4;
+  localparam int ROW_INDEX = $clog2(ROWS);
+  localparam int SPILL_INDEX = $clog2(SPILL_ROWS);
+  localparam int SPILL_COUNT = $clog2(SPILL_ROWS + 1);
+
+  // meta fields: line in the buffer (index / 4) 25:0, element mask 29:26, result buffer 30
+  logic [ENTRIES-1:0][255:0] entry_data;
+  logic [ENTRIES-1:0][30:0]  entry_meta;
+  logic [ENTRIES-1:0]        entry_flush;
+  logic [INDEX-1:0]          head;
+  logic [INDEX-1:0]          tail;
+  logic [COUNT-1:0]          count;
+  logic [COUNT-1:0]          count_next;
+  logic                      stall;
+
+  logic [3:0]                incoming;
+  logic [2:0]                incoming_count;
+  logic [3:0][1:0]           incoming_rank;
+  logic [3:0][255:0]         column_data;
+  logic [3:0][30:0]          column_meta;
+  logic [3:0]                column_flush;
+
+  logic [3:0][ROW_INDEX-1:0] bank_row;
+  logic [3:0][255:0]         bank_data;
+  logic [3:0][30:0]          bank_meta;
+  logic [3:0]                bank_flush;
+  logic [1:0]                head_bank;
+  logic [1:0]                next_bank;
+
+  logic [SPILL_ROWS-1:0][30:0] spill_meta;
+  logic [SPILL_INDEX-1:0]      spill_write_row;
+  logic [SPILL_INDEX-1:0]      spill_read_row;
+  logic [SPILL_INDEX-1:0]      spill_take_row;
+  logic [SPILL_COUNT-1:0]      spill_used;
+  logic                        refill_held;
+  logic                        spill;
+  logic                        refill;
+  logic [255:0]                spill_data;
+  logic [30:0]                 spill_line;
+
+  logic                        pick_free;
+  logic                        take_refill;
+  logic                        take_head;
+  logic                        take_sorter;
+  logic [1:0]                  sorter_pick;
+  logic [1:0]                  sorter_turn;
+  logic [1:0]                  pops;
+
+  logic         pick_valid;
+  logic [1:0]   pick_sorter;
+  logic         pick_radix;
+  logic         pick_result;
+  logic         pick_flush;
+  logic [34:0]  pick_line;
+  logic [255:0] pick_data;
+  logic [3:0]   pick_mask;
+  logic [34:0]  line_address;
+
+  logic         spare_valid;
+  logic         spare_radix;
+  logic [1:0]   spare_sorter;
+  logic         spare_flush;
+  logic [25:0]  spare_index;
+  logic [34:0]  spare_line;
+  logic [255:0] spare_data;
+  logic [3:0]   spare_mask;
+  logic         out_radix;
+  logic [1:0]   out_sorter;
+  logic         out_flush;
+  logic [25:0]  out_index;
+  logic         out_load;
+  logic         out_accept;
+
+  logic              flush_active;
+  logic [127:0]      open_words;
+  logic [6:0]        next_word;
+  logic [6:0]        read_word;
+  logic              record_wait;
+  logic [6:0]        pending_word;
+  logic [7:0][30:0]  records;
+  logic [7:0]        pending;
+  logic [7:0]        pending_first;
+  logic [2:0]        pending_pick;
+  logic              record_read;
+  logic              flush_issue;
+  logic [1:0]        flush_inflight;
+  logic [5:0]        flush_outstanding;
+  logic              flush_enters;
+
+  function automatic logic [INDEX-1:0] wrap(input int value);
+    return INDEX'(value % ENTRIES);
+  endfunction
+
+  // incoming completed lines, compacted into four write columns aligned to the tail
+  assign incoming = lane_beat_valid & {4{!stall}};
+
+  always_comb begin
+    incoming_count = '0;
+    for (int lane = 0; lane < 4; lane++) begin
+      incoming_rank[lane] = incoming_count[1:0];
+      incoming_count = incoming_count + 3'(incoming[lane]);
+    end
+  end
+
+  always_comb begin
+    for (int column = 0; column < 4; column++) begin
+      column_data[column] = '0;
+      column_meta[column] = '0;
+      column_flush[column] = 1'b0;
+      for (int lane = 0; lane < 4; lane++) begin
+        if (incoming[lane] && incoming_rank[lane] == 2'(column - int'(tail[1:0]))) begin
+          column_data[column] = column_data[column] | lane_beat_data[lane];
+          column_meta[column] = column_meta[column] | lane_beat_meta[lane];
+          column_flush[column] = column_flush[column] | lane_beat_flush[lane];
+        end
+      end
+    end
+  end
+
+  // the four entries from the head, one per bank
+  assign head_bank = head[1:0];
+  assign next_bank = head_bank + 2'd1;
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      if (2'(bank) >= head_bank) begin
+        bank_row[bank] = ROW_INDEX'(head >> 2);
+      end else begin
+        bank_row[bank] = ROW_INDEX'(((int'(head) >> 2) + 1) % ROWS);
+      end
+      bank_data[bank] = entry_data[4 * int'(bank_row[bank]) + bank];
+      bank_meta[bank] = entry_meta[4 * int'(bank_row[bank]) + bank];
+      bank_flush[bank] = entry_flush[4 * int'(bank_row[bank]) + bank];
+    end
+  end
+
+  // write port pick: spill-store refill, then the fifo, then the sorters
+  assign pick_free = !pick_valid || !spare_valid;
+  assign take_refill = pick_free && refill_held;
+  assign take_head = pick_free && !refill_held && count != '0;
+  assign take_sorter = pick_free && !refill_held && count == '0 && sorter_beat_valid != 4'd0;
+
+  always_comb begin
+    sorter_pick = sorter_turn;
+    for (int step = 3; step >= 0; step--) begin
+      if (sorter_beat_valid[2'(int'(sorter_turn) + step)]) begin
+        sorter_pick = 2'(int'(sorter_turn) + step);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int sorter = 0; sorter < 4; sorter++) begin
+      sorter_beat_ready[sorter] = take_sorter && sorter_pick == 2'(sorter);
+    end
+  end
+
+  // spill store in the slot-3 macros, one access a cycle
+  assign spill = scatter && count > COUNT'(SPILL_ABOVE) && spill_used < SPILL_COUNT'(SPILL_ROWS) && (!refill_held || take_refill);
+  assign refill = !spill && spill_used > SPILL_COUNT'(refill_held) && count < COUNT'(REFILL_BELOW) && (!refill_held || take_refill);
+  assign spill_data = take_head ? bank_data[next_bank] : bank_data[head_bank];
+  assign spill_line = take_head ? bank_meta[next_bank] : bank_meta[head_bank];
+  assign pops = 2'(take_head) + 2'(spill);
+
+  assign slot3_enable = spill || refill || record_read;
+  assign slot3_write = spill;
+
+  always_comb begin
+    if (spill) begin
+      slot3_row = 8'(spill_write_row);
+    end else if (refill) begin
+      slot3_row = 8'(spill_read_row);
+    end else begin
+      slot3_row = {1'b0, next_word};
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      slot3_data[lane] = spill_data[64 * lane +: 64];
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset || abort) begin
+      spill_write_row <= '0;
+      spill_read_row <= '0;
+      spill_take_row <= '0;
+      spill_used <= '0;
+      refill_held <= 1'b0;
+    end else begin
+      if (spill) begin
+        spill_write_row <= spill_write_row == SPILL_INDEX'(SPILL_ROWS - 1) ? '0 : spill_write_row + 1'b1;
+      end
+      if (refill) begin
+        spill_read_row <= spill_read_row == SPILL_INDEX'(SPILL_ROWS - 1) ? '0 : spill_read_row + 1'b1;
+      end
+      if (take_refill) begin
+        spill_take_row <= spill_take_row == SPILL_INDEX'(SPILL_ROWS - 1) ? '0 : spill_take_row + 1'b1;
+      end
+      spill_used <= spill_used + SPILL_COUNT'(spill) - SPILL_COUNT'(take_refill);
+      if (refill) begin
+        refill_held <= 1'b1;
+      end else if (take_refill) begin
+        refill_held <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (spill) begin
+      spill_meta[spill_write_row] <= spill_line;
+    end
+  end
+
+  assign spill_empty = spill_used == '0;
+
+  // fifo
+  always_ff @(posedge clock) begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (int'(wrap(entry - int'(tail) + ENTRIES)) < int'(incoming_count)) begin
+        entry_data[entry] <= column_data[entry % 4];
+        entry_meta[entry] <= column_meta[entry % 4];
+        entry_flush[entry] <= column_flush[entry % 4];
+      end
+    end
+  end
+
+  assign count_next = count + COUNT'(incoming_count) - COUNT'(pops);
+
+  // the whole radix path stops for a cycle unless four more lines fit
+  always_ff @(posedge clock) begin
+    if (reset || abort) begin
+      head <= '0;
+      tail <= '0;
+      count <= '0;
+      stall <= 1'b0;
+    end else begin
+      head <= wrap(int'(head) + int'(pops));
+      tail <= wrap(int'(tail) + int'(incoming_count));
+      count <= count_next;
+      stall <= scatter && count_next > COUNT'(ENTRIES - 4);
+    end
+  end
+
+  assign advance = !stall;
+
+  // pick stage
+  always_ff @(posedge clock) begin
+    if (reset || abort) begin
+      pick_valid <= 1'b0;
+      sorter_turn <= '0;
+    end else begin
+      if (pick_free) begin
+        pick_valid <= take_refill || take_head || take_sorter;
+      end
+      if (take_sorter) begin
+        sorter_turn <= sorter_pick + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (take_refill) begin
+      pick_radix <= 1'b1;
+      pick_flush <= 1'b0;
+      pick_result <= spill_meta[spill_take_row][30];
+      pick_mask <= spill_meta[spill_take_row][29:26];
+      pick_line <= 35'(spill_meta[spill_take_row][25:0]);
+      pick_data <= slot3_read_data;
+    end else if (take_head) begin
+      pick_radix <= 1'b1;
+      pick_flush <= bank_flush[head_bank];
+      pick_result <= bank_meta[head_bank][30];
+      pick_mask <= bank_meta[head_bank][29:26];
+      pick_line <= 35'(bank_meta[head_bank][25:0]);
+      pick_data <= bank_data[head_bank];
+    end else if (take_sorter) begin
+      pick_radix <= 1'b0;
+      pick_sorter <= sorter_pick;
+      pick_flush <= 1'b0;
+      pick_result <= 1'b1;
+      pick_mask <= sorter_beat_mask[sorter_pick];
+      pick_line <= sorter_beat_line[sorter_pick];
+      pick_data <= sorter_beat_data[sorter_pick];
+    end
+  end
+
+  assign line_address = pick_radix ? (pick_result ? result_base : work_base) + pick_line : pick_line;
+
+  // write port register with its skid register
+  assign out_load = !wr_valid || wr_ready;
+  assign out_accept = wr_valid && wr_ready;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      wr_valid <= 1'b0;
+      spare_valid <= 1'b0;
+    end else if (abort) begin
+      spare_valid <= 1'b0;
+      if (out_accept) begin
+        wr_valid <= 1'b0;
+      end
+    end else begin
+      if (out_load) begin
+        wr_valid <= spare_valid || pick_valid;
+      end
+      if (out_load) begin
+        spare_valid <= 1'b0;
+      end else if (pick_valid && !spare_valid) begin
+        spare_valid <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    // a flush beat still presented at an abort no longer counts for the flush
+    if (abort) begin
+      out_flush <= 1'b0;
+    end else if (out_load && spare_valid) begin
+      wr_addr <= {spare_line, 5'd0};
+      wr_data <= spare_data;
+      wr_mask <= spare_mask;
+      out_radix <= spare_radix;
+      out_sorter <= spare_sorter;
+      out_flush <= spare_flush;
+      out_index <= spare_index;
+    end else if (out_load && pick_valid) begin
+      wr_addr <= {line_address, 5'd0};
+      wr_data <= pick_data;
+      wr_mask <= pick_mask;
+      out_radix <= pick_radix;
+      out_sorter <= pick_sorter;
+      out_flush <= pick_flush;
+      out_index <= pick_line[25:0];
+    end
+    if (!out_load && pick_valid && !spare_valid) begin
+      spare_line <= line_address;
+      spare_data <= pick_data;
+      spare_mask <= pick_mask;
+      spare_radix <= pick_radix;
+      spare_sorter <= pick_sorter;
+      spare_flush <= pick_flush;
+      spare_index <= pick_line[25:0];
+    end
+  end
+
+  // a sorter's runs wait until its beats have left these registers through the port
+  always_comb begin
+    for (int sorter = 0; sorter < 4; sorter++) begin
+      sorter_writing[sorter] = (pick_valid && !pick_radix && pick_sorter == 2'(sorter)) ||
+                               (spare_valid && !spare_radix && spare_sorter == 2'(sorter)) ||
+                               (wr_valid && !out_radix && out_sorter == 2'(sorter));
+    end
+  end
+
+  // open-line flush in pop order, then the watermark that releases the children
+  always_comb begin
+    pending_first = pending & (~pending + 8'd1);
+    pending_pick = '0;
+    for (int position = 0; position < 8; position++) begin
+      if (pending_first[position]) begin
+        pending_pick = 3'(position);
+      end
+    end
+  end
+
+  assign flush_enters = |(incoming & lane_beat_flush);
+  assign flush_issue = flush_active && pending != 8'd0 && int'(count) + int'(flush_inflight) < ENTRIES;
+  // only words holding an open line in some lane are read back
+  always_comb begin
+    next_word = '0;
+    for (int word = 127; word >= 0; word--) begin
+      if (open_words[word]) begin
+        next_word = 7'(word);
+      end
+    end
+  end
+
+  assign record_read = flush_active && open_words != '0 && !record_wait && (pending == 8'd0 || (flush_issue && pending == pending_first));
+
+  always_ff @(posedge clock) begin
+    if (reset || abort) begin
+      open_words <= '0;
+    end else begin
+      for (int word = 0; word < 128; word++) begin
+        if (record_open != 4'd0 && record_word == 7'(word)) begin
+          open_words[word] <= 1'b1;
+        end else if (record_read && next_word == 7'(word)) begin
+          open_words[word] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset || abort) begin
+      flush_active <= 1'b0;
+      record_wait <= 1'b0;
+      pending <= '0;
+      flush_inflight <= '0;
+      flush_outstanding <= '0;
+      flush_read <= '0;
+      flush_done <= 1'b0;
+    end else begin
+      if (flush_start) begin
+        flush_active <= 1'b1;
+      end else if (flush_done) begin
+        flush_active <= 1'b0;
+      end
+      record_wait <= record_read;
+      if (record_wait) begin
+        for (int half = 0; half < 2; half++) begin
+          for (int lane = 0; lane < 4; lane++) begin
+            pending[4 * half + lane] <= slot3_read_data[lane][32 * half + 26 +: 4] != 4'd0;
+          end
+        end
+      end else if (flush_issue) begin
+        pending <= pending & ~pending_first;
+      end
+      flush_inflight <= flush_inflight + 2'(flush_issue) - 2'(flush_enters);
+      flush_outstanding <= flush_outstanding + 6'(flush_issue) - 6'(out_accept && out_flush);
+      for (int lane = 0; lane < 4; lane++) begin
+        flush_read[lane] <= flush_issue && pending_pick[1:0] == 2'(lane);
+      end
+      flush_done <= flush_active && !flush_done && open_words == '0 && !record_wait && pending == 8'd0 && flush_outstanding == '0 && !flush_issue;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (record_read) begin
+      read_word <= next_word;
+    end
+    if (record_wait) begin
+      pending_word <= read_word;
+      for (int half = 0; half < 2; half++) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          records[4 * half + lane] <= slot3_read_data[lane][32 * half +: 31];
+        end
+      end
+    end
+    if (flush_issue) begin
+      flush_row <= {pending_word, pending_pick[2]};
+      flush_meta <= records[pending_pick];
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset || scatter_start) begin
+      watermark <= '0;
+    end else if (out_accept && out_flush) begin
+      watermark <= out_index;
+    end
+  end
+
+  assign idle = count == '0 && spill_used == '0 && !refill_held && !pick_valid && !spare_valid && !wr_valid && !flush_active;
+
+endmodule

@@ -1,0 +1,563 @@
+module scheduler #(
+  parameter int DEPTH = 16
+) (
+  input  logic                           clock,
+  input  logic                           reset,
+  input  logic                           config_reset,
+  output logic                           wake,
+  output logic                           job_active,
+  output logic                           radix_active,
+  output logic                           prefix_active,
+
+  input  logic [28:0]                    rows,
+  input  logic [1:0]                     columns_minus_one,
+  input  logic [39:5]                    a_base,
+  input  logic [39:5]                    b_base,
+  input  logic [39:5]                    result_base,
+  input  logic                           start_toggle,
+  input  logic                           abort_toggle,
+  input  logic                           pending_clear_toggle,
+  output logic                           busy,
+  output logic [2:0]                     end_code,
+  output logic                           tlast_error,
+  output logic                           pending,
+  output logic [31:0]                    cycles,
+  output logic [31:0]                    passes,
+  output logic [31:0]                    sorter_groups,
+  output logic [10:0]                    stack_peak,
+
+  output logic [63:0]                    desc_data,
+  output logic                           desc_valid,
+  input  logic                           desc_ready,
+
+  output logic                           stack_clear,
+  output logic [1:0]                     stack_push,
+  output logic [1:0][63:0]               stack_push_data,
+  output logic                           stack_pop,
+  input  logic                           stack_top_valid,
+  input  logic [63:0]                    stack_top,
+  input  logic [10:0]                    stack_depth,
+
+  output logic                           fetch_valid,
+  output logic                           fetch_radix,
+  output logic [1:0]                     fetch_sorter,
+  output logic [27:0]                    fetch_count,
+  output logic                           drop,
+  output logic                           pass_start,
+  output logic [1:0]                     pass_digit,
+  input  logic                           input_idle,
+  input  logic                           radix_pending,
+  input  logic                           keys_equal,
+  input  logic                           digits_equal,
+  input  logic                           tlast_event,
+
+  output logic                           histogram,
+  output logic                           scatter,
+  output logic                           walk_start,
+  output logic                           clear_start,
+  output logic                           abort,
+  input  logic                           lanes_busy,
+
+  output logic                           prefix_start,
+  output logic [28:0]                    prefix_end,
+  output logic [1:0]                     child_column,
+  output logic [1:0]                     child_digit,
+  output logic [1:0]                     child_buffer,
+  output logic                           child_finished,
+  input  logic                           prefix_done,
+  input  logic [1:0]                     prefix_push,
+  input  logic [1:0][63:0]               prefix_push_data,
+
+  output logic                           scatter_start,
+  output logic                           flush_start,
+  output logic [39:5]                    work_base,
+  output logic [39:5]                    job_result_base,
+  input  logic                           flush_done,
+  input  logic [25:0]                    watermark,
+  input  logic                           spill_empty,
+  input  logic                           queue_idle,
+
+  input  logic [3:0]                     sorter_idle,
+  output logic [3:0]                     sorter_start,
+  output logic [27:0]                    sorter_index,
+  output logic [$clog2(DEPTH+1)-1:0]     sorter_count,
+  output logic [1:0]                     sorter_column,
+  output logic                           sorter_last_column,
+  input  logic [3:0]                     sorter_writing,
+  input  logic [3:0]                     run_valid,
+  output logic [3:0]                     run_ready,
+  input  logic [3:0][27:0]               run_index,
+  input  logic [3:0][$clog2(DEPTH+1)-1:0] run_count,
+  input  logic [3:0][1:0]                run_column
+);
+
+  localparam int COUNT_WIDTH = $clog2(DEPTH + 1);
+
+  localparam logic [2:0] END_SORTED = 3'd1;
+  localparam logic [2:0] END_OVERFLOW = 3'd2;
+  localparam logic [2:0] END_ABORTED = 3'd3;
+  localparam logic [2:0] END_BAD_ROWS = 3'd4;
+
+  typedef enum logic [3:0] {
+    RADIX_IDLE,
+    RADIX_CLEAR,
+    RADIX_HISTOGRAM_ISSUE,
+    RADIX_HISTOGRAM,
+    RADIX_HISTOGRAM_DRAIN,
+    RADIX_PREFIX,
+    RADIX_SCATTER_WAIT,
+    RADIX_SCATTER_ISSUE,
+    RADIX_SCATTER,
+    RADIX_SCATTER_DRAIN,
+    RADIX_SPILL_DRAIN,
+    RADIX_WALK
+  } radix_state_t;
+
+  radix_state_t radix_state;
+
+  logic start_seen;
+  logic abort_seen;
+  logic clear_seen;
+  logic start_command;
+  logic abort_command;
+  logic clear_command;
+  logic start_job;
+
+  logic        failing;
+  logic [2:0]  failure;
+  logic        error_event;
+  logic [2:0]  error_code;
+  logic        finish;
+  logic        drained;
+
+  logic [1:0]  job_columns;
+  logic [39:5] job_a_base;
+  logic [39:5] job_b_base;
+
+  logic [27:0] group_start;
+  logic [27:0] group_count;
+  logic [1:0]  group_column;
+  logic [1:0]  group_digit;
+  logic [1:0]  group_buffer;
+  logic        group_last_column;
+
+  logic        tracking;
+  logic [27:0] pass_low;
+  logic [28:0] pass_high;
+
+  logic [27:0] head_start;
+  logic [27:0] head_count;
+  logic [1:0]  head_column;
+  logic [27:0] head_last;
+  logic        head_small;
+  logic        head_blocked;
+  logic        pop_hold;
+  logic [3:0]  sorter_free;
+  logic [1:0]  sorter_choice;
+  logic        dispatch_sorter;
+  logic        dispatch_radix;
+  logic        issue_scatter;
+  logic        issue;
+  logic [63:0] issue_data;
+  logic        issue_radix;
+
+  logic        spare_valid;
+  logic [63:0] spare_data;
+  logic        spare_radix;
+  logic [1:0]  spare_sorter;
+  logic        desc_load;
+
+  logic        lanes_idle;
+  logic        skip_push;
+  logic [63:0] skip_data;
+  logic        initial_push;
+  logic        run_take;
+  logic [1:0]  run_choice;
+  logic [63:0] run_data;
+  logic [1:0]  push_request;
+  logic [1:0][63:0] push_request_data;
+  logic [11:0] depth_after;
+  logic        overflow;
+
+  // commands cross as level toggles, compared with copies kept here
+  always_ff @(posedge clock) begin
+    start_seen <= start_toggle;
+    abort_seen <= abort_toggle;
+    clear_seen <= pending_clear_toggle;
+  end
+
+  assign start_command = start_toggle != start_seen && !reset && !config_reset;
+  assign abort_command = abort_toggle != abort_seen && !reset && !config_reset;
+  assign clear_command = pending_clear_toggle != clear_seen && !reset && !config_reset;
+  assign start_job = start_command && !busy;
+
+  assign wake = reset || config_reset || busy || start_command || abort_command || clear_command || radix_state != RADIX_IDLE || tracking;
+  assign job_active = busy || start_command;
+  assign radix_active = radix_state != RADIX_IDLE || tracking || abort;
+  assign prefix_active = radix_state == RADIX_PREFIX || abort;
+
+  // head of the stack
+  assign head_start = stack_top[27:0];
+  assign head_count = stack_top[55:28];
+  assign head_column = stack_top[57:56];
+  assign head_last = head_start + head_count;
+  assign head_small = head_count < 28'(DEPTH);
+
+  // a child of the last scatter pass waits until the flush has written past its last line
+  assign head_blocked = tracking && head_start >= pass_low && 29'(head_start) < pass_high && head_last[27:2] >= watermark;
+  // the watermark restarts one cycle after the scatter is issued
+  assign pop_hold = radix_state == RADIX_PREFIX || radix_state == RADIX_SCATTER_WAIT || radix_state == RADIX_SCATTER_ISSUE;
+
+  assign sorter_free = sorter_idle & ~sorter_start;
+
+  always_comb begin
+    sorter_choice = '0;
+    for (int sorter = 3; sorter >= 0; sorter--) begin
+      if (sorter_free[sorter]) begin
+        sorter_choice = 2'(sorter);
+      end
+    end
+  end
+
+  // stack pushes: prefix sum, skipped pass, job start, then sorter runs
+  assign lanes_idle = !lanes_busy && !walk_start && !clear_start;
+  assign skip_push = radix_state == RADIX_HISTOGRAM_DRAIN && lanes_idle && ((keys_equal && !group_last_column) || (digits_equal && !keys_equal));
+  assign skip_data = keys_equal ? {2'b00, group_buffer, 2'd0, group_column + 2'd1, group_count, group_start} : {2'b00, group_buffer, group_digit + 2'd1, group_column, group_count, group_start};
+  assign initial_push = start_job && rows != '0 && rows <= 29'h1000_0000;
+
+  always_comb begin
+    run_choice = '0;
+    for (int sorter = 3; sorter >= 0; sorter--) begin
+      if (run_valid[sorter] && !sorter_writing[sorter]) begin
+        run_choice = 2'(sorter);
+      end
+    end
+  end
+
+  assign run_data = {2'b00, 2'd3, 2'd0, run_column[run_choice], 28'(run_count[run_choice] - COUNT_WIDTH'(1)), run_index[run_choice]};
+  assign run_take = busy && !failing && prefix_push == 2'd0 && !skip_push && (run_valid & ~sorter_writing) != 4'd0;
+
+  always_comb begin
+    for (int sorter = 0; sorter < 4; sorter++) begin
+      run_ready[sorter] = run_take && run_choice == 2'(sorter);
+    end
+  end
+
+  always_comb begin
+    if (prefix_push != 2'd0) begin
+      push_request = prefix_push;
+      push_request_data = prefix_push_data;
+    end else if (skip_push) begin
+      push_request = 2'b01;
+      push_request_data = {64'd0, skip_data};
+    end else if (initial_push) begin
+      push_request = 2'b01;
+      push_request_data = {64'd0, 2'b00, 2'd0, 2'd0, 2'd0, 28'(rows - 29'd1), 28'd0};
+    end else begin
+      push_request = {1'b0, run_take};
+      push_request_data = {64'd0, run_data};
+    end
+  end
+
+  assign depth_after = 12'(stack_depth) + 12'(push_request[0]) + 12'(push_request[1]);
+  assign overflow = busy && !failing && push_request != 2'd0 && depth_after > 12'd1024;
+  assign stack_push = overflow ? 2'd0 : push_request;
+  assign stack_push_data = push_request_data;
+
+  // dispatch
+  assign dispatch_sorter = busy && !failing && push_request == 2'd0 && stack_top_valid && !spare_valid && !pop_hold && !head_blocked && head_small && sorter_free != 4'd0;
+  assign dispatch_radix = busy && !failing && push_request == 2'd0 && stack_top_valid && !spare_valid && !pop_hold && !head_blocked && !head_small && radix_state == RADIX_IDLE;
+  assign issue_scatter = busy && !failing && radix_state == RADIX_SCATTER_WAIT && !tracking && !spare_valid;
+  assign stack_pop = dispatch_sorter || dispatch_radix;
+  assign issue = stack_pop || issue_scatter;
+  assign issue_data = issue_scatter ? {2'b00, group_buffer, group_digit, group_column, group_count, group_start} : stack_top;
+  assign issue_radix = dispatch_radix || issue_scatter;
+
+  // errors
+  assign error_event = busy && !failing && (abort_command || overflow);
+  assign error_code = abort_command ? END_ABORTED : END_OVERFLOW;
+
+  // descriptor port register and skid register
+  assign desc_load = !desc_valid || desc_ready;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      desc_valid <= 1'b0;
+      spare_valid <= 1'b0;
+      fetch_valid <= 1'b0;
+    end else begin
+      fetch_valid <= 1'b0;
+      if (desc_load) begin
+        desc_valid <= (spare_valid && !error_event) || issue;
+        fetch_valid <= (spare_valid && !error_event) || issue;
+      end
+      if (error_event || desc_load) begin
+        spare_valid <= 1'b0;
+      end else if (issue) begin
+        spare_valid <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (desc_load && spare_valid) begin
+      desc_data <= spare_data;
+    end else if (desc_load && issue) begin
+      desc_data <= issue_data;
+    end
+    if (!desc_load && issue) begin
+      spare_data <= issue_data;
+      spare_radix <= issue_radix;
+      spare_sorter <= sorter_choice;
+    end
+    if (desc_load) begin
+      fetch_radix <= spare_valid ? spare_radix : issue_radix;
+      fetch_sorter <= spare_valid ? spare_sorter : sorter_choice;
+      fetch_count <= spare_valid ? spare_data[55:28] : issue_data[55:28];
+    end
+  end
+
+  // sorter dispatch
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      sorter_start <= '0;
+    end else begin
+      for (int sorter = 0; sorter < 4; sorter++) begin
+        sorter_start[sorter] <= dispatch_sorter && sorter_choice == 2'(sorter);
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (dispatch_sorter) begin
+      sorter_index <= head_start;
+      sorter_count <= COUNT_WIDTH'(head_count) + COUNT_WIDTH'(1);
+      sorter_column <= head_column;
+      sorter_last_column <= head_column == job_columns;
+    end
+  end
+
+  // radix path
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      radix_state <= RADIX_IDLE;
+      histogram <= 1'b0;
+      scatter <= 1'b0;
+      tracking <= 1'b0;
+    end else if (error_event) begin
+      radix_state <= RADIX_IDLE;
+      histogram <= 1'b0;
+      scatter <= 1'b0;
+      tracking <= 1'b0;
+    end else begin
+      if (flush_done) begin
+        tracking <= 1'b0;
+      end
+      case (radix_state)
+        RADIX_IDLE: begin
+          if (initial_push) begin
+            radix_state <= RADIX_CLEAR;
+          end else if (dispatch_radix) begin
+            radix_state <= RADIX_HISTOGRAM_ISSUE;
+            histogram <= 1'b1;
+          end
+        end
+        RADIX_CLEAR: begin
+          if (lanes_idle) begin
+            radix_state <= RADIX_IDLE;
+          end
+        end
+        RADIX_HISTOGRAM_ISSUE: begin
+          if (fetch_valid && fetch_radix) begin
+            radix_state <= RADIX_HISTOGRAM;
+          end
+        end
+        RADIX_HISTOGRAM: begin
+          if (!radix_pending) begin
+            radix_state <= RADIX_HISTOGRAM_DRAIN;
+          end
+        end
+        RADIX_HISTOGRAM_DRAIN: begin
+          if (lanes_idle) begin
+            histogram <= 1'b0;
+            radix_state <= skip_push ? RADIX_CLEAR : RADIX_PREFIX;
+          end
+        end
+        RADIX_PREFIX: begin
+          if (prefix_done) begin
+            radix_state <= RADIX_SCATTER_WAIT;
+          end
+        end
+        RADIX_SCATTER_WAIT: begin
+          if (issue_scatter) begin
+            radix_state <= RADIX_SCATTER_ISSUE;
+            scatter <= 1'b1;
+            tracking <= 1'b1;
+          end
+        end
+        RADIX_SCATTER_ISSUE: begin
+          if (fetch_valid && fetch_radix) begin
+            radix_state <= RADIX_SCATTER;
+          end
+        end
+        RADIX_SCATTER: begin
+          if (!radix_pending) begin
+            radix_state <= RADIX_SCATTER_DRAIN;
+          end
+        end
+        RADIX_SCATTER_DRAIN: begin
+          if (lanes_idle) begin
+            scatter <= 1'b0;
+            radix_state <= RADIX_SPILL_DRAIN;
+          end
+        end
+        RADIX_SPILL_DRAIN: begin
+          if (spill_empty) begin
+            radix_state <= RADIX_WALK;
+          end
+        end
+        RADIX_WALK: begin
+          if (lanes_idle) begin
+            radix_state <= RADIX_IDLE;
+          end
+        end
+        default: begin
+          radix_state <= RADIX_IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset || error_event) begin
+      clear_start <= 1'b0;
+      walk_start <= 1'b0;
+      prefix_start <= 1'b0;
+      pass_start <= 1'b0;
+      scatter_start <= 1'b0;
+      flush_start <= 1'b0;
+    end else begin
+      clear_start <= (radix_state == RADIX_IDLE && initial_push) || (radix_state == RADIX_HISTOGRAM_DRAIN && skip_push);
+      walk_start <= radix_state == RADIX_SPILL_DRAIN && spill_empty;
+      prefix_start <= radix_state == RADIX_HISTOGRAM_DRAIN && lanes_idle && !skip_push;
+      pass_start <= dispatch_radix || issue_scatter;
+      scatter_start <= issue_scatter;
+      flush_start <= radix_state == RADIX_WALK && lanes_idle;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (dispatch_radix) begin
+      group_start <= head_start;
+      group_count <= head_count;
+      group_column <= head_column;
+      group_digit <= stack_top[59:58];
+      group_buffer <= stack_top[61:60];
+      group_last_column <= head_column == job_columns;
+    end
+  end
+
+  assign pass_digit = group_digit;
+
+  always_ff @(posedge clock) begin
+    if (radix_state == RADIX_HISTOGRAM_DRAIN) begin
+      prefix_end <= 29'(group_start) + 29'(group_count) + 29'd1;
+      child_column <= group_digit == 2'd3 ? group_column + 2'd1 : group_column;
+      child_digit <= group_digit + 2'd1;
+      child_buffer <= group_buffer == 2'd1 ? 2'd2 : 2'd1;
+      child_finished <= group_last_column && (group_digit == 2'd3 || keys_equal);
+    end
+    if (issue_scatter) begin
+      pass_low <= group_start;
+      pass_high <= 29'(group_start) + 29'(group_count) + 29'd1;
+      work_base <= group_buffer == 2'd1 ? job_b_base : job_a_base;
+    end
+  end
+
+  // job control and status
+  assign finish = busy && !failing && stack_depth == '0 && push_request == 2'd0 && radix_state == RADIX_IDLE && !tracking && sorter_idle == 4'hf && sorter_start == 4'd0 && input_idle && !desc_valid && !spare_valid && !fetch_valid && queue_idle;
+  assign drained = failing && !abort && input_idle && !desc_valid && !fetch_valid && queue_idle;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      busy <= 1'b0;
+      end_code <= '0;
+      tlast_error <= 1'b0;
+      pending <= 1'b0;
+      failing <= 1'b0;
+      failure <= '0;
+      abort <= 1'b0;
+      drop <= 1'b0;
+      stack_clear <= 1'b0;
+    end else begin
+      abort <= error_event;
+      stack_clear <= error_event;
+      if (start_job) begin
+        end_code <= rows == '0 ? END_SORTED : rows > 29'h1000_0000 ? END_BAD_ROWS : 3'd0;
+        pending <= rows == '0 || rows > 29'h1000_0000;
+        busy <= initial_push;
+        tlast_error <= 1'b0;
+      end else begin
+        if (clear_command) begin
+          pending <= 1'b0;
+        end
+        if (tlast_event && busy) begin
+          tlast_error <= 1'b1;
+        end
+        if (error_event) begin
+          failing <= 1'b1;
+          failure <= error_code;
+          drop <= 1'b1;
+        end else if (drained) begin
+          failing <= 1'b0;
+          drop <= 1'b0;
+          busy <= 1'b0;
+          end_code <= failure;
+          pending <= 1'b1;
+        end else if (finish) begin
+          busy <= 1'b0;
+          end_code <= END_SORTED;
+          pending <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (start_job) begin
+      job_columns <= columns_minus_one;
+      job_a_base <= a_base;
+      job_b_base <= b_base;
+      job_result_base <= result_base;
+    end
+  end
+
+  // counters
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      cycles <= '0;
+      passes <= '0;
+      sorter_groups <= '0;
+      stack_peak <= '0;
+    end else if (start_job) begin
+      cycles <= '0;
+      passes <= '0;
+      sorter_groups <= '0;
+      stack_peak <= '0;
+    end else if (busy) begin
+      if (cycles != '1) begin
+        cycles <= cycles + 32'd1;
+      end
+      if (dispatch_radix) begin
+        passes <= passes + 32'd1;
+      end
+      if (dispatch_sorter) begin
+        sorter_groups <= sorter_groups + 32'd1;
+      end
+      if (stack_depth > stack_peak) begin
+        stack_peak <= stack_depth;
+      end
+    end
+  end
+
+endmodule

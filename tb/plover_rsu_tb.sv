@@ -1,0 +1,2259 @@
+module plover_rsu_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // must equal the design's DEPTH
+  localparam int DEPTH = 16;
+  localparam int STACK_ENTRIES = 1024;
+  localparam int TRACK_LIMIT = 1 << 20;
+  localparam int PRINT_LIMIT = 400;
+  localparam real NOMINAL_PERIOD_NS = 0.9375;
+
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CTRL = 12'h004;
+  localparam logic [11:0] REG_STATUS = 12'h008;
+  localparam logic [11:0] REG_IRQ = 12'h00C;
+  localparam logic [11:0] REG_ROWS = 12'h010;
+  localparam logic [11:0] REG_COLUMNS = 12'h014;
+  localparam logic [11:0] REG_A_BASE_LO = 12'h018;
+  localparam logic [11:0] REG_A_BASE_HI = 12'h01C;
+  localparam logic [11:0] REG_B_BASE_LO = 12'h020;
+  localparam logic [11:0] REG_B_BASE_HI = 12'h024;
+  localparam logic [11:0] REG_R_BASE_LO = 12'h028;
+  localparam logic [11:0] REG_R_BASE_HI = 12'h02C;
+  localparam logic [11:0] REG_CYCLES = 12'h030;
+  localparam logic [11:0] REG_PASSES = 12'h034;
+  localparam logic [11:0] REG_SORTER_GROUPS = 12'h038;
+  localparam logic [11:0] REG_STACK_PEAK = 12'h03C;
+  localparam logic [31:0] ID_VALUE = 32'h5052_5355;
+  localparam logic [11:0] REGISTER_OFFSETS [16] = '{REG_ID, REG_CTRL, REG_STATUS, REG_IRQ, REG_ROWS, REG_COLUMNS,
+                                                     REG_A_BASE_LO, REG_A_BASE_HI, REG_B_BASE_LO, REG_B_BASE_HI,
+                                                     REG_R_BASE_LO, REG_R_BASE_HI, REG_CYCLES, REG_PASSES,
+                                                     REG_SORTER_GROUPS, REG_STACK_PEAK};
+
+  localparam logic [2:0] END_NONE = 3'd0;
+  localparam logic [2:0] END_SORTED = 3'd1;
+  localparam logic [2:0] END_OVERFLOW = 3'd2;
+  localparam logic [2:0] END_ABORTED = 3'd3;
+  localparam logic [2:0] END_BAD_ROWS = 3'd4;
+
+  localparam int RNG_TEST = 0;
+  localparam int RNG_READER = 1;
+  localparam int RNG_WRITER = 2;
+  localparam int RNG_AXIL = 3;
+  localparam int RNG_KEYS = 4;
+  localparam int RNG_STREAMS = 5;
+
+  // ports
+  logic clk_core;
+  logic clk_cfg;
+  logic scan_clk;
+  logic rst_core_n;
+  logic rst_cfg_n;
+  logic scan_mode;
+  logic scan_en;
+  logic [7:0] scan_in;
+  logic [7:0] scan_out;
+  logic [255:0] s_axis_tdata;
+  logic s_axis_tlast;
+  logic s_axis_tvalid;
+  logic s_axis_tready;
+  logic [63:0] desc_data;
+  logic desc_valid;
+  logic desc_ready;
+  logic [39:0] wr_addr;
+  logic [255:0] wr_data;
+  logic [3:0] wr_mask;
+  logic wr_valid;
+  logic wr_ready;
+  logic [11:0] s_axil_awaddr;
+  logic s_axil_awvalid;
+  logic s_axil_awready;
+  logic [31:0] s_axil_wdata;
+  logic [3:0] s_axil_wstrb;
+  logic s_axil_wvalid;
+  logic s_axil_wready;
+  logic [1:0] s_axil_bresp;
+  logic s_axil_bvalid;
+  logic s_axil_bready;
+  logic [11:0] s_axil_araddr;
+  logic s_axil_arvalid;
+  logic s_axil_arready;
+  logic [31:0] s_axil_rdata;
+  logic [1:0] s_axil_rresp;
+  logic s_axil_rvalid;
+  logic s_axil_rready;
+  logic irq;
+
+  plover_rsu dut (
+    .clk_core       (clk_core),
+    .clk_cfg        (clk_cfg),
+    .scan_clk       (scan_clk),
+    .rst_core_n     (rst_core_n),
+    .rst_cfg_n      (rst_cfg_n),
+    .scan_mode      (scan_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .s_axis_tdata   (s_axis_tdata),
+    .s_axis_tlast   (s_axis_tlast),
+    .s_axis_tvalid  (s_axis_tvalid),
+    .s_axis_tready  (s_axis_tready),
+    .desc_data      (desc_data),
+    .desc_valid     (desc_valid),
+    .desc_ready     (desc_ready),
+    .wr_addr        (wr_addr),
+    .wr_data        (wr_data),
+    .wr_mask        (wr_mask),
+    .wr_valid       (wr_valid),
+    .wr_ready       (wr_ready),
+    .s_axil_awaddr  (s_axil_awaddr),
+    .s_axil_awvalid (s_axil_awvalid),
+    .s_axil_awready (s_axil_awready),
+    .s_axil_wdata   (s_axil_wdata),
+    .s_axil_wstrb   (s_axil_wstrb),
+    .s_axil_wvalid  (s_axil_wvalid),
+    .s_axil_wready  (s_axil_wready),
+    .s_axil_bresp   (s_axil_bresp),
+    .s_axil_bvalid  (s_axil_bvalid),
+    .s_axil_bready  (s_axil_bready),
+    .s_axil_araddr  (s_axil_araddr),
+    .s_axil_arvalid (s_axil_arvalid),
+    .s_axil_arready (s_axil_arready),
+    .s_axil_rdata   (s_axil_rdata),
+    .s_axil_rresp   (s_axil_rresp),
+    .s_axil_rvalid  (s_axil_rvalid),
+    .s_axil_rready  (s_axil_rready),
+    .irq            (irq)
+  );
+
+  // errors
+  int error_count = 0;
+
+  function automatic void fail(string message);
+    error_count++;
+    if (error_count <= PRINT_LIMIT)
+      $display("BENCH FAIL at %0.3f ns: %s", $realtime, message);
+  endfunction
+
+  // random numbers, one xorshift stream per model so that each model's stimulus stays put
+  logic [63:0] random_state [RNG_STREAMS];
+
+  function automatic void seed_random(int unsigned seed);
+    for (int s = 0; s < RNG_STREAMS; s++)
+      random_state[s] = {32'h9E37_79B9 ^ seed, 32'h7F4A_7C15 + seed * 32'h0101_0101 + s * 32'h1234_5679} | 64'h1;
+  endfunction
+
+  function automatic logic [31:0] random32(int stream);
+    logic [63:0] x;
+    x = random_state[stream];
+    x ^= x << 13;
+    x ^= x >> 7;
+    x ^= x << 17;
+    random_state[stream] = x;
+    return x[63:32];
+  endfunction
+
+  function automatic int unsigned random_range(int stream, int unsigned low, int unsigned high);
+    if (high <= low)
+      return low;
+    return low + random32(stream) % (high - low + 1);
+  endfunction
+
+  function automatic bit random_percent(int stream, int percent);
+    return random_range(stream, 0, 99) < percent;
+  endfunction
+
+  function automatic logic [31:0] mix(logic [31:0] value, logic [31:0] seed);
+    logic [31:0] x;
+    x = (value ^ seed) * 32'h9E37_79B1;
+    x ^= x >> 15;
+    x *= 32'h85EB_CA77;
+    x ^= x >> 13;
+    x *= 32'hC2B2_AE3D;
+    x ^= x >> 16;
+    return x;
+  endfunction
+
+  // clocks, clk_cfg is clk_core divided by 2 with rising edges aligned
+  real period_ns = NOMINAL_PERIOD_NS;
+  realtime drive_delay = NOMINAL_PERIOD_NS / 4;
+  bit clocks_running = 0;
+  longint core_cycle = 0;
+  longint cfg_cycle = 0;
+
+  initial begin : clocks
+    realtime edge_time;
+    clk_core = 0;
+    clk_cfg = 0;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    drive_delay = period_ns / 4;
+    clocks_running = 1;
+    edge_time = 0;
+    forever begin
+      edge_time += period_ns / 2;
+      #(edge_time - $realtime);
+      clk_core = !clk_core;
+      if (clk_core)
+        clk_cfg = !clk_cfg;
+    end
+  end
+
+  always @(posedge clk_core)
+    core_cycle <= core_cycle + 1;
+
+  always @(posedge clk_cfg)
+    cfg_cycle <= cfg_cycle + 1;
+
+  // key patterns of the job under test
+  logic [31:0] key_fixed [4];
+  logic [31:0] key_multiplier [4];
+  int unsigned key_divisor [4];
+  int unsigned key_modulus [4];
+  logic [31:0] key_mask [4];
+  logic [31:0] key_seed [4];
+  bit key_tabled [4];
+  logic [31:0] key_table [];
+  int unsigned key_table_rows = 0;
+
+  function automatic logic [31:0] key_of(int column, logic [31:0] row);
+    logic [31:0] sequence_value;
+    if (key_tabled[column])
+      return (row < key_table_rows) ? key_table[row * 4 + column] : mix(row, 32'h5BD1_E995);
+    sequence_value = row / key_divisor[column];
+    if (key_modulus[column] != 0)
+      sequence_value = sequence_value % key_modulus[column];
+    return key_fixed[column] + key_multiplier[column] * sequence_value + (mix(row, key_seed[column]) & key_mask[column]);
+  endfunction
+
+  function automatic void set_key(int column, logic [31:0] fixed, logic [31:0] multiplier, int unsigned divisor,
+                                  int unsigned modulus, logic [31:0] mask);
+    key_tabled[column] = 0;
+    key_fixed[column] = fixed;
+    key_multiplier[column] = multiplier;
+    key_divisor[column] = (divisor == 0) ? 1 : divisor;
+    key_modulus[column] = modulus;
+    key_mask[column] = mask;
+    key_seed[column] = random32(RNG_KEYS);
+  endfunction
+
+  function automatic void set_key_random(int column, logic [31:0] mask);
+    set_key(column, 0, 0, 1, 0, mask);
+  endfunction
+
+  function automatic void clear_keys();
+    for (int c = 0; c < 4; c++)
+      set_key_random(c, 32'hFFFF_FFFF);
+    key_table = new[0];
+    key_table_rows = 0;
+  endfunction
+
+  function automatic void use_key_table(int unsigned rows);
+    key_table = new[rows * 4];
+    key_table_rows = rows;
+    for (int c = 0; c < 4; c++)
+      key_tabled[c] = 1;
+  endfunction
+
+  // a mask of a few scattered bits gives many equal keys and small, uneven groups
+  function automatic logic [31:0] sparse_mask(int bits);
+    logic [31:0] mask;
+    mask = 0;
+    for (int b = 0; b < bits; b++)
+      mask[random_range(RNG_KEYS, 0, 31)] = 1;
+    return mask;
+  endfunction
+
+  function automatic void random_key_column(int column, int unsigned rows);
+    case (random_range(RNG_KEYS, 0, 9))
+      0, 1, 2: set_key_random(column, sparse_mask(random_range(RNG_KEYS, 1, 10)));
+      3: set_key_random(column, 32'hFFFF_FFFF);
+      4: set_key(column, random32(RNG_KEYS), 0, 1, 0, 0);
+      5: set_key_random(column, 32'hFF << (8 * random_range(RNG_KEYS, 0, 3)));
+      6: set_key(column, random32(RNG_KEYS) & 32'hFFFF_FF00, 0, 1, 0, 32'h0000_00FF);
+      7: set_key(column, 0, random_range(RNG_KEYS, 1, 3), 1, random_range(RNG_KEYS, 2, 300), 0);
+      8: set_key(column, rows, random_percent(RNG_KEYS, 50) ? 32'd1 : 32'hFFFF_FFFF, random_range(RNG_KEYS, 1, 3), 0, 0);
+      default: set_key_random(column, (32'h1 << random_range(RNG_KEYS, 2, 30)) - 1);
+    endcase
+  endfunction
+
+  function automatic void random_keys(int columns, int unsigned rows);
+    clear_keys();
+    for (int c = 0; c < columns; c++)
+      random_key_column(c, rows);
+  endfunction
+
+  // job under test, as copied by START
+  int unsigned job_rows = 0;
+  int job_columns = 1;
+  logic [39:0] job_base [4];
+  bit job_armed = 0;
+  bit job_tracking = 0;
+
+  // buffers A, B and the result, one element per index
+  logic [63:0] memory_a [];
+  logic [63:0] memory_b [];
+  logic [63:0] memory_r [];
+
+  typedef struct packed {
+    logic [3:1] written;
+    logic [3:1] unread;
+    logic [1:0] last_write;
+    logic [1:0] last_read;
+    logic read_any;
+    logic consumed;
+  } index_state_t;
+
+  index_state_t index_state [];
+
+  function automatic logic [63:0] read_memory(int buffer, longint unsigned index);
+    case (buffer)
+      1: return memory_a[index];
+      2: return memory_b[index];
+      3: return memory_r[index];
+      default: return {32'h0, 32'(index)};
+    endcase
+  endfunction
+
+  function automatic void write_memory(int buffer, longint unsigned index, logic [63:0] value);
+    case (buffer)
+      1: memory_a[index] = value;
+      2: memory_b[index] = value;
+      default: memory_r[index] = value;
+    endcase
+  endfunction
+
+  // port statistics of the job
+  int fetch_total = 0;
+  int sorter_fetches = 0;
+  int histogram_fetches = 0;
+  int scatter_fetches = 0;
+  int radix_fetches_done = 0;
+  int write_total = 0;
+  longint beats_total = 0;
+  logic [63:0] last_radix_descriptor = '1;
+  longint first_descriptor_cycle = -1;
+  longint last_activity_cycle = 0;
+  longint last_write_cycle = 0;
+  longint job_start_cycle = 0;
+
+  // write ordering: a fetch of buffer b at index i is legal only when i was written into b in this job and b holds
+  // its latest data, which is b having taken the latest write of i or b being where i was last read (the second
+  // case covers a pass split over several fetches). A write over data that no fetch has read since its previous
+  // write means that the fetch meant for it came early, and so does data in A or B still unread when a job ends
+  // sorted. Together these catch a fetch of a range issued before every write into it was accepted. A pass or a
+  // sorter writes only inside the range that it has read, so a write of an index not fetched since its last write
+  // lies outside its group.
+  function automatic void check_fetch_order(int buffer, longint unsigned start, longint unsigned count);
+    int reported;
+    reported = 0;
+    for (longint unsigned i = start; i < start + count; i++) begin
+      index_state_t state;
+      state = index_state[i];
+      if (buffer != 0 && !state.written[buffer]) begin
+        if (reported < 4)
+          fail($sformatf("fetch of buffer %0d index %0d, which this job has not written yet", buffer, i));
+        reported++;
+      end else if (buffer != state.last_write && !(state.read_any && buffer == state.last_read)) begin
+        if (reported < 4)
+          fail($sformatf("fetch of buffer %0d index %0d, whose latest data went to buffer %0d", buffer, i,
+                         state.last_write));
+        reported++;
+      end
+      if (buffer != 0)
+        state.unread[buffer] = 0;
+      state.last_read = 2'(buffer);
+      state.read_any = 1;
+      state.consumed = 1;
+      index_state[i] = state;
+    end
+    if (reported > 4)
+      fail($sformatf("%0d more indices of that fetch out of order", reported - 4));
+  endfunction
+
+  function automatic void store_element(logic [39:0] address, logic [63:0] value);
+    int buffer;
+    longint unsigned index;
+    index_state_t state;
+    buffer = 0;
+    for (int b = 1; b <= 3; b++)
+      if (longint'(address) >= longint'(job_base[b]) && longint'(address) < longint'(job_base[b]) + 8 * longint'(job_rows)) begin
+        buffer = b;
+        index = (longint'(address) - longint'(job_base[b])) >> 3;
+      end
+    if (buffer == 0) begin
+      fail($sformatf("write of element address %h outside buffers A, B and result of %0d rows", address, job_rows));
+      return;
+    end
+    if (!job_tracking)
+      return;
+    state = index_state[index];
+    if (!state.consumed)
+      fail($sformatf("write of buffer %0d index %0d, which no fetch has read since its last write", buffer, index));
+    else if (state.written[buffer] && state.unread[buffer])
+      fail($sformatf("write of buffer %0d index %0d over data that no fetch has read", buffer, index));
+    state.consumed = 0;
+    state.written[buffer] = 1;
+    state.unread[buffer] = 1;
+    state.last_write = 2'(buffer);
+    index_state[index] = state;
+    write_memory(buffer, index, value);
+  endfunction
+
+  // column reader
+  longint unsigned fetch_start_q [$];
+  longint unsigned fetch_count_q [$];
+  int fetch_column_q [$];
+  int fetch_buffer_q [$];
+  longint fetch_ready_q [$];
+  logic [31:0] fetch_rows_q [$];
+  longint unsigned beat_number = 0;
+  longint beats_presented = 0;
+  longint tlast_flip_beat = -1;
+  int stream_gap_percent = 0;
+  int desc_ready_percent = 100;
+  int reader_latency_min = 1;
+  int reader_latency_max = 1;
+  bit reader_hold = 0;
+
+  // pass rate figures
+  bit measure_passes = 0;
+  longint pass_first_cycle = 0;
+  longint pass_last_cycle = -1;
+  longint pass_bytes = 0;
+  longint pass_cycles = 0;
+  longint pass_gap_max = 0;
+  int pass_count = 0;
+
+  function automatic void take_descriptor(logic [63:0] descriptor);
+    longint unsigned start;
+    longint unsigned count;
+    int column;
+    int buffer;
+    start = descriptor[27:0];
+    count = longint'(descriptor[55:28]) + 1;
+    column = descriptor[57:56];
+    buffer = descriptor[61:60];
+    fetch_total++;
+    last_activity_cycle = core_cycle;
+    if (!job_armed)
+      fail($sformatf("descriptor %h accepted while no job runs", descriptor));
+    if (descriptor[63:62] != 0)
+      fail($sformatf("descriptor %h has bits 63:62 set", descriptor));
+    if (start + count > job_rows)
+      fail($sformatf("descriptor %h covers indices %0d to %0d of a job of %0d rows", descriptor, start,
+                     start + count - 1, job_rows));
+    if (column >= job_columns)
+      fail($sformatf("descriptor %h names column %0d of a job of %0d columns", descriptor, column, job_columns));
+    if (fetch_total == 1 && descriptor != {8'b0, 28'(job_rows - 1), 28'b0})
+      fail($sformatf("first descriptor %h of a job of %0d rows is not the whole table at column 0 and digit 0",
+                     descriptor, job_rows));
+    if (count <= DEPTH)
+      sorter_fetches++;
+    else begin
+      if (descriptor == last_radix_descriptor)
+        scatter_fetches++;
+      else
+        histogram_fetches++;
+      last_radix_descriptor = descriptor;
+    end
+    if (job_tracking && start + count <= job_rows)
+      check_fetch_order(buffer, start, count);
+    fetch_start_q.push_back(start);
+    fetch_count_q.push_back(count);
+    fetch_column_q.push_back(column);
+    fetch_buffer_q.push_back(buffer);
+    fetch_ready_q.push_back(core_cycle + random_range(RNG_READER, reader_latency_min, reader_latency_max));
+    // a fetch sees exactly the writes accepted before it, so the rows are taken now
+    if (buffer != 0)
+      for (longint unsigned i = start; i < start + count; i++)
+        fetch_rows_q.push_back((job_tracking && i < job_rows) ? read_memory(buffer, i)[31:0] : mix(32'(i), 32'h3C6E_F372));
+  endfunction
+
+  function automatic void take_beat();
+    longint unsigned count;
+    longint unsigned beats;
+    longint span;
+    beats_total++;
+    last_activity_cycle = core_cycle;
+    if (fetch_count_q.size() == 0) begin
+      fail("stream beat accepted with no fetch outstanding");
+      return;
+    end
+    count = fetch_count_q[0];
+    beats = (count + 3) / 4;
+    if (measure_passes && count >= 4096) begin
+      if (beat_number == 0) begin
+        pass_first_cycle = core_cycle;
+        if (pass_last_cycle >= 0 && core_cycle - pass_last_cycle > pass_gap_max)
+          pass_gap_max = core_cycle - pass_last_cycle;
+      end
+      if (beat_number == beats - 1) begin
+        span = core_cycle - pass_first_cycle + 1;
+        pass_bytes += 8 * count;
+        pass_cycles += span;
+        pass_last_cycle = core_cycle;
+        pass_count++;
+        if ((span - longint'(beats)) * 1000 > span)
+          fail($sformatf("fetch of %0d elements took %0d cycles for %0d beats, over 0.1%% stalled", count, span, beats));
+      end
+    end
+    beat_number++;
+    if (beat_number == beats) begin
+      void'(fetch_start_q.pop_front());
+      void'(fetch_count_q.pop_front());
+      void'(fetch_column_q.pop_front());
+      void'(fetch_buffer_q.pop_front());
+      void'(fetch_ready_q.pop_front());
+      beat_number = 0;
+      if (count > DEPTH)
+        radix_fetches_done++;
+    end
+  endfunction
+
+  function automatic void present_beat();
+    logic [255:0] data;
+    longint unsigned count;
+    longint unsigned position;
+    logic [31:0] row;
+    if (fetch_count_q.size() == 0 || core_cycle < fetch_ready_q[0] ||
+        (stream_gap_percent != 0 && random_percent(RNG_READER, stream_gap_percent))) begin
+      s_axis_tvalid <= 0;
+      return;
+    end
+    count = fetch_count_q[0];
+    for (int e = 0; e < 4; e++) begin
+      position = 4 * beat_number + e;
+      if (position < count) begin
+        row = (fetch_buffer_q[0] == 0) ? 32'(fetch_start_q[0] + position) : fetch_rows_q.pop_front();
+        data[64 * e +: 64] = {key_of(fetch_column_q[0], row), row};
+      end else
+        data[64 * e +: 64] = {random32(RNG_READER), random32(RNG_READER)};
+    end
+    s_axis_tdata <= data;
+    s_axis_tlast <= (beat_number == (count + 3) / 4 - 1) ^ (beats_presented == tlast_flip_beat);
+    s_axis_tvalid <= 1;
+    beats_presented++;
+  endfunction
+
+  initial begin
+    s_axis_tvalid = 0;
+    s_axis_tlast = 0;
+    s_axis_tdata = 0;
+    desc_ready = 0;
+  end
+
+
+  // writer
+  int wr_ready_mode = 0;
+  int wr_ready_percent = 100;
+  bit wr_ready_hold = 0;
+  int wr_stretch_left = 0;
+  bit wr_stretch_high = 0;
+  int wr_low_min = 150;
+  int wr_low_max = 1500;
+
+  function automatic logic next_wr_ready();
+    if (wr_ready_hold)
+      return 0;
+    case (wr_ready_mode)
+      0: return 1;
+      1: return random_percent(RNG_WRITER, wr_ready_percent);
+      default: begin
+        if (wr_stretch_left == 0) begin
+          wr_stretch_high = !wr_stretch_high;
+          wr_stretch_left = wr_stretch_high ? random_range(RNG_WRITER, 1, 48) : random_range(RNG_WRITER, wr_low_min, wr_low_max);
+        end
+        wr_stretch_left--;
+        return wr_stretch_high;
+      end
+    endcase
+  endfunction
+
+  function automatic void take_write(logic [39:0] address, logic [255:0] data, logic [3:0] mask);
+    write_total++;
+    last_activity_cycle = core_cycle;
+    last_write_cycle = core_cycle;
+    if (!job_armed)
+      fail($sformatf("write to %h accepted while no job runs", address));
+    if (address[4:0] != 0)
+      fail($sformatf("write address %h is not 32-byte aligned", address));
+    if (mask == 0)
+      fail($sformatf("write to %h with an empty mask", address));
+    for (int e = 0; e < 4; e++)
+      if (mask[e])
+        store_element({address[39:5], 5'b0} + 40'(8 * e), data[64 * e +: 64]);
+  endfunction
+
+  initial wr_ready = 0;
+
+  // a write accepted in the same cycle as a descriptor was not accepted before it, so the descriptor goes first
+  always @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      s_axis_tvalid <= 0;
+      s_axis_tlast <= 0;
+      desc_ready <= 0;
+      wr_ready <= 0;
+      wr_stretch_left = 0;
+      fetch_start_q.delete();
+      fetch_count_q.delete();
+      fetch_column_q.delete();
+      fetch_buffer_q.delete();
+      fetch_ready_q.delete();
+      fetch_rows_q.delete();
+      beat_number = 0;
+    end else begin
+      if (desc_valid && desc_ready)
+        take_descriptor(desc_data);
+      if (wr_valid && wr_ready)
+        take_write(wr_addr, wr_data, wr_mask);
+      if (s_axis_tvalid && s_axis_tready)
+        take_beat();
+      if (!s_axis_tvalid || s_axis_tready)
+        present_beat();
+      desc_ready <= !reader_hold && (desc_ready_percent >= 100 || random_percent(RNG_READER, desc_ready_percent));
+      wr_ready <= next_wr_ready();
+    end
+  end
+
+
+  // reset windows, port rules and the end of an abort
+  bit scan_active = 0;
+  int core_low_edges = 0;
+  int core_high_edges = 0;
+  int cfg_low_edges = 0;
+  int both_high_cfg_edges = 0;
+  bit core_quiet = 0;
+  bit axil_quiet = 0;
+  bit desc_waiting = 0;
+  logic [63:0] desc_waiting_data;
+  bit write_waiting = 0;
+  logic [299:0] write_waiting_data;
+  bit abort_expect_response = 0;
+  bit abort_guard = 0;
+  bit abort_write_allowed = 0;
+  bit abort_desc_allowed = 0;
+  int write_stall_run = 0;
+
+  always @(posedge clk_core) begin
+    if (!scan_active && core_quiet && (s_axis_tready || desc_valid || wr_valid))
+      fail($sformatf("core port active in core reset (tready %b desc_valid %b wr_valid %b)", s_axis_tready,
+                     desc_valid, wr_valid));
+    if (!scan_active && axil_quiet && (s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid))
+      fail($sformatf("AXI4-Lite output active in reset (awready %b wready %b arready %b bvalid %b rvalid %b)",
+                     s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid));
+
+    // valid held with its data until taken
+    if (!scan_active && rst_core_n && core_high_edges >= 3) begin
+      if (desc_waiting && (!desc_valid || desc_data != desc_waiting_data))
+        fail($sformatf("descriptor %h withdrawn or changed before it was accepted", desc_waiting_data));
+      if (write_waiting && (!wr_valid || {wr_addr, wr_data, wr_mask} != write_waiting_data))
+        fail($sformatf("write to %h withdrawn or changed before it was accepted", write_waiting_data[299:260]));
+      if (!job_armed && (desc_valid || wr_valid))
+        fail($sformatf("desc_valid %b wr_valid %b while no job runs", desc_valid, wr_valid));
+      if (job_armed && desc_valid && first_descriptor_cycle < 0)
+        first_descriptor_cycle = core_cycle;
+    end
+    desc_waiting = rst_core_n && desc_valid && !desc_ready;
+    desc_waiting_data = desc_data;
+    write_waiting = rst_core_n && wr_valid && !wr_ready;
+    write_waiting_data = {wr_addr, wr_data, wr_mask};
+    write_stall_run = (wr_valid && !wr_ready) ? write_stall_run + 1 : 0;
+
+    // after ABORT has taken effect only the write and descriptor already presented may pass
+    if (clk_cfg && abort_expect_response && s_axil_bvalid) begin
+      abort_expect_response = 0;
+      abort_guard = 1;
+      abort_write_allowed = wr_valid;
+      abort_desc_allowed = desc_valid;
+    end
+    if (abort_guard && rst_core_n) begin
+      if (wr_valid && wr_ready) begin
+        if (abort_write_allowed)
+          abort_write_allowed = 0;
+        else
+          fail($sformatf("write to %h accepted after ABORT took effect", wr_addr));
+      end
+      if (desc_valid && desc_ready) begin
+        if (abort_desc_allowed)
+          abort_desc_allowed = 0;
+        else
+          fail($sformatf("descriptor %h accepted after ABORT took effect", desc_data));
+      end
+    end
+
+    // windows in which the reset rules hold low the ports
+    if (!rst_core_n) begin
+      core_low_edges++;
+      core_high_edges = 0;
+    end else begin
+      core_high_edges++;
+      if (core_high_edges >= 2)
+        core_low_edges = 0;
+    end
+    if (!rst_cfg_n)
+      cfg_low_edges++;
+    core_quiet = (!rst_core_n && core_low_edges >= 4) || (rst_core_n && core_high_edges == 1 && core_low_edges >= 4);
+    if (!rst_core_n || !rst_cfg_n) begin
+      both_high_cfg_edges = 0;
+      if ((!rst_core_n && core_low_edges >= 4) || (!rst_cfg_n && cfg_low_edges >= 4))
+        axil_quiet = 1;
+    end else begin
+      if (clk_cfg)
+        both_high_cfg_edges++;
+      if (both_high_cfg_edges >= 2) begin
+        axil_quiet = 0;
+        cfg_low_edges = 0;
+      end
+    end
+  end
+
+  // AXI4-Lite slave rules
+  bit response_waiting = 0;
+  bit read_waiting = 0;
+  logic [31:0] read_waiting_data;
+  int writes_in_flight = 0;
+  int reads_in_flight = 0;
+  bit irq_before = 0;
+  bit enable_before = 0;
+
+  always @(posedge clk_cfg) begin
+    if (!scan_active && rst_core_n && rst_cfg_n && both_high_cfg_edges >= 2 && !axil_quiet) begin
+      if (s_axil_awready != s_axil_wready)
+        fail($sformatf("awready %b and wready %b differ", s_axil_awready, s_axil_wready));
+      if (s_axil_awready && !(s_axil_awvalid && s_axil_wvalid))
+        fail("awready raised without awvalid and wvalid");
+      if (s_axil_arready && !s_axil_arvalid)
+        fail("arready raised without arvalid");
+      if (s_axil_bvalid && s_axil_bresp != 0)
+        fail($sformatf("bresp %0d", s_axil_bresp));
+      if (s_axil_rvalid && s_axil_rresp != 0)
+        fail($sformatf("rresp %0d", s_axil_rresp));
+      if (response_waiting && !s_axil_bvalid)
+        fail("bvalid dropped before bready");
+      if (read_waiting && (!s_axil_rvalid || s_axil_rdata != read_waiting_data))
+        fail($sformatf("rvalid dropped or rdata changed from %h before rready", read_waiting_data));
+      if (s_axil_bvalid && writes_in_flight == 0)
+        fail("bvalid with no write accepted");
+      if (s_axil_rvalid && reads_in_flight == 0)
+        fail("rvalid with no read accepted");
+    end
+    if (s_axil_awvalid && s_axil_awready && s_axil_wvalid && s_axil_wready)
+      writes_in_flight++;
+    if (s_axil_bvalid && s_axil_bready && writes_in_flight > 0)
+      writes_in_flight--;
+    if (s_axil_arvalid && s_axil_arready)
+      reads_in_flight++;
+    if (s_axil_rvalid && s_axil_rready && reads_in_flight > 0)
+      reads_in_flight--;
+    if (!rst_cfg_n) begin
+      writes_in_flight = 0;
+      reads_in_flight = 0;
+    end
+    // irq follows ENABLE and PENDING, and PENDING rises only once the ports are idle
+    if (!scan_active && rst_cfg_n && both_high_cfg_edges >= 2) begin
+      if (irq && !irq_before && (fetch_count_q.size() != 0 || desc_valid || wr_valid))
+        fail($sformatf("irq rose with %0d fetches owed beats, desc_valid %b, wr_valid %b", fetch_count_q.size(),
+                       desc_valid, wr_valid));
+      if (irq && !shadow_enable && !enable_before)
+        fail("irq high with ENABLE 0");
+    end
+    irq_before = irq;
+    enable_before = shadow_enable;
+    response_waiting = rst_core_n && rst_cfg_n && s_axil_bvalid && !s_axil_bready;
+    read_waiting = rst_core_n && rst_cfg_n && s_axil_rvalid && !s_axil_rready;
+    read_waiting_data = s_axil_rdata;
+  end
+
+  // register model of the control domain
+  logic [31:0] shadow_rows = 0;
+  logic [31:0] shadow_columns = 0;
+  logic [31:0] shadow_base_lo [4];
+  logic [31:0] shadow_base_hi [4];
+  logic shadow_enable = 0;
+  int start_commands = 0;
+  int abort_commands = 0;
+  int clear_commands = 0;
+
+  function automatic void reset_shadow();
+    shadow_rows = 0;
+    shadow_columns = 0;
+    for (int b = 0; b < 4; b++) begin
+      shadow_base_lo[b] = 0;
+      shadow_base_hi[b] = 0;
+    end
+    shadow_enable = 0;
+  endfunction
+
+  function automatic logic [31:0] merge(logic [31:0] old_value, logic [31:0] data, logic [3:0] strobe);
+    logic [31:0] value;
+    value = old_value;
+    for (int b = 0; b < 4; b++)
+      if (strobe[b])
+        value[8 * b +: 8] = data[8 * b +: 8];
+    return value;
+  endfunction
+
+  function automatic void shadow_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe);
+    case ({address[11:2], 2'b00})
+      REG_CTRL: begin
+        if (strobe[0] && data[0])
+          start_commands++;
+        if (strobe[0] && data[1])
+          abort_commands++;
+      end
+      REG_IRQ: begin
+        if (strobe[0])
+          shadow_enable = data[0];
+        if (strobe[0] && data[1])
+          clear_commands++;
+      end
+      REG_ROWS: shadow_rows = merge(shadow_rows, data, strobe) & 32'h1FFF_FFFF;
+      REG_COLUMNS: shadow_columns = merge(shadow_columns, data, strobe) & 32'h3;
+      REG_A_BASE_LO: shadow_base_lo[1] = merge(shadow_base_lo[1], data, strobe) & 32'hFFFF_FFE0;
+      REG_A_BASE_HI: shadow_base_hi[1] = merge(shadow_base_hi[1], data, strobe) & 32'hFF;
+      REG_B_BASE_LO: shadow_base_lo[2] = merge(shadow_base_lo[2], data, strobe) & 32'hFFFF_FFE0;
+      REG_B_BASE_HI: shadow_base_hi[2] = merge(shadow_base_hi[2], data, strobe) & 32'hFF;
+      REG_R_BASE_LO: shadow_base_lo[3] = merge(shadow_base_lo[3], data, strobe) & 32'hFFFF_FFE0;
+      REG_R_BASE_HI: shadow_base_hi[3] = merge(shadow_base_hi[3], data, strobe) & 32'hFF;
+      default: ;
+    endcase
+  endfunction
+
+  // value of a control-domain register, or of the RW part of IRQ
+  function automatic logic [31:0] shadow_read(logic [11:0] address);
+    case ({address[11:2], 2'b00})
+      REG_ID: return ID_VALUE;
+      REG_IRQ: return {31'b0, shadow_enable};
+      REG_ROWS: return shadow_rows;
+      REG_COLUMNS: return shadow_columns;
+      REG_A_BASE_LO: return shadow_base_lo[1];
+      REG_A_BASE_HI: return shadow_base_hi[1];
+      REG_B_BASE_LO: return shadow_base_lo[2];
+      REG_B_BASE_HI: return shadow_base_hi[2];
+      REG_R_BASE_LO: return shadow_base_lo[3];
+      REG_R_BASE_HI: return shadow_base_hi[3];
+      default: return 0;
+    endcase
+  endfunction
+
+  always @(posedge rst_cfg_n)
+    reset_shadow();
+
+  // AXI4-Lite master, called and returning a quarter period after a clock edge
+  bit axil_random = 0;
+  bit write_channel_busy = 0;
+  bit read_channel_busy = 0;
+  longint write_accept_core_cycle = 0;
+  longint write_accept_cfg_cycle = 0;
+  longint write_response_core_cycle = 0;
+  longint read_accept_cfg_cycle = 0;
+  longint read_data_core_cycle = 0;
+  int axil_timeout = 4000;
+
+  // procedures of the class write these, and one module-level process applies them to the ports, so that the
+  // simulator sees the writes and settles the logic behind the ports
+  logic [11:0] master_awaddr = 0;
+  logic master_awvalid = 0;
+  logic [31:0] master_wdata = 0;
+  logic [3:0] master_wstrb = 0;
+  logic master_wvalid = 0;
+  logic master_bready = 0;
+  logic [11:0] master_araddr = 0;
+  logic master_arvalid = 0;
+  logic master_rready = 0;
+  logic master_rst_core_n = 0;
+  logic master_rst_cfg_n = 0;
+  logic master_scan_mode = 0;
+  logic master_scan_en = 0;
+  logic [7:0] master_scan_in = 0;
+  logic master_scan_clock_on = 0;
+  logic scan_clock_on = 0;
+  event drive_inputs;
+
+  initial begin
+    s_axil_awaddr = 0;
+    s_axil_awvalid = 0;
+    s_axil_wdata = 0;
+    s_axil_wstrb = 0;
+    s_axil_wvalid = 0;
+    s_axil_bready = 0;
+    s_axil_araddr = 0;
+    s_axil_arvalid = 0;
+    s_axil_rready = 0;
+    rst_core_n = 0;
+    rst_cfg_n = 0;
+    scan_mode = 0;
+    scan_en = 0;
+    scan_in = 0;
+  end
+
+  always @(drive_inputs) begin
+    s_axil_awaddr = master_awaddr;
+    s_axil_awvalid = master_awvalid;
+    s_axil_wdata = master_wdata;
+    s_axil_wstrb = master_wstrb;
+    s_axil_wvalid = master_wvalid;
+    s_axil_bready = master_bready;
+    s_axil_araddr = master_araddr;
+    s_axil_arvalid = master_arvalid;
+    s_axil_rready = master_rready;
+    rst_core_n = master_rst_core_n;
+    rst_cfg_n = master_rst_cfg_n;
+    scan_mode = master_scan_mode;
+    scan_en = master_scan_en;
+    scan_in = master_scan_in;
+    scan_clock_on = master_scan_clock_on;
+  end
+
+  // scan_clk, 5 ns, only while a test asks for it
+  initial begin
+    scan_clk = 0;
+    forever begin
+      wait (scan_clock_on);
+      #2.5 scan_clk = 1;
+      #2.5 scan_clk = 0;
+    end
+  end
+
+  // a core reset ends any abort in progress
+  always @(negedge rst_core_n) begin
+    abort_guard = 0;
+    abort_expect_response = 0;
+  end
+
+  function automatic logic [39:0] random_base(int buffer);
+    logic [7:0] high;
+    case (buffer)
+      1: high = 8'(random_range(RNG_TEST, 8'h00, 8'h3E));
+      2: high = 8'(random_range(RNG_TEST, 8'h40, 8'h7E));
+      default: high = 8'(random_range(RNG_TEST, 8'h80, 8'hFE));
+    endcase
+    return {high, random32(RNG_TEST) & 32'hFFFF_FFE0};
+  endfunction
+
+  function automatic void arm_job();
+    job_rows = shadow_rows;
+    job_columns = shadow_columns + 1;
+    for (int b = 1; b <= 3; b++)
+      job_base[b] = {shadow_base_hi[b][7:0], shadow_base_lo[b][31:5], 5'b0};
+    job_tracking = job_rows <= TRACK_LIMIT;
+    memory_a = new[job_tracking ? job_rows : 0];
+    memory_b = new[job_tracking ? job_rows : 0];
+    memory_r = new[job_tracking ? job_rows : 0];
+    index_state = new[job_tracking ? job_rows : 0];
+    for (int unsigned i = 0; i < (job_tracking ? job_rows : 0); i++) begin
+      memory_a[i] = {random32(RNG_KEYS), random32(RNG_KEYS)};
+      memory_b[i] = {random32(RNG_KEYS), random32(RNG_KEYS)};
+      memory_r[i] = {random32(RNG_KEYS), random32(RNG_KEYS)};
+      index_state[i] = '0;
+    end
+    fetch_total = 0;
+    sorter_fetches = 0;
+    histogram_fetches = 0;
+    scatter_fetches = 0;
+    radix_fetches_done = 0;
+    write_total = 0;
+    beats_total = 0;
+    last_radix_descriptor = '1;
+    first_descriptor_cycle = -1;
+    last_activity_cycle = core_cycle;
+    job_armed = 1;
+  endfunction
+
+  function automatic void check_result();
+    bit seen [];
+    logic [31:0] previous_row;
+    int reported;
+    seen = new[job_rows];
+    reported = 0;
+    for (int unsigned i = 0; i < job_rows; i++) begin
+      logic [31:0] row;
+      row = memory_r[i][31:0];
+      if (!index_state[i].written[3]) begin
+        if (reported++ < 8)
+          fail($sformatf("result index %0d of %0d never written", i, job_rows));
+        continue;
+      end
+      if (row >= job_rows) begin
+        if (reported++ < 8)
+          fail($sformatf("result index %0d holds row ID %0d of a job of %0d rows", i, row, job_rows));
+        continue;
+      end
+      if (seen[row]) begin
+        if (reported++ < 8)
+          fail($sformatf("result index %0d repeats row ID %0d", i, row));
+      end
+      seen[row] = 1;
+      if (i > 0 && previous_row < job_rows)
+        for (int c = 0; c < job_columns; c++) begin
+          logic [31:0] first_key;
+          logic [31:0] second_key;
+          first_key = key_of(c, previous_row);
+          second_key = key_of(c, row);
+          if (first_key < second_key)
+            break;
+          if (first_key > second_key) begin
+            if (reported++ < 8)
+              fail($sformatf("result index %0d row %0d key %h on column %0d follows row %0d key %h", i, row,
+                             second_key, c, previous_row, first_key));
+            break;
+          end
+        end
+      previous_row = row;
+    end
+    if (reported > 8)
+      fail($sformatf("%0d more result errors", reported - 8));
+    reported = 0;
+    for (int unsigned i = 0; i < job_rows; i++)
+      for (int b = 1; b <= 2; b++)
+        if (index_state[i].written[b] && index_state[i].unread[b])
+          if (reported++ < 4)
+            fail($sformatf("buffer %0d index %0d written and never fetched", b, i));
+    if (reported > 4)
+      fail($sformatf("%0d more indices written and never fetched", reported - 4));
+  endfunction
+
+  longint last_job_cycles = 0;
+
+  longint watchdog_cycles = 2_000_000;
+
+  // procedures of the bench, in a class so that each is compiled once however often it is called
+  class bench;
+
+    static task automatic finish_run();
+      if (error_count > 0)
+        $display("BENCH FAIL %0d errors in all, %0d not printed", error_count,
+                 (error_count > PRINT_LIMIT) ? error_count - PRINT_LIMIT : 0);
+      if (error_count == 0)
+        $display("BENCH PASS");
+      $finish;
+    endtask
+
+    static task automatic core_step(int cycles = 1);
+      repeat (cycles) @(posedge clk_core);
+      #(drive_delay);
+    endtask
+
+    static task automatic cfg_step(int cycles = 1);
+      repeat (cycles) @(posedge clk_cfg);
+      #(drive_delay);
+    endtask
+
+    static task automatic axil_write_raw(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                                  output bit completed);
+      int address_delay;
+      int data_delay;
+      int cycle;
+      bit address_done;
+      bit data_done;
+      while (write_channel_busy)
+        cfg_step();
+      write_channel_busy = 1;
+      address_delay = axil_random ? random_range(RNG_AXIL, 0, 3) : 0;
+      data_delay = axil_random ? random_range(RNG_AXIL, 0, 3) : 0;
+      address_done = 0;
+      data_done = 0;
+      completed = 0;
+      cycle = 0;
+      master_awaddr = address;
+      master_wdata = data;
+      master_wstrb = strobe;
+      -> drive_inputs;
+      forever begin
+        master_awvalid = !address_done && cycle >= address_delay;
+        master_wvalid = !data_done && cycle >= data_delay;
+        master_bready = axil_random ? random_percent(RNG_AXIL, 60) : (address_done && data_done);
+        -> drive_inputs;
+        @(posedge clk_cfg);
+        if (!rst_cfg_n)
+          break;
+        if (s_axil_awvalid && s_axil_awready)
+          address_done = 1;
+        if (s_axil_wvalid && s_axil_wready)
+          data_done = 1;
+        if (s_axil_awvalid && s_axil_awready && s_axil_wvalid && s_axil_wready) begin
+          write_accept_core_cycle = core_cycle;
+          write_accept_cfg_cycle = cfg_cycle;
+          shadow_write(address, data, strobe);
+        end
+        if (s_axil_bvalid && s_axil_bready && address_done && data_done) begin
+          write_response_core_cycle = core_cycle;
+          completed = 1;
+          #(drive_delay);
+          break;
+        end
+        #(drive_delay);
+        cycle++;
+        if (cycle > axil_timeout) begin
+          fail($sformatf("write of %h to %h not completed in %0d cycles", data, address, axil_timeout));
+          break;
+        end
+      end
+      master_awvalid = 0;
+      master_wvalid = 0;
+      master_bready = 0;
+      -> drive_inputs;
+      write_channel_busy = 0;
+    endtask
+
+    static task automatic axil_read_raw(input logic [11:0] address, output logic [31:0] data, output bit completed);
+      int address_delay;
+      int cycle;
+      bit address_done;
+      while (read_channel_busy)
+        cfg_step();
+      read_channel_busy = 1;
+      address_delay = axil_random ? random_range(RNG_AXIL, 0, 3) : 0;
+      address_done = 0;
+      completed = 0;
+      data = 0;
+      cycle = 0;
+      master_araddr = address;
+      -> drive_inputs;
+      forever begin
+        master_arvalid = !address_done && cycle >= address_delay;
+        master_rready = axil_random ? random_percent(RNG_AXIL, 60) : address_done;
+        -> drive_inputs;
+        @(posedge clk_cfg);
+        if (!rst_cfg_n)
+          break;
+        if (s_axil_arvalid && s_axil_arready) begin
+          address_done = 1;
+          read_accept_cfg_cycle = cfg_cycle;
+        end
+        if (s_axil_rvalid && s_axil_rready && address_done) begin
+          data = s_axil_rdata;
+          read_data_core_cycle = core_cycle;
+          completed = 1;
+          #(drive_delay);
+          break;
+        end
+        #(drive_delay);
+        cycle++;
+        if (cycle > axil_timeout) begin
+          fail($sformatf("read of %h not completed in %0d cycles", address, axil_timeout));
+          break;
+        end
+      end
+      master_arvalid = 0;
+      master_rready = 0;
+      -> drive_inputs;
+      read_channel_busy = 0;
+    endtask
+
+    static task automatic reg_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe = 4'hF);
+      bit completed;
+      axil_write_raw(address, data, strobe, completed);
+      if (!completed)
+        fail($sformatf("write of %h to %h was lost", data, address));
+    endtask
+
+    static task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
+      bit completed;
+      axil_read_raw(address, data, completed);
+      if (!completed)
+        fail($sformatf("read of %h was lost", address));
+    endtask
+
+    static task automatic reg_check(input logic [11:0] address, input logic [31:0] expected, input string what);
+      logic [31:0] data;
+      reg_read(address, data);
+      if (data !== expected)
+        fail($sformatf("%s: register %h reads %h, expected %h", what, address, data, expected));
+    endtask
+
+    static task automatic check_control_registers(input string what);
+      foreach (REGISTER_OFFSETS[i])
+        if (REGISTER_OFFSETS[i] != REG_STATUS && REGISTER_OFFSETS[i] != REG_IRQ && REGISTER_OFFSETS[i] < REG_CYCLES)
+          reg_check(REGISTER_OFFSETS[i], shadow_read(REGISTER_OFFSETS[i]), what);
+    endtask
+
+    // resets
+    static task automatic pulse_reset(input bit core, input bit control, input int core_edges);
+      @(posedge clk_core);
+      #(period_ns * (0.1 + 0.8 * random_range(RNG_TEST, 0, 99) / 100.0));
+      if (core)
+        master_rst_core_n = 0;
+        -> drive_inputs;
+      if (control)
+        master_rst_cfg_n = 0;
+        -> drive_inputs;
+      repeat (core_edges) @(posedge clk_core);
+      #(period_ns * (0.1 + 0.8 * random_range(RNG_TEST, 0, 99) / 100.0));
+      master_rst_core_n = 1;
+      master_rst_cfg_n = 1;
+      -> drive_inputs;
+    endtask
+
+    // a control reset alone of exactly its minimum, 8 clk_cfg edges
+    static task automatic pulse_control_reset(input int cfg_edges = 8);
+      @(posedge clk_cfg);
+      #(2 * period_ns * (0.05 + 0.9 * random_range(RNG_TEST, 0, 99) / 100.0));
+      master_rst_cfg_n = 0;
+      -> drive_inputs;
+      repeat (cfg_edges) @(posedge clk_cfg);
+      #(2 * period_ns * (0.05 + 0.9 * random_range(RNG_TEST, 0, 99) / 100.0));
+      master_rst_cfg_n = 1;
+      -> drive_inputs;
+    endtask
+
+    // model settings
+    static task automatic set_models(input int gap_percent, input int ready_percent, input int latency_min,
+                              input int latency_max, input int write_mode, input int write_percent, input bit axil);
+      stream_gap_percent = gap_percent;
+      desc_ready_percent = ready_percent;
+      reader_latency_min = latency_min;
+      reader_latency_max = latency_max;
+      wr_ready_mode = write_mode;
+      wr_ready_percent = write_percent;
+      axil_random = axil;
+    endtask
+
+    static task automatic random_models();
+      set_models(random_percent(RNG_TEST, 50) ? 0 : random_range(RNG_TEST, 5, 60),
+                 random_percent(RNG_TEST, 50) ? 100 : random_range(RNG_TEST, 20, 90),
+                 random_range(RNG_TEST, 0, 3), random_range(RNG_TEST, 3, 40),
+                 random_range(RNG_TEST, 0, 2), random_range(RNG_TEST, 20, 95), random_percent(RNG_TEST, 60));
+    endtask
+
+    // job setup
+    static task automatic write_registers_random_order(input logic [11:0] addresses [$], input logic [31:0] values [$]);
+      while (addresses.size() > 0) begin
+        int pick;
+        pick = random_range(RNG_TEST, 0, addresses.size() - 1);
+        if (random_percent(RNG_TEST, 20)) begin
+          reg_write(addresses[pick], values[pick], 4'b0011);
+          reg_write(addresses[pick], values[pick], 4'b1100);
+        end else
+          reg_write(addresses[pick], values[pick]);
+        addresses.delete(pick);
+        values.delete(pick);
+      end
+    endtask
+
+    static task automatic configure_job(input longint unsigned rows, input int columns);
+      logic [11:0] addresses [$];
+      logic [31:0] values [$];
+      logic [39:0] base;
+      addresses.push_back(REG_ROWS);
+      values.push_back(32'(rows));
+      addresses.push_back(REG_COLUMNS);
+      values.push_back(32'(columns - 1));
+      for (int b = 1; b <= 3; b++) begin
+        base = random_base(b);
+        addresses.push_back(REG_A_BASE_LO + 12'(8 * (b - 1)));
+        values.push_back(base[31:0] | (random32(RNG_TEST) & 32'h1F));
+        addresses.push_back(REG_A_BASE_HI + 12'(8 * (b - 1)));
+        values.push_back((random32(RNG_TEST) & 32'h00F0_0F00) | {24'b0, base[39:32]});
+      end
+      write_registers_random_order(addresses, values);
+    endtask
+
+    static task automatic issue_start(input logic [31:0] command = 32'h1);
+      logic [31:0] status;
+      arm_job();
+      reg_write(REG_CTRL, command);
+      job_start_cycle = write_accept_core_cycle;
+
+      // START has taken effect before its response, so a job that cannot be over yet reads busy
+      if (job_rows >= 64 && job_rows <= 32'h1000_0000 && !command[1]) begin
+        reg_read(REG_STATUS, status);
+        if (status[3:0] != 4'b0001)
+          fail($sformatf("STATUS reads %h just after the START response of a job of %0d rows", status, job_rows));
+      end
+    endtask
+
+    static function automatic string stuck_report(longint timeout_cycles);
+      string report;
+      report = $sformatf("job of %0d rows not ended after %0d cycles or quiet for 60,000: %0d fetches and %0d writes, ",
+                         job_rows, timeout_cycles, fetch_total, write_total);
+      return {report, $sformatf("last at cycle %0d, %0d fetches owed beats, desc_valid %b wr_valid %b tvalid %b tready %b",
+                                last_activity_cycle, fetch_count_q.size(), desc_valid, wr_valid, s_axis_tvalid,
+                                s_axis_tready)};
+    endfunction
+
+    // waits for BUSY to fall, by irq or by polling STATUS
+    static task automatic wait_job_end(input longint timeout_cycles, input bit use_irq, output logic [31:0] status);
+      longint limit;
+      limit = core_cycle + timeout_cycles;
+      status = 0;
+      if (use_irq && shadow_enable) begin
+        while (!irq && core_cycle < limit && core_cycle - last_activity_cycle <= 60000)
+          cfg_step();
+        if (!irq)
+          fail(stuck_report(timeout_cycles));
+        reg_read(REG_STATUS, status);
+        if (irq && status[0])
+          fail($sformatf("irq high while STATUS reads %h", status));
+        return;
+      end
+      forever begin
+        reg_read(REG_STATUS, status);
+        if (!status[0])
+          break;
+        if (core_cycle >= limit || core_cycle - last_activity_cycle > 60000) begin
+          fail(stuck_report(timeout_cycles));
+          return;
+        end
+        if (!shadow_enable)
+          cfg_step(random_range(RNG_TEST, 0, 30));
+      end
+      // irq at most 4 clk_cfg cycles after BUSY falls
+      if (shadow_enable) begin
+        @(posedge clk_cfg);
+        for (int c = 0; c < 4 && !irq; c++)
+          @(posedge clk_cfg);
+        if (!irq)
+          fail("irq not raised within 4 clk_cfg cycles of BUSY falling");
+        #(drive_delay);
+      end
+    endtask
+
+    // STATUS has been read with BUSY 0: the ports must be idle, then the result, counters and interrupt are checked
+    static task automatic check_job_end(input logic [31:0] status, input logic [2:0] expected_end, input bit tlast_error = 0,
+                                         input int clear_pending = 2);
+      logic [31:0] value;
+      longint end_cycle;
+      end_cycle = read_data_core_cycle;
+
+      // a job that never ends is stopped by a core reset so that the run can go on
+      if (status[0]) begin
+        fail($sformatf("job of %0d rows still busy, STATUS %h; core reset applied", job_rows, status));
+        job_armed = 0;
+        abort_guard = 0;
+        pulse_reset(1, 0, 16);
+        cfg_step(2);
+        return;
+      end
+      if (status[3:1] != expected_end)
+        fail($sformatf("job of %0d rows on %0d columns ended with END %0d, expected %0d", job_rows, job_columns,
+                       status[3:1], expected_end));
+      if (status[4] != tlast_error)
+        fail($sformatf("TLAST_ERROR %b, expected %b", status[4], tlast_error));
+      if (status[31:5] != 0)
+        fail($sformatf("STATUS %h has unnamed bits set", status));
+      if (fetch_count_q.size() != 0)
+        fail($sformatf("BUSY fell with %0d fetches still owed beats", fetch_count_q.size()));
+      if (desc_valid || wr_valid)
+        fail($sformatf("BUSY fell with desc_valid %b wr_valid %b", desc_valid, wr_valid));
+      job_armed = 0;
+      abort_guard = 0;
+
+      if (expected_end == END_SORTED && status[3:1] == END_SORTED && job_tracking)
+        check_result();
+      if (expected_end == END_BAD_ROWS && (fetch_total != 0 || write_total != 0))
+        fail($sformatf("BAD_ROWS job issued %0d fetches and %0d writes", fetch_total, write_total));
+      if (expected_end == END_SORTED && job_rows == 0 && (fetch_total != 0 || write_total != 0))
+        fail($sformatf("job of no rows issued %0d fetches and %0d writes", fetch_total, write_total));
+      if (expected_end == END_SORTED && job_rows == 1 && (fetch_total != 1 || write_total != 1))
+        fail($sformatf("job of one row issued %0d fetches and %0d writes", fetch_total, write_total));
+
+      // counters
+      reg_read(REG_CYCLES, value);
+      last_job_cycles = value;
+      if (value > end_cycle - job_start_cycle)
+        fail($sformatf("CYCLES %0d, more than the %0d cycles from START to the end", value, end_cycle - job_start_cycle));
+      if (first_descriptor_cycle >= 0 && value < last_activity_cycle - first_descriptor_cycle)
+        fail($sformatf("CYCLES %0d, fewer than the %0d cycles of port activity", value,
+                       last_activity_cycle - first_descriptor_cycle));
+      reg_read(REG_PASSES, value);
+      if (expected_end == END_SORTED && value != histogram_fetches)
+        fail($sformatf("PASSES %0d, %0d histogram fetches seen", value, histogram_fetches));
+      reg_read(REG_SORTER_GROUPS, value);
+      if (expected_end == END_SORTED && value != sorter_fetches)
+        fail($sformatf("SORTER_GROUPS %0d, %0d sorter fetches seen", value, sorter_fetches));
+      reg_read(REG_STACK_PEAK, value);
+      if (value > STACK_ENTRIES || value[31:11] != 0)
+        fail($sformatf("STACK_PEAK %0d", value));
+      if (expected_end == END_OVERFLOW && value != STACK_ENTRIES)
+        fail($sformatf("STACK_PEAK %0d after an overflow", value));
+      if (expected_end != END_BAD_ROWS && job_rows >= 1 && value == 0)
+        fail($sformatf("STACK_PEAK 0 after a job of %0d rows", job_rows));
+
+      // interrupt
+      reg_read(REG_IRQ, value);
+      if (value != {30'b0, 1'b1, shadow_enable})
+        fail($sformatf("IRQ reads %h after the end, expected PENDING 1 and ENABLE %b", value, shadow_enable));
+      if (irq != shadow_enable)
+        fail($sformatf("irq %b with PENDING 1 and ENABLE %b", irq, shadow_enable));
+      if (clear_pending == 1 || (clear_pending == 2 && random_percent(RNG_TEST, 75))) begin
+        reg_write(REG_IRQ, {30'b0, 1'b1, shadow_enable});
+        cfg_step();
+        if (irq)
+          fail("irq high after PENDING was cleared");
+        reg_check(REG_IRQ, {31'b0, shadow_enable}, "PENDING cleared");
+      end
+    endtask
+
+    static task automatic finish_job(input logic [2:0] expected_end, input bit tlast_error = 0);
+      logic [31:0] status;
+      longint timeout;
+      timeout = 200000 + 100 * longint'(job_rows) * (wr_ready_mode == 2 ? 20 : 1);
+      wait_job_end(timeout, random_percent(RNG_TEST, 50), status);
+      check_job_end(status, expected_end, tlast_error);
+    endtask
+
+    static task automatic run_job(input longint unsigned rows, input int columns, input logic [2:0] expected_end = END_SORTED);
+      configure_job(rows, columns);
+      if (random_percent(RNG_TEST, 30))
+        reg_write(REG_IRQ, {31'b0, !shadow_enable});
+      issue_start();
+      finish_job(expected_end);
+    endtask
+
+    static task automatic run_random_job(input longint unsigned rows, input int columns);
+      random_keys(columns, rows);
+      run_job(rows, columns);
+    endtask
+
+    static task automatic wait_until_cycle(input longint deadline);
+      while (core_cycle < deadline)
+        core_step();
+    endtask
+
+    static task automatic check_reset_values(input string what, input bit control_reset);
+      logic [31:0] value;
+      if (control_reset)
+        foreach (REGISTER_OFFSETS[i])
+          if (REGISTER_OFFSETS[i] != REG_ID && REGISTER_OFFSETS[i] < REG_CYCLES && REGISTER_OFFSETS[i] != REG_STATUS &&
+              REGISTER_OFFSETS[i] != REG_IRQ)
+            reg_check(REGISTER_OFFSETS[i], 0, what);
+      reg_check(REG_ID, ID_VALUE, what);
+      reg_check(REG_STATUS, 0, what);
+      reg_check(REG_IRQ, {31'b0, shadow_enable}, what);
+      reg_check(REG_CYCLES, 0, what);
+      reg_check(REG_PASSES, 0, what);
+      reg_check(REG_SORTER_GROUPS, 0, what);
+      reg_check(REG_STACK_PEAK, 0, what);
+      check_control_registers(what);
+    endtask
+
+    static task automatic abort_now(input logic [31:0] command = 32'h2);
+      abort_expect_response = 1;
+      reg_write(REG_CTRL, command);
+    endtask
+
+    // waits for the END of a job whose STATUS may already be known
+    static task automatic finish_from_status(input logic [31:0] status, input logic [2:0] expected_end);
+      if (status[0])
+        wait_job_end(400000, 0, status);
+      check_job_end(status, expected_end);
+    endtask
+
+    static task automatic directed_keys(int columns, int style);
+      clear_keys();
+      case (style)
+        0: for (int c = 0; c < columns; c++)
+             set_key_random(c, 32'hFFFF_FFFF);
+        1: for (int c = 0; c < columns; c++)
+             set_key_random(c, (c == columns - 1) ? 32'hFFFF_FFFF : 32'h0100_0001);
+        2: for (int c = 0; c < columns; c++)
+             set_key(c, 32'h1234_5678 + c, 0, 1, 0, 0);
+        default: for (int c = 0; c < columns; c++)
+             random_key_column(c, 64);
+      endcase
+    endtask
+
+    static task automatic test_directed();
+      int unsigned sizes [] = '{0, 1, 2, DEPTH, DEPTH + 1, 17, 3, 4, 5, DEPTH - 1, 2 * DEPTH + 1, 64, 100, 300};
+      check_reset_values("after reset", 1);
+      for (int round = 0; round < 2; round++) begin
+        if (round == 0)
+          set_models(0, 100, 1, 1, 0, 100, 0);
+        else
+          set_models(30, 60, 0, 20, 1, 50, 1);
+        foreach (sizes[s])
+          for (int columns = 1; columns <= 4; columns++) begin
+            directed_keys(columns, (columns + s + round) % 4);
+            run_job(sizes[s], columns);
+          end
+      end
+
+      // mismatched tlast, early and late
+      set_models(0, 100, 1, 1, 0, 100, 0);
+      random_keys(2, 40);
+      configure_job(40, 2);
+      tlast_flip_beat = beats_presented + 2;
+      issue_start();
+      finish_job(END_SORTED, 1);
+      random_keys(1, 70);
+      configure_job(70, 1);
+      tlast_flip_beat = beats_presented + 17;
+      issue_start();
+      finish_job(END_SORTED, 1);
+      tlast_flip_beat = -1;
+      run_random_job(70, 3);
+
+      // rows beyond 2^28
+      configure_job(32'h1000_0001, 1);
+      issue_start();
+      finish_job(END_BAD_ROWS);
+      configure_job(32'h1FFF_FFFF, 4);
+      issue_start();
+      finish_job(END_BAD_ROWS);
+      run_random_job(DEPTH + 1, 1);
+    endtask
+
+    static task automatic test_random();
+      int jobs;
+      int unsigned rows;
+      longint budget;
+      if (!$value$plusargs("budget=%d", budget))
+        budget = 450_000;
+      check_reset_values("after reset", 1);
+
+      // all keys equal, and every digit in one bucket
+      random_models();
+      clear_keys();
+      set_key(0, random32(RNG_KEYS), 0, 1, 0, 0);
+      run_job(300, 1);
+      clear_keys();
+      for (int c = 0; c < 3; c++)
+        set_key(c, random32(RNG_KEYS), 0, 1, 0, 0);
+      run_job(200, 3);
+      random_models();
+      clear_keys();
+      set_key(0, random32(RNG_KEYS) & 32'hFFFF_FF00, 0, 1, 0, 32'hFF);
+      run_job(700, 1);
+      clear_keys();
+      set_key(0, random32(RNG_KEYS) & 32'hFFFF_FFF0, 0, 1, 0, 32'h3);
+      set_key(1, random32(RNG_KEYS) & 32'hFF00_FFFF, 0, 1, 0, 32'h0003_0000);
+      set_key_random(2, 32'hFFFF_FFFF);
+      run_job(400, 3);
+      clear_keys();
+      set_key(0, random32(RNG_KEYS) & 32'h00FF_FFFF, 0, 1, 0, 32'hFF00_0000);
+      run_job(900, 1);
+
+      jobs = 0;
+      while (core_cycle < budget && jobs < 400) begin
+        random_models();
+        case (random_range(RNG_TEST, 0, 9))
+          0, 1, 2, 3: rows = random_range(RNG_TEST, 0, 2 * DEPTH);
+          4, 5, 6: rows = random_range(RNG_TEST, 2 * DEPTH, 600);
+          default: rows = random_range(RNG_TEST, 600, 5000);
+        endcase
+        run_random_job(rows, random_range(RNG_TEST, 1, 4));
+        jobs++;
+      end
+      $display("random: %0d jobs", jobs + 5);
+    endtask
+
+    static task automatic test_stalls();
+      set_models(0, 100, 1, 4, 2, 100, 1);
+      for (int j = 0; j < 6; j++) begin
+        int unsigned rows;
+        int columns;
+        rows = random_range(RNG_TEST, 150, 900);
+        columns = random_range(RNG_TEST, 2, 3);
+        clear_keys();
+        set_key_random(0, (j % 2 == 0) ? 32'h0303_0303 : sparse_mask(random_range(RNG_TEST, 4, 8)));
+        set_key_random(1, 32'h0000_0003 << (8 * random_range(RNG_TEST, 0, 3)));
+        set_key_random(2, 32'hFFFF_FFFF);
+        run_job(rows, columns);
+      end
+      // short low stretches with the stream gapped as well
+      wr_low_min = 20;
+      wr_low_max = 300;
+      set_models(20, 70, 0, 12, 2, 100, 1);
+      for (int j = 0; j < 4; j++) begin
+        clear_keys();
+        set_key_random(0, 32'h0101_0303);
+        set_key_random(1, 32'h0000_0103);
+        set_key_random(2, 32'hFFFF_FFFF);
+        run_job(random_range(RNG_TEST, 300, 1200), 3);
+      end
+    endtask
+
+    static task automatic test_groups();
+      int unsigned rows;
+      // four consecutive groups of exactly 4,096, each splitting into sorter groups of 16
+      rows = 16384;
+      use_key_table(rows);
+      for (int unsigned r = 0; r < rows; r++) begin
+        key_table[r * 4] = {6'b0, 2'(r % 4), 8'((r / 4) % 256), 16'(mix(r, 32'h7E57))};
+        key_table[r * 4 + 1] = mix(r, 32'h1111);
+      end
+      set_models(0, 100, 1, 2, 0, 100, 0);
+      measure_passes = 1;
+      run_job(rows, 1);
+      measure_passes = 0;
+      set_models(3, 100, 1, 6, 1, 85, 1);
+      run_job(rows, 2);
+
+      // periodic keys, key = row index mod 256
+      clear_keys();
+      set_key(0, 0, 1, 1, 256, 0);
+      set_models(0, 100, 1, 2, 0, 100, 0);
+      measure_passes = 1;
+      run_job(8192, 1);
+      measure_passes = 0;
+      set_key_random(1, 32'hFFFF_FFFF);
+      set_models(0, 100, 1, 2, 1, 90, 1);
+      run_job(4096, 2);
+
+      // keys already sorted, then reversed
+      clear_keys();
+      set_key(0, 0, 1, 1, 0, 0);
+      set_models(0, 100, 1, 2, 0, 100, 0);
+      measure_passes = 1;
+      run_job(6000, 1);
+      clear_keys();
+      set_key(0, 32'd5999, 32'hFFFF_FFFF, 1, 0, 0);
+      run_job(6000, 1);
+      measure_passes = 0;
+      $display("groups: %0d fetches of 4,096 or more at full rate, %0d bytes in %0d cycles", pass_count, pass_bytes,
+               pass_cycles);
+    endtask
+
+    // chain keys: a group at level L splits on digit L into 255 side groups of DEPTH + 1 rows and one group of the
+    // next level in bucket 0, whose child is popped first. Side groups above DEPTH wait for the single radix path,
+    // which the chain keeps busy, so no sorter drains them. After four levels 1,020 groups wait under the fifth,
+    // whose 256 pushes find the 1,024 entries full.
+    static function automatic int unsigned build_chain_keys(int levels);
+      int unsigned rows;
+      int unsigned row;
+      logic [39:0] key;
+      rows = 256 * 2 + (levels - 1) * 255 * (DEPTH + 1);
+      use_key_table(rows);
+      row = 0;
+      for (int level = 0; level < levels; level++)
+        for (int bucket = (level < levels - 1) ? 1 : 0; bucket < 256; bucket++)
+          for (int m = 0; m < ((level == levels - 1) ? 2 : DEPTH + 1); m++) begin
+            key = 0;
+            key[39 - 8 * level -: 8] = 8'(bucket);
+            if (level + 1 <= 4)
+              key[31 - 8 * level -: 8] = 8'(m);
+            if (level + 2 <= 4)
+              key[23 - 8 * level -: 8] = 8'(mix(row, 32'h77));
+            key_table[row * 4] = key[39:8];
+            key_table[row * 4 + 1] = {key[7:0], 24'(mix(row, 32'h51DE))};
+            row++;
+          end
+      if (row != rows)
+        fail($sformatf("chain keys: %0d rows built, %0d planned", row, rows));
+      return rows;
+    endfunction
+
+    static task automatic test_overflow();
+      int unsigned rows;
+      set_models(0, 100, 1, 2, 1, 90, 1);
+      rows = build_chain_keys(5);
+      $display("overflow: %0d rows", rows);
+      run_job(rows, 2, END_OVERFLOW);
+      run_random_job(3000, 2);
+      set_models(10, 80, 0, 10, 2, 100, 1);
+      wr_low_min = 50;
+      wr_low_max = 400;
+      rows = build_chain_keys(5);
+      run_job(rows, 2, END_OVERFLOW);
+      set_models(0, 100, 1, 2, 1, 90, 1);
+      run_random_job(1500, 3);
+    endtask
+
+    static task automatic test_abort();
+      longint deadline;
+
+      // in the histogram pass
+      set_models(0, 100, 1, 2, 1, 90, 1);
+      clear_keys();
+      configure_job(20000, 1);
+      issue_start();
+      deadline = core_cycle + 100000;
+      while (beats_total < 1500 && core_cycle < deadline)
+        core_step();
+      if (radix_fetches_done != 0 || fetch_total != 1)
+        fail("abort in the histogram: the first pass is already over");
+      abort_now();
+      finish_job(END_ABORTED);
+      run_random_job(3000, 2);
+
+      // in the scatter pass with spilled beats
+      set_models(0, 100, 1, 2, 0, 100, 0);
+      clear_keys();
+      configure_job(20000, 1);
+      issue_start();
+      deadline = core_cycle + 100000;
+      while (radix_fetches_done < 1 && core_cycle < deadline)
+        core_step();
+      wr_ready_hold = 1;
+      deadline = core_cycle + 100000;
+      while (!(beats_total >= 5000 + 1000 && write_stall_run >= 300) && core_cycle < deadline)
+        core_step();
+      if (write_stall_run < 300)
+        fail($sformatf("abort in the scatter: writes are not stalled after %0d beats", beats_total));
+      abort_now();
+      core_step(random_range(RNG_TEST, 1, 20));
+      wr_ready_hold = 0;
+      finish_job(END_ABORTED);
+      run_random_job(3000, 2);
+
+      // during the flush that follows a scatter, under the next histogram
+      set_models(0, 100, 1, 2, 1, 50, 1);
+      clear_keys();
+      set_key_random(0, 32'h07FF_FFFF);
+      configure_job(20000, 1);
+      issue_start();
+      deadline = core_cycle + 200000;
+      while (!(radix_fetches_done >= 2 && fetch_total >= 3 && core_cycle - last_write_cycle < 3) && core_cycle < deadline)
+        core_step();
+      if (!(radix_fetches_done >= 2 && fetch_total >= 3))
+        fail("abort in the flush: the next histogram did not start");
+      abort_now();
+      finish_job(END_ABORTED);
+      run_random_job(2500, 1);
+
+      // with sorters busy
+      set_models(0, 100, 1, 2, 2, 100, 1);
+      wr_low_min = 30;
+      wr_low_max = 200;
+      clear_keys();
+      configure_job(3000, 1);
+      issue_start();
+      deadline = core_cycle + 200000;
+      while (!(sorter_fetches >= 8 && wr_valid && !wr_ready) && core_cycle < deadline)
+        core_step();
+      if (sorter_fetches < 8)
+        fail($sformatf("abort with sorters busy: %0d sorter groups fetched, %0d fetches, %0d writes", sorter_fetches,
+                       fetch_total, write_total));
+      abort_now();
+      finish_job(END_ABORTED);
+      set_models(10, 80, 0, 8, 1, 70, 1);
+      run_random_job(2000, 3);
+
+      // START and ABORT together act as ABORT while busy and as START while idle
+      set_models(0, 100, 1, 2, 1, 80, 1);
+      random_keys(2, 4000);
+      configure_job(4000, 2);
+      issue_start();
+      core_step(300);
+      abort_now(32'h3);
+      finish_job(END_ABORTED);
+      random_keys(2, 500);
+      configure_job(500, 2);
+      issue_start(32'h3);
+      finish_job(END_SORTED);
+    endtask
+
+    // core or control reset in the middle of a job, with a read or write presented as the reset ends
+    static task automatic reset_in_job(input bit core, input bit control, input int unsigned rows);
+      logic [31:0] value;
+      logic [31:0] status;
+      bit completed;
+      random_keys(2, rows);
+      configure_job(rows, 2);
+      reg_write(REG_IRQ, 1);
+      issue_start();
+      while (write_total < 50 && core_cycle < job_start_cycle + 100000)
+        core_step();
+      core_step(random_range(RNG_TEST, 0, 40));
+      fork
+        if (core && !control)
+          pulse_reset(1, 0, 16);
+        else if (control && !core)
+          pulse_control_reset(8);
+        else
+          pulse_reset(1, 1, 16);
+        begin
+          bit random_timing;
+          longint presented;
+          @(negedge (core ? rst_core_n : rst_cfg_n));
+          @(posedge (core ? rst_core_n : rst_cfg_n));
+          random_timing = axil_random;
+          axil_random = 0;
+          presented = cfg_cycle;
+          if (control)
+            axil_write_raw(REG_IRQ, 32'h1, 4'hF, completed);
+          else
+            axil_read_raw(REG_ROWS, value, completed);
+          axil_random = random_timing;
+          if (!completed)
+            fail("request presented in the first cycle after reset was not taken");
+          else if ((control ? write_accept_cfg_cycle : read_accept_cfg_cycle) > presented + 5)
+            fail($sformatf("request presented in the first cycle after reset taken %0d cycles later",
+                           (control ? write_accept_cfg_cycle : read_accept_cfg_cycle) - presented));
+          if (!control && value != shadow_rows)
+            fail($sformatf("ROWS reads %h just after a core reset, expected %h", value, shadow_rows));
+        end
+      join
+      cfg_step(2);
+      if (core) begin
+        job_armed = 0;
+        check_reset_values(core && control ? "after both resets" : "after a core reset", control);
+        core_step(100);
+        random_models();
+        run_random_job(random_range(RNG_TEST, 100, 3000), random_range(RNG_TEST, 1, 4));
+      end else begin
+        check_control_registers("after a control reset");
+        reg_check(REG_ROWS, shadow_rows, "after a control reset");
+        wait_job_end(400000, 0, status);
+        check_job_end(status, END_SORTED);
+      end
+    endtask
+
+    // a control reset must not turn the command toggles it clears into commands
+    static task automatic control_reset_parity(input int parity);
+      logic [31:0] status;
+      random_keys(1, 200);
+      run_job(200, 1);
+      reg_read(REG_STATUS, status);
+      if ((start_commands % 2) != parity) begin
+        configure_job(0, 1);
+        issue_start();
+        finish_job(END_SORTED);
+      end
+      if ((abort_commands % 2) != parity)
+        reg_write(REG_CTRL, 32'h2);
+      if ((clear_commands % 2) != parity)
+        reg_write(REG_IRQ, {30'b0, 1'b1, shadow_enable});
+      if ((clear_commands % 2) != parity)
+        reg_write(REG_IRQ, {30'b0, 1'b1, shadow_enable});
+      reg_read(REG_STATUS, status);
+      pulse_control_reset(8);
+      cfg_step(4);
+      core_step(200);
+      reg_check(REG_STATUS, status, "STATUS after an idle control reset");
+      check_control_registers("after an idle control reset");
+
+      // and a running job is neither aborted nor restarted
+      if ((abort_commands % 2) != parity)
+        reg_write(REG_CTRL, 32'h2);
+      random_keys(2, 2000);
+      configure_job(2000, 2);
+      issue_start();
+      core_step(random_range(RNG_TEST, 50, 600));
+      pulse_control_reset(8);
+      wait_job_end(400000, 0, status);
+      check_job_end(status, END_SORTED);
+    endtask
+
+    static task automatic test_reset();
+      check_reset_values("after reset", 1);
+      set_models(10, 80, 1, 6, 1, 70, 1);
+      reset_in_job(1, 0, 3000);
+      reset_in_job(0, 1, 3000);
+      reset_in_job(1, 1, 3000);
+      set_models(0, 100, 1, 2, 2, 100, 0);
+      wr_low_min = 40;
+      wr_low_max = 300;
+      reset_in_job(1, 0, 2000);
+      reset_in_job(0, 1, 2000);
+      reset_in_job(1, 1, 2000);
+      control_reset_parity(1);
+      control_reset_parity(0);
+
+      // resets at random moments of random jobs
+      for (int r = 0; r < 6; r++) begin
+        int kind;
+        logic [31:0] status;
+        random_models();
+        random_keys(random_range(RNG_TEST, 1, 3), 3000);
+        configure_job(random_range(RNG_TEST, 20, 3000), random_range(RNG_TEST, 1, 3));
+        reg_write(REG_IRQ, random_range(RNG_TEST, 0, 1));
+        issue_start();
+        core_step(random_range(RNG_TEST, 1, 3000));
+        kind = random_range(RNG_TEST, 0, 2);
+        if (kind == 0)
+          pulse_reset(1, 0, random_range(RNG_TEST, 16, 40));
+        else if (kind == 1)
+          pulse_control_reset(random_range(RNG_TEST, 8, 20));
+        else
+          pulse_reset(1, 1, random_range(RNG_TEST, 16, 40));
+        cfg_step(2);
+        if (kind == 1) begin
+          wait_job_end(400000, 0, status);
+          check_job_end(status, END_SORTED);
+        end else begin
+          job_armed = 0;
+          check_reset_values("after a reset in a random job", kind == 2);
+        end
+      end
+      random_models();
+      run_random_job(1000, 2);
+    endtask
+
+    // reset falling a given number of clk_core cycles after a write or read of the sweep is presented
+    static task automatic sweep_reset_fall(input bit core, input bit control, input int offset, output longint fall_cycle,
+                                    output longint rise_cycle);
+      core_step(offset);
+      #(period_ns * 0.25);
+      fall_cycle = core_cycle;
+      if (core)
+        master_rst_core_n = 0;
+        -> drive_inputs;
+      if (control)
+        master_rst_cfg_n = 0;
+        -> drive_inputs;
+      repeat (16) @(posedge clk_core);
+      #(period_ns * 0.3);
+      rise_cycle = core_cycle;
+      master_rst_core_n = 1;
+      master_rst_cfg_n = 1;
+      -> drive_inputs;
+    endtask
+
+    static task automatic test_reset_sweep();
+      logic [31:0] status;
+      logic [31:0] value;
+      bit completed;
+      longint fall_cycle;
+      longint rise_cycle;
+      set_models(0, 100, 1, 1, 0, 100, 0);
+      reg_write(REG_IRQ, 1);
+
+      // core reset swept over a START write
+      for (int offset = 0; offset < 26; offset++) begin
+        random_keys(1, 80);
+        configure_job(80, 1);
+        arm_job();
+        write_accept_core_cycle = -1;
+        write_response_core_cycle = -1;
+        fork
+          begin
+            core_step(6);
+            axil_write_raw(REG_CTRL, 32'h1, 4'hF, completed);
+            job_start_cycle = write_accept_core_cycle;
+          end
+          sweep_reset_fall(1, 0, offset, fall_cycle, rise_cycle);
+        join
+        if (!completed)
+          fail($sformatf("START write lost with a core reset %0d cycles into it", offset - 6));
+        cfg_step(2);
+        reg_read(REG_STATUS, status);
+        if (write_response_core_cycle >= 0 && write_response_core_cycle < fall_cycle) begin
+          if (status != 0)
+            fail($sformatf("STATUS %h after a core reset that followed the START response", status));
+          job_armed = 0;
+        end else if (write_accept_core_cycle > rise_cycle) begin
+          if (!status[0] && status[3:1] != END_SORTED)
+            fail($sformatf("START accepted after a core reset did not start a job, STATUS %h", status));
+          finish_from_status(status, END_SORTED);
+        end else if (status[0] || status[3:1] == END_SORTED) begin
+          finish_from_status(status, END_SORTED);
+        end else begin
+          if (status != 0)
+            fail($sformatf("STATUS %h after a core reset during a START", status));
+          job_armed = 0;
+        end
+        core_step(20);
+      end
+
+      // core reset swept over a STATUS read during a job
+      for (int offset = 0; offset < 20; offset++) begin
+        random_keys(1, 3000);
+        configure_job(3000, 1);
+        issue_start();
+        core_step(60);
+        fork
+          begin
+            core_step(6);
+            axil_read_raw(REG_STATUS, value, completed);
+          end
+          sweep_reset_fall(1, 0, offset, fall_cycle, rise_cycle);
+        join
+        if (!completed)
+          fail($sformatf("STATUS read lost with a core reset %0d cycles into it", offset - 6));
+        else if (value != 32'h1 && value != 32'h0)
+          fail($sformatf("STATUS read across a core reset returned %h", value));
+        job_armed = 0;
+        cfg_step(2);
+        reg_check(REG_STATUS, 0, "STATUS after a core reset");
+        core_step(20);
+      end
+
+      // control reset swept over a START write
+      for (int offset = 0; offset < 26; offset++) begin
+        random_keys(1, 80);
+        configure_job(80, 1);
+        arm_job();
+        write_accept_core_cycle = -1;
+        write_response_core_cycle = -1;
+        fork
+          begin
+            core_step(6);
+            axil_write_raw(REG_CTRL, 32'h1, 4'hF, completed);
+            job_start_cycle = write_accept_core_cycle;
+          end
+          sweep_reset_fall(0, 1, offset, fall_cycle, rise_cycle);
+        join
+        cfg_step(2);
+        core_step(300);
+        reg_read(REG_STATUS, status);
+        if (status[0])
+          wait_job_end(100000, 0, status);
+        if (fetch_total != 0 || (completed && write_response_core_cycle < fall_cycle)) begin
+          if (completed && write_response_core_cycle < fall_cycle && fetch_total == 0)
+            fail("START whose response was returned before a control reset did not start a job");
+          job_start_cycle = (write_accept_core_cycle >= 0) ? write_accept_core_cycle : job_start_cycle;
+          check_job_end(status, END_SORTED);
+        end else
+          job_armed = 0;
+        reg_write(REG_IRQ, 1);
+      end
+
+      // both resets swept over a STATUS read and a START write together
+      for (int offset = 0; offset < 16; offset++) begin
+        random_keys(1, 80);
+        configure_job(80, 1);
+        arm_job();
+        fork
+          begin
+            core_step(6);
+            axil_write_raw(REG_CTRL, 32'h1, 4'hF, completed);
+          end
+          begin
+            core_step(6);
+            axil_read_raw(REG_STATUS, value, completed);
+          end
+          sweep_reset_fall(1, 1, offset, fall_cycle, rise_cycle);
+        join
+        cfg_step(2);
+        job_armed = 0;
+        reg_read(REG_STATUS, status);
+        if (status != 0) begin
+          job_armed = 1;
+          finish_from_status(status, END_SORTED);
+        end
+        reg_write(REG_IRQ, 1);
+      end
+      random_models();
+      run_random_job(2000, 2);
+    endtask
+
+    static task automatic test_axil();
+      logic [31:0] status;
+      logic [31:0] value;
+      logic [31:0] old_value;
+      bit write_done;
+      bit read_done;
+      check_reset_values("after reset", 1);
+      set_models(0, 100, 1, 4, 1, 80, 1);
+
+      // masks of every register
+      foreach (REGISTER_OFFSETS[i]) begin
+        reg_write(REGISTER_OFFSETS[i] == REG_CTRL ? REG_ID : REGISTER_OFFSETS[i], 32'hFFFF_FFFC);
+        check_control_registers("after writing ones");
+      end
+      reg_check(REG_STATUS, 0, "STATUS after writing ones");
+      reg_check(REG_CYCLES, 0, "CYCLES after writing ones");
+      for (int r = 0; r < 20; r++) begin
+        logic [11:0] address;
+        address = REGISTER_OFFSETS[random_range(RNG_TEST, 4, 11)];
+        reg_write(address | 12'(random_range(RNG_TEST, 0, 3)), random32(RNG_TEST), 4'(random_range(RNG_TEST, 0, 15)));
+        check_control_registers("after a random write");
+      end
+
+      // unmapped offsets
+      for (int r = 0; r < 40; r++) begin
+        logic [11:0] address;
+        address = (r < 4) ? 12'h040 + 12'(4 * r) : 12'(random_range(RNG_TEST, 12'h040, 12'hFFF));
+        reg_check(address, 0, "unmapped offset");
+        reg_write(address, random32(RNG_TEST));
+      end
+      check_control_registers("after writes to unmapped offsets");
+      reg_check(REG_STATUS, 0, "STATUS after writes to unmapped offsets");
+
+      // a START in byte 1 only, or with its strobe off, does nothing
+      configure_job(40, 1);
+      reg_write(REG_CTRL, 32'h0000_0100);
+      reg_write(REG_CTRL, 32'h0000_0001, 4'b1110);
+      core_step(100);
+      reg_check(REG_STATUS, 0, "STATUS after CTRL writes without START");
+      if (fetch_total != 0)
+        fail("CTRL write without START fetched");
+
+      // read and write in one cycle on one register
+      axil_random = 0;
+      for (int r = 0; r < 6; r++) begin
+        logic [11:0] address;
+        logic [31:0] data;
+        address = (r % 2 == 0) ? REG_ROWS : REG_B_BASE_LO;
+        data = random32(RNG_TEST);
+        old_value = shadow_read(address);
+        core_step(r);
+        fork
+          axil_write_raw(address, data, 4'hF, write_done);
+          axil_read_raw(address, value, read_done);
+        join
+        if (read_accept_cfg_cycle <= write_accept_cfg_cycle && value != old_value)
+          fail($sformatf("read beside a write of %h returned %h, expected the old %h", address, value, old_value));
+        if (read_accept_cfg_cycle > write_accept_cfg_cycle && value != shadow_read(address))
+          fail($sformatf("read after a write of %h returned %h", address, value));
+        if (r == 0 && read_accept_cfg_cycle != write_accept_cfg_cycle)
+          fail("a read and a write presented together were not accepted in one cycle");
+      end
+
+      // a job with the interrupt disabled, then enabled while pending
+      reg_write(REG_IRQ, 0);
+      random_keys(2, 300);
+      configure_job(300, 2);
+      issue_start();
+      wait_job_end(100000, 0, status);
+      check_job_end(status, END_SORTED, 0, 0);
+      if (irq)
+        fail("irq high with ENABLE 0");
+      reg_write(REG_IRQ, 32'h1);
+      cfg_step(3);
+      if (!irq)
+        fail("irq low after ENABLE was set with PENDING 1");
+      fork
+        axil_write_raw(REG_IRQ, 32'h3, 4'hF, write_done);
+        axil_read_raw(REG_IRQ, value, read_done);
+      join
+      if (read_accept_cfg_cycle <= write_accept_cfg_cycle && value != 32'h3)
+        fail($sformatf("IRQ read beside a PENDING clear returned %h, expected 3", value));
+      cfg_step(3);
+      if (irq)
+        fail("irq high after PENDING was cleared");
+      reg_write(REG_IRQ, 32'h2, 4'h0);
+      reg_check(REG_IRQ, 32'h1, "IRQ after a write with no strobe");
+
+      // ABORT while idle
+      axil_random = 1;
+      reg_read(REG_STATUS, old_value);
+      reg_write(REG_CTRL, 32'h2);
+      core_step(50);
+      reg_check(REG_STATUS, old_value, "STATUS after ABORT while idle");
+      reg_check(REG_IRQ, {31'b0, shadow_enable}, "IRQ after ABORT while idle");
+
+      // START while busy and register writes during a job
+      random_keys(1, 3000);
+      configure_job(3000, 1);
+      issue_start();
+      core_step(200);
+      reg_read(REG_CYCLES, old_value);
+      configure_job(50, 3);
+      reg_write(REG_CTRL, 32'h1);
+      reg_read(REG_CYCLES, value);
+      if (value <= old_value)
+        fail($sformatf("CYCLES did not advance during a job (%0d then %0d)", old_value, value));
+      finish_job(END_SORTED);
+      random_keys(3, 50);
+      issue_start();
+      finish_job(END_SORTED);
+
+      // the largest job size starts, seen on its first descriptor, and a core reset ends it
+      reader_hold = 1;
+      configure_job(32'h1000_0000, 1);
+      issue_start();
+      for (int c = 0; c < 2000 && !desc_valid; c++)
+        core_step();
+      if (!desc_valid || desc_data != 64'h00FF_FFFF_F000_0000)
+        fail($sformatf("first descriptor of a job of 2^28 rows: valid %b data %h", desc_valid, desc_data));
+      pulse_reset(1, 0, 16);
+      reader_hold = 0;
+      job_armed = 0;
+      cfg_step(2);
+      check_reset_values("after a core reset of a job of 2^28 rows", 0);
+      run_random_job(500, 4);
+
+      // scan mode on every clock tree with the reader and writer held in reset, then both resets bring back the slice
+      scan_active = 1;
+      master_rst_core_n = 0;
+      master_rst_cfg_n = 0;
+      -> drive_inputs;
+      core_step(20);
+      master_scan_mode = 1;
+      master_scan_en = 1;
+      master_scan_clock_on = 1;
+      -> drive_inputs;
+      for (int c = 0; c < 40; c++) begin
+        master_scan_in = 8'(random32(RNG_TEST));
+        master_scan_en = (c % 10) != 9;
+        -> drive_inputs;
+        #5;
+      end
+      master_scan_clock_on = 0;
+      master_scan_en = 0;
+      -> drive_inputs;
+      #10;
+      master_scan_mode = 0;
+      -> drive_inputs;
+      core_step(20);
+      master_rst_core_n = 1;
+      master_rst_cfg_n = 1;
+      -> drive_inputs;
+      cfg_step(4);
+      scan_active = 0;
+      job_armed = 0;
+      reset_shadow();
+      check_reset_values("after scan mode and both resets", 1);
+      set_models(10, 80, 0, 8, 1, 70, 1);
+      run_random_job(1500, 2);
+    endtask
+
+    static task automatic test_workload();
+      int unsigned rows;
+      logic [31:0] status;
+      longint mbps;
+      rows = 40960;
+      void'($value$plusargs("rows=%d", rows));
+      set_models(0, 100, 1, 1, 0, 100, 0);
+      measure_passes = 1;
+      clear_keys();
+      set_key_random(0, 32'h07FF_FFFF);
+      configure_job(rows, 1);
+      reg_write(REG_IRQ, 1);
+      issue_start();
+      wait_job_end(4_000_000, 1, status);
+      check_job_end(status, END_SORTED);
+      if (pass_count < 3)
+        fail($sformatf("only %0d fetches of 4,096 or more measured", pass_count));
+      // MB/s at 937.5 ps, 1000 / 0.9375 being 16000 / 15, rounded down
+      mbps = (pass_cycles == 0) ? 0 : pass_bytes * 16000 / (pass_cycles * 15);
+      $display("FIGURE pass_mbps %0d", mbps);
+      $display("FIGURE pass_gap_cycles %0d", pass_gap_max);
+      $display("FIGURE job_mbps %0d", (last_job_cycles == 0) ? 0 : 8 * longint'(rows) * 16000 / (last_job_cycles * 15));
+      $display("FIGURE cycles %0d", last_job_cycles);
+      $display("workload: %0d rows, %0d passes of 4,096 or more over %0d cycles", rows, pass_count, pass_cycles);
+    endtask
+
+  endclass
+
+  initial begin : main
+    string test;
+    int unsigned seed;
+    reset_shadow();
+    for (int b = 0; b < 4; b++)
+      job_base[b] = 0;
+    if (!$value$plusargs("test=%s", test))
+      test = "directed";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($value$plusargs("watchdog_cycles=%d", watchdog_cycles));
+    seed_random(seed);
+    clear_keys();
+    wait (clocks_running);
+    repeat (20) @(posedge clk_core);
+    #(period_ns * 0.3);
+    master_rst_core_n = 1;
+    master_rst_cfg_n = 1;
+    -> drive_inputs;
+    bench::cfg_step(3);
+    case (test)
+      "directed": bench::test_directed();
+      "random": bench::test_random();
+      "stalls": bench::test_stalls();
+      "groups": bench::test_groups();
+      "overflow": bench::test_overflow();
+      "abort": bench::test_abort();
+      "reset": bench::test_reset();
+      "reset_sweep": bench::test_reset_sweep();
+      "axil": bench::test_axil();
+      "workload": bench::test_workload();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    bench::cfg_step(10);
+    bench::finish_run();
+  end
+
+  initial begin : watchdog
+    wait (clocks_running);
+    #1;
+    while (core_cycle < watchdog_cycles)
+      @(posedge clk_core);
+    fail($sformatf("watchdog: run still going after %0d cycles", watchdog_cycles));
+    bench::finish_run();
+  end
+
+endmodule
