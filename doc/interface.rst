@@ -491,9 +491,10 @@ running, and may be released in any cycle.
 
 From the fourth ``clk_core`` rising edge after ``rst_core_n`` falls until the
 second edge after it rises, ``s_axis_tready``, ``desc_valid`` and ``wr_valid``
-are low. From the fourth ``clk_core`` rising edge after either reset falls
+are low. From the fifth ``clk_core`` rising edge after either reset falls
 until the second ``clk_cfg`` rising edge after both are high, every AXI4-Lite
-ready and valid output is low. A request presented in the first cycle after a
+ready and valid output is low. A write or read response owed to the host when
+``rst_core_n`` alone falls is held and delivered after that window. A request presented in the first cycle after a
 reset ends is taken once the ready rises.
 
 The column reader and the writer must be reset with ``rst_core_n``. The slice

@@ -462,9 +462,10 @@ the first stage's setup and two more passing through the stages. The clock
 gates, whose enables include the reset, open in the low phase that follows,
 and every core flop takes the reset at the fourth edge. ``config_regs``
 samples the synchronized core reset at its next ``clk_cfg`` edge, the fourth
-or fifth ``clk_core`` edge, and needs two more ``clk_cfg`` edges to drop a
-toggle in transfer and a write response that waits for the core. The chain
-therefore ends by the ninth ``clk_core`` edge.
+or fifth ``clk_core`` edge, closes its port from then on and clears its
+command toggles. A response owed to the host is held through a core reset
+alone and delivered once the port opens. The chain therefore ends by the
+sixth ``clk_core`` edge.
 
 The synchronized control reset is active from the third ``clk_cfg`` edge, and
 every ``clk_cfg`` flop takes it at the fourth. The core sees it at its next

@@ -364,19 +364,27 @@ Resets
    * - command toggles
      - kept
      - cleared
-   * - transfer in progress, waiting responses, ready pulses
+   * - ready pulses
      - cleared
      - cleared
+   * - waiting responses
+     - cleared
+     - held, and hidden until the port opens
 
-While either reset is high, every ready and valid output is forced low and no
-write is taken. A response waiting when a reset rises is dropped.
-``core_reset`` is a level of the ``clk_core`` domain and can rise in the
-middle of a ``clk_cfg`` cycle. The outputs follow it at once, and the state is
-cleared at the next ``clk_cfg`` edge. A write whose ready cycle is cut short
-by a rising reset has already taken effect, so the fields that the reset
-leaves hold the new value although the handshake did not complete. The first
-request after the resets is taken at the first ``clk_cfg`` edge at which both
-are low.
+``config_regs`` registers the synchronized core reset on ``clk_cfg``
+(``core_reset_seen``) and closes the port while that copy or its own reset is
+high. Every ready and valid output is then forced low and no transfer is
+taken, and every output comes from a ``clk_cfg`` register. A core reset alone
+does not reset the slave, so a response already owed to the master is held and
+appears when the port opens again. A ready pulse hidden by the closing port
+took no handshake and leaves no response, so the master repeats the transfer.
+The register write behind it has already taken effect and is written again
+with the same value. A command toggle is cleared by the core reset, so a
+repeated START is not issued twice. ``core_reset_seen`` also holds the
+clock gate of ``config_regs`` open, because the gate would otherwise close
+with the port still marked closed. A control reset drops the slave's state
+with the master's. The first request after the resets is taken at the first
+``clk_cfg`` edge at which both copies are low.
 
 Clock gating
 ~~~~~~~~~~~~
