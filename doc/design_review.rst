@@ -49,7 +49,7 @@ check that covers it.
        a parked beat had no address without a pointer read.
      - high
      - A spill store in the four slot-3 macros behind a 16-entry flop FIFO,
-       spilling above 4 and refilling below 3, 192 rows, with each spilled
+       spilling above 4 and refilling below 3, 176 rows, with each spilled
        beat's address and mask in flops.
      - the queue model on 4,096, 64K and 1M elements (``model/run_all.py``);
        ``+test=workload`` against 34,100 MB/s; ``+test=abort`` (scatter with

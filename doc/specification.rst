@@ -40,8 +40,9 @@ A popped group goes one of two ways.
    * - above ``DEPTH``
      - a histogram pass and, unless skipped, a scatter pass on the radix path
 
-``DEPTH`` is the depth of each insertion sorter, 16 at the first synthesis,
-then set within 12 to 24 from the cell count. The scheduler pops the top
+``DEPTH`` is the depth of each insertion sorter. It was 16 at the first
+synthesis and is 12, the smallest accepted depth, because the cell count of
+that synthesis was far above the estimate. The scheduler pops the top
 group only when the resource that it needs is free and every write into its
 range has been accepted (see Write ordering). It never looks past the top.
 
@@ -270,11 +271,12 @@ lines. ``beat_queue`` absorbs it in a flop FIFO and a spill store.
      - FIFO occupancy at the start of the cycle, spill store not full
    * - refill
      - below 3
-     - spill store not empty, data enters the FIFO one cycle later
+     - spill store not empty, the read beat goes from the slot-3 macros
+       straight to the write port, ahead of the FIFO head
    * - spill rows
-     - 192
-     - rows 0 to 191 of the four slot-3 macros, 64 bits in each, with each
-       row's address and mask in a flop FIFO
+     - 176
+     - rows 0 to 175 of the four slot-3 macros, 64 bits in each, with each
+       row's address and mask in flops
    * - radix path advance
      - at most 12
      - FIFO occupancy plus a refill in flight at the end of the previous
@@ -298,7 +300,9 @@ walk.
 
 The open lines are flushed as masked beats during that next histogram pass,
 one beat a cycle, walking the buckets in the order in which their children
-are popped, which is ascending bucket order. The next scatter pass starts only
+are popped, which is ascending bucket order. The walk marks every slot-3 row
+that received an open line in some lane, and the flush reads only the marked
+rows. The next scatter pass starts only
 after the flush has ended. After a pass of 4,096 uniform keys the flush is
 about 750 beats, and about 750 whatever the group size, because each lane's
 region of each bucket leaves one partial last line three times in four. A
@@ -343,12 +347,14 @@ only when every write into the fetched range has been accepted, and it gets
 this from the pop rule.
 
 A pass watermark covers a scatter pass from the push of its children until
-the end of its flush. Until the flush begins, the watermark is the pass's
-start index. During the flush it is the end index of the last bucket whose
-flush beats have all been accepted. The full-line beats of the pass have all
-been accepted before the flush begins, because the flush follows the spill
-drain. A popped group that overlaps the pass's range must end at or below the
-watermark. Because a scatter starts only after the previous flush, at most two
+the end of its flush. It is the line of the last flush beat accepted on the
+write port, and zero from the start of the scatter pass until the first one.
+The full-line beats of the pass have all been accepted before the flush
+begins, because the flush follows the spill drain, and flush beats are
+accepted in nondecreasing line order, so every write of the pass into a line
+below the watermark has been accepted. A popped group that starts inside the
+pass's range is popped only when its last line is below the watermark, or
+once the flush has ended. Because a scatter starts only after the previous flush, at most two
 passes are tracked at once, one flushing and the next one between its prefix
 sum and its flush.
 
@@ -637,13 +643,20 @@ indices 0, 1 and 3 and for several seeds.
      - 18.99%
      - 126
 
+The spill rows are set by the slice, not by the model. In the testbench's
+groups run a 4,096-element child whose scattered digit repeats every 256
+indices used up to 162 rows, and with 128 rows two such passes stalled 22 and
+8 cycles. The model leaves out the sorter beats that share the port and sends
+a refill through the FIFO, which may account for the difference. 176 rows
+leave 14 over that peak.
+
 The peak FIFO occupancy was 12 and the largest spill drain 149 cycles. After
 a uniform pass of 4,096 the flush is at most 772 beats, which a following
 histogram pass of 2,576 elements or more covers.
 
 The stated pass rate holds for these keys, not for every key. The backlog of
 a scatter pass is bounded by the total fill of the 1,024 open lines, at most
-768 beats, while the spill store holds 192. Keys that fill every lane's line
+768 beats, while the spill store holds 176. Keys that fill every lane's line
 of every bucket in step empty them together and stall the pass.
 
 .. list-table::

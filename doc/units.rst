@@ -35,7 +35,7 @@ the lane and the slot, so that the floorplan can find them by name.
      - descriptor stack, entry i in bank i mod 4
    * - ``u_sorter0`` to ``u_sorter3``
      - ``insertion_sorter``
-     - groups of 1 to ``DEPTH`` elements, ``DEPTH`` = 16
+     - groups of 1 to ``DEPTH`` elements, ``DEPTH`` = 12
    * - ``u_element_input``, ``u_prefix_sum``, ``u_beat_queue``, ``u_scheduler``, ``u_stack``, ``u_config_regs``
      - same names
      - one each
@@ -268,8 +268,8 @@ drives the write port.
      - 3
      - a refill is made when the FIFO held fewer beats at the start of the cycle
    * - ``SPILL_ROWS``
-     - 192
-     - rows 0 to 191 of the slot-3 macros, with a flop FIFO of 31-bit line,
+     - 176
+     - rows 0 to 175 of the slot-3 macros, with a 31-bit register of line,
        mask and destination per row
 
 FIFO and stall
@@ -291,11 +291,19 @@ Spill store
 The slot-3 macros take one access a cycle. In a scatter pass a beat is
 spilled when the FIFO held more than ``SPILL_ABOVE`` beats and a row is free.
 The spilled beat is the FIFO head, or the entry after it when the port takes the
-head in the same cycle, and each lane's slot-3 macro stores 64 bits of it. A
-refill reads the oldest row when the FIFO held fewer than ``REFILL_BELOW``
-beats. The macros hold the read data, and the port takes the refilled beat
-straight from them, before the FIFO head. No other slot-3 access is made
-while a refilled beat waits for the port.
+head in the same cycle. It is registered with its row in the cycle of the
+decision and written in the next cycle, 64 bits into each lane's slot-3 macro,
+because the macros are spread over the die. A refill cannot fall in that
+cycle, since the FIFO still holds at least three beats. The line, mask and
+destination of the beat go into the row's own register in the cycle of the
+decision.
+
+A refill reads the oldest row when the FIFO held fewer than
+``REFILL_BELOW`` beats, and the row's line, mask and destination are copied
+into a refill register at the same edge. The macros hold the read data, and
+the port takes the refilled beat straight from them and from the refill
+register, before the FIFO head. No other slot-3 access is made while a
+refilled beat waits for the port.
 
 When the scatter's input has ended and the lanes are empty, the scheduler
 lowers ``scatter`` and waits until the spill store is empty before the walk
@@ -304,19 +312,24 @@ starts, because the walk writes the records over the spill rows.
 Write port
 ~~~~~~~~~~
 
-The port takes beats in this order of priority: a refilled beat, the FIFO head,
-then the sorters' beats in turn. A chosen beat is registered in a pick
-register, its byte address is formed as the line plus the base of its buffer
-(work buffer of the pass or result), and it is registered again in ``wr_addr``,
-``wr_data``, ``wr_mask`` with ``wr_valid``. A skid register behind the output
-register takes the pick register's beat when the output is held, and the pick
-register is loaded only while the skid register is empty, so ``wr_ready`` only
-enables the output and skid registers.
+The sorters' beats are taken in turn into a sorter register, one beat at a
+time, while it is empty or its beat goes on in the same cycle. ``beat_ready``
+therefore depends only on this unit's registers.
+
+The port takes beats in this order of priority: a refilled beat, the FIFO
+head, then the beat in the sorter register. A chosen beat is registered in a
+pick register, its byte address is formed as the line plus the base of its
+buffer (work buffer of the pass or result), and it is registered again in
+``wr_addr``, ``wr_data``, ``wr_mask`` with ``wr_valid``. A skid register
+behind the output register follows the pick register while it is empty and
+holds its beat when the output is held. The pick register is loaded only
+while the skid register is empty, so ``wr_ready`` only enables the output
+register and the two valid bits.
 
 A sorter's beat has been taken by its ``beat_ready`` before it reaches the
-port. ``sorter_writing`` marks each sorter with a beat still in the pick, skid
-or output register, and the scheduler takes that sorter's runs only when its
-bit is clear.
+port. ``sorter_writing`` marks each sorter with a beat still in the sorter,
+pick, skid or output register, and the scheduler takes that sorter's runs only
+when its bit is clear.
 
 Flush
 ~~~~~
@@ -344,8 +357,8 @@ last line is below the watermark, or when the flush has ended.
 Abort
 ~~~~~
 
-``abort`` clears the FIFO, the spill store, the pick and skid registers and the
-flush. A beat already presented on ``wr_valid`` is kept until it is accepted,
+``abort`` clears the FIFO, the spill store, a spill write still to be made,
+the sorter, pick and skid registers and the flush. A beat already presented on ``wr_valid`` is kept until it is accepted,
 and is no longer counted as a flush beat.
 
 Descriptor stack
@@ -390,8 +403,10 @@ command.
 Dispatch
 ~~~~~~~~
 
-The stack's top is looked at only. A top of at most ``DEPTH`` elements is
-popped when a sorter is free and goes to the lowest free sorter. A larger top
+The stack's top is looked at only. Its size, its last line and whether it
+lies in the tracked pass's range are registered, so a top can be popped from
+the second cycle after it was pushed or read from the stack. A top of at most
+``DEPTH`` elements is popped when a sorter is free and goes to the lowest free sorter. A larger top
 is popped when the radix path is idle. In both cases the fetch descriptor is
 the popped descriptor and ``element_input`` gets a record of it when it is
 presented on ``desc_data``. Pushes come first in a cycle, in this order:

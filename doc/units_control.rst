@@ -14,7 +14,7 @@ Insertion sorter
 
 ``insertion_sorter`` sorts a group of 1 to ``DEPTH`` elements on the 32-bit key
 of its column and writes it back at the same indices of the result buffer. The
-parameter ``DEPTH`` is 16 and may be set from 12 to 24. Four instances are
+parameter ``DEPTH`` is 12 and may be set from 12 to 24. Four instances are
 used.
 
 The sorter holds an array of ``DEPTH`` entries of 64 bits, each with a valid
@@ -153,6 +153,10 @@ valid entry, and each entry takes one of four inputs at the next edge.
    * - otherwise
      - unchanged
 
+The keys greater than the new one form one block at the top of the valid
+entries, so the first two rows of the table pick exactly one entry between
+them, and the four selects of an entry are made one-hot before they reach its
+64 bits. A load beat never writes an entry that the insertion can reach.
 Entries above the first invalid one are never moved, so elements waiting to
 be inserted stay where they were loaded. An equal key is not greater, so a new
 element goes above every element with the same key and ties keep their
@@ -162,7 +166,11 @@ insertion, from an entry that the insertion does not write.
 The loop runs from the incoming key register through the broadcast to
 ``DEPTH`` 32-bit magnitude comparators, the select of each entry, which drives
 the 64 bits of its own entry and of the entry above, and the four-input select
-to the entry register. In a trial placement of one sorter at ``DEPTH`` = 16
+to the entry register. Each comparator is a tree of greater and equal pairs,
+five levels over 32 bits. Every key bit of the incoming register drives
+``DEPTH`` comparators and ``DEPTH`` entry selects. A second copy of the
+register in the RTL would be merged by synthesis, so the broadcast is left to
+buffering by the flow. In a trial placement of one sorter at ``DEPTH`` = 16
 (SS, 0.63 V, 100 C, LVT cells, ideal clock, 28 ps uncertainty and a 5% late
 derate) it closed with 5.7 ps of slack. This is an estimate, since the tree,
 its skew and the wires of the full block were not included. SLVT cells on the

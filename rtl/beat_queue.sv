@@ -2,7 +2,7 @@ module beat_queue #(
   parameter int ENTRIES = 16,
   parameter int SPILL_ABOVE = 4,
   parameter int REFILL_BELOW = 3,
-  parameter int SPILL_ROWS = 192
+  parameter int SPILL_ROWS = 176
 ) (
   input  logic                 clock,
   input  logic                 reset,
@@ -83,16 +83,19 @@ module beat_queue #(
   logic [1:0]                head_bank;
   logic [1:0]                next_bank;
 
-  logic [SPILL_ROWS-1:0][30:0] spill_meta;
+  logic [30:0]                 spill_meta [SPILL_ROWS];
   logic [SPILL_INDEX-1:0]      spill_write_row;
   logic [SPILL_INDEX-1:0]      spill_read_row;
-  logic [SPILL_INDEX-1:0]      spill_take_row;
   logic [SPILL_COUNT-1:0]      spill_used;
   logic                        refill_held;
+  logic [30:0]                 refill_meta;
   logic                        spill;
   logic                        refill;
   logic [255:0]                spill_data;
   logic [30:0]                 spill_line;
+  logic                        spill_write;
+  logic [SPILL_INDEX-1:0]      spill_write_address;
+  logic [255:0]                spill_write_data;
 
   logic                        pick_free;
   logic                        take_refill;
@@ -101,6 +104,14 @@ module beat_queue #(
   logic [1:0]                  sorter_pick;
   logic [1:0]                  sorter_turn;
   logic [1:0]                  pops;
+
+  logic         held_valid;
+  logic         held_free;
+  logic         held_load;
+  logic [1:0]   held_sorter;
+  logic [34:0]  held_line;
+  logic [255:0] held_data;
+  logic [3:0]   held_mask;
 
   logic         pick_valid;
   logic [1:0]   pick_sorter;
@@ -190,12 +201,13 @@ module beat_queue #(
     end
   end
 
-  // write port pick: spill-store refill, then the fifo, then the sorters
+  // write port pick: spill-store refill, then the fifo, then the held sorter beat
   assign pick_free = !pick_valid || !spare_valid;
   assign take_refill = pick_free && refill_held;
   assign take_head = pick_free && !refill_held && count != '0;
-  assign take_sorter = pick_free && !refill_held && count == '0 && sorter_beat_valid != 4'd0;
+  assign take_sorter = pick_free && !refill_held && count == '0 && held_valid;
 
+  // sorter beats, round robin into one register ahead of the pick
   always_comb begin
     sorter_pick = sorter_turn;
     for (int step = 3; step >= 0; step--) begin
@@ -205,9 +217,35 @@ module beat_queue #(
     end
   end
 
+  assign held_free = !held_valid || take_sorter;
+  assign held_load = held_free && sorter_beat_valid != 4'd0;
+
   always_comb begin
     for (int sorter = 0; sorter < 4; sorter++) begin
-      sorter_beat_ready[sorter] = take_sorter && sorter_pick == 2'(sorter);
+      sorter_beat_ready[sorter] = held_load && sorter_pick == 2'(sorter);
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset || abort) begin
+      held_valid <= 1'b0;
+      sorter_turn <= '0;
+    end else begin
+      if (held_free) begin
+        held_valid <= sorter_beat_valid != 4'd0;
+      end
+      if (held_load) begin
+        sorter_turn <= sorter_pick + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (held_load) begin
+      held_sorter <= sorter_pick;
+      held_line <= sorter_beat_line[sorter_pick];
+      held_data <= sorter_beat_data[sorter_pick];
+      held_mask <= sorter_beat_mask[sorter_pick];
     end
   end
 
@@ -218,19 +256,36 @@ module beat_queue #(
   assign spill_line = take_head ? bank_meta[next_bank] : bank_meta[head_bank];
   assign pops = 2'(take_head) + 2'(spill);
 
-  assign slot3_enable = spill || refill || record_read;
-  assign slot3_write = spill;
+  // the spill write reaches the macros a cycle after the decision, and a refill
+  // cannot fall in that cycle because the fifo still holds three or more beats
+  always_ff @(posedge clock) begin
+    if (reset || abort) begin
+      spill_write <= 1'b0;
+    end else begin
+      spill_write <= spill;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (spill) begin
+      spill_write_address <= spill_write_row;
+      spill_write_data <= spill_data;
+    end
+  end
+
+  assign slot3_enable = spill_write || refill || record_read;
+  assign slot3_write = spill_write;
 
   always_comb begin
-    if (spill) begin
-      slot3_row = 8'(spill_write_row);
+    if (spill_write) begin
+      slot3_row = 8'(spill_write_address);
     end else if (refill) begin
       slot3_row = 8'(spill_read_row);
     end else begin
       slot3_row = {1'b0, next_word};
     end
     for (int lane = 0; lane < 4; lane++) begin
-      slot3_data[lane] = spill_data[64 * lane +: 64];
+      slot3_data[lane] = spill_write_data[64 * lane +: 64];
     end
   end
 
@@ -238,7 +293,6 @@ module beat_queue #(
     if (reset || abort) begin
       spill_write_row <= '0;
       spill_read_row <= '0;
-      spill_take_row <= '0;
       spill_used <= '0;
       refill_held <= 1'b0;
     end else begin
@@ -247,9 +301,6 @@ module beat_queue #(
       end
       if (refill) begin
         spill_read_row <= spill_read_row == SPILL_INDEX'(SPILL_ROWS - 1) ? '0 : spill_read_row + 1'b1;
-      end
-      if (take_refill) begin
-        spill_take_row <= spill_take_row == SPILL_INDEX'(SPILL_ROWS - 1) ? '0 : spill_take_row + 1'b1;
       end
       spill_used <= spill_used + SPILL_COUNT'(spill) - SPILL_COUNT'(take_refill);
       if (refill) begin
@@ -261,8 +312,17 @@ module beat_queue #(
   end
 
   always_ff @(posedge clock) begin
-    if (spill) begin
-      spill_meta[spill_write_row] <= spill_line;
+    for (int row = 0; row < SPILL_ROWS; row++) begin
+      if (spill && spill_write_row == SPILL_INDEX'(row)) begin
+        spill_meta[row] <= spill_line;
+      end
+    end
+  end
+
+  // the refilled beat's line and mask are read with its row, ahead of the pick
+  always_ff @(posedge clock) begin
+    if (refill) begin
+      refill_meta <= spill_meta[spill_read_row];
     end
   end
 
@@ -302,14 +362,8 @@ module beat_queue #(
   always_ff @(posedge clock) begin
     if (reset || abort) begin
       pick_valid <= 1'b0;
-      sorter_turn <= '0;
-    end else begin
-      if (pick_free) begin
-        pick_valid <= take_refill || take_head || take_sorter;
-      end
-      if (take_sorter) begin
-        sorter_turn <= sorter_pick + 2'd1;
-      end
+    end else if (pick_free) begin
+      pick_valid <= take_refill || take_head || take_sorter;
     end
   end
 
@@ -317,9 +371,9 @@ module beat_queue #(
     if (take_refill) begin
       pick_radix <= 1'b1;
       pick_flush <= 1'b0;
-      pick_result <= spill_meta[spill_take_row][30];
-      pick_mask <= spill_meta[spill_take_row][29:26];
-      pick_line <= 35'(spill_meta[spill_take_row][25:0]);
+      pick_result <= refill_meta[30];
+      pick_mask <= refill_meta[29:26];
+      pick_line <= 35'(refill_meta[25:0]);
       pick_data <= slot3_read_data;
     end else if (take_head) begin
       pick_radix <= 1'b1;
@@ -330,12 +384,12 @@ module beat_queue #(
       pick_data <= bank_data[head_bank];
     end else if (take_sorter) begin
       pick_radix <= 1'b0;
-      pick_sorter <= sorter_pick;
+      pick_sorter <= held_sorter;
       pick_flush <= 1'b0;
       pick_result <= 1'b1;
-      pick_mask <= sorter_beat_mask[sorter_pick];
-      pick_line <= sorter_beat_line[sorter_pick];
-      pick_data <= sorter_beat_data[sorter_pick];
+      pick_mask <= held_mask;
+      pick_line <= held_line;
+      pick_data <= held_data;
     end
   end
 
@@ -387,7 +441,8 @@ module beat_queue #(
       out_flush <= pick_flush;
       out_index <= pick_line[25:0];
     end
-    if (!out_load && pick_valid && !spare_valid) begin
+    // the skid register follows the pick while empty, so wr_ready enables only the port register
+    if (!spare_valid) begin
       spare_line <= line_address;
       spare_data <= pick_data;
       spare_mask <= pick_mask;
@@ -401,7 +456,8 @@ module beat_queue #(
   // a sorter's runs wait until its beats have left these registers through the port
   always_comb begin
     for (int sorter = 0; sorter < 4; sorter++) begin
-      sorter_writing[sorter] = (pick_valid && !pick_radix && pick_sorter == 2'(sorter)) ||
+      sorter_writing[sorter] = (held_valid && held_sorter == 2'(sorter)) ||
+                               (pick_valid && !pick_radix && pick_sorter == 2'(sorter)) ||
                                (spare_valid && !spare_radix && spare_sorter == 2'(sorter)) ||
                                (wr_valid && !out_radix && out_sorter == 2'(sorter));
     end
@@ -506,6 +562,6 @@ module beat_queue #(
     end
   end
 
-  assign idle = count == '0 && spill_used == '0 && !refill_held && !pick_valid && !spare_valid && !wr_valid && !flush_active;
+  assign idle = count == '0 && spill_used == '0 && !refill_held && !held_valid && !pick_valid && !spare_valid && !wr_valid && !flush_active;
 
 endmodule

@@ -68,6 +68,10 @@ module insertion_sorter #(
   logic [DEPTH-1:0]    greater;
   logic [DEPTH-1:0]    lower_greater;
   logic [DEPTH-1:0]    boundary;
+  logic [DEPTH-1:0]    shift_up;
+  logic [DEPTH-1:0]    place;
+  logic [DEPTH-1:0]    fill;
+  logic [DEPTH-1:0]    keep;
 
   logic                   out_last;
   logic [1:0]             out_slot;
@@ -86,6 +90,21 @@ module insertion_sorter #(
   logic                    run_free;
   logic                    run_load;
   logic                    drain_done;
+
+  // 32-bit magnitude compare as a tree of greater and equal pairs
+  function automatic logic key_above(input logic [31:0] entry_key, input logic [31:0] new_key);
+    logic [31:0] above;
+    logic [31:0] same;
+    above = entry_key & ~new_key;
+    same = ~(entry_key ^ new_key);
+    for (int span = 1; span < 32; span = span * 2) begin
+      for (int bit_index = 0; bit_index < 32; bit_index = bit_index + 2 * span) begin
+        above[bit_index] = above[bit_index + span] | (same[bit_index + span] & above[bit_index]);
+        same[bit_index] = same[bit_index + span] & same[bit_index];
+      end
+    end
+    return above[0];
+  endfunction
 
   function automatic logic [OFFSET_WIDTH-1:0] lowest_set(input logic [DEPTH-1:0] bits);
     lowest_set = '0;
@@ -169,22 +188,27 @@ module insertion_sorter #(
   assign last_insert = insert && taken == group_count;
 
   for (genvar i = 0; i < DEPTH; i++) begin : compare
-    assign greater[i] = entry_valid[i] && entry_elements[64*i+32 +: 32] > incoming_element[63:32];
+    assign greater[i] = entry_valid[i] && key_above(entry_elements[64*i+32 +: 32], incoming_element[63:32]);
   end
 
+  // the keys above the new one are a contiguous block, so the entry where that
+  // block begins (or the first empty entry) takes the new element and every
+  // entry above it takes its lower neighbour, and the four selects are one-hot
+  // because a load never writes an entry that the insertion can reach
   assign lower_greater = {greater[DEPTH-2:0], 1'b0};
   assign boundary = ~entry_valid & {entry_valid[DEPTH-2:0], 1'b1};
   assign lower_elements = entry_elements << 64;
+  assign shift_up = {DEPTH{insert}} & lower_greater;
+  assign place = {DEPTH{insert}} & ~lower_greater & (greater | boundary);
+  assign fill = load_here & ~(shift_up | place);
+  assign keep = ~(shift_up | place | fill);
 
   always_ff @(posedge clock) begin
     for (int i = 0; i < DEPTH; i++) begin
-      if (insert && lower_greater[i]) begin
-        entry_elements[64*i +: 64] <= lower_elements[64*i +: 64];
-      end else if (insert && (greater[i] || boundary[i])) begin
-        entry_elements[64*i +: 64] <= incoming_element;
-      end else if (load_here[i]) begin
-        entry_elements[64*i +: 64] <= load_copies[64*i +: 64];
-      end
+      entry_elements[64*i +: 64] <= ({64{shift_up[i]}} & lower_elements[64*i +: 64]) |
+                                    ({64{place[i]}} & incoming_element) |
+                                    ({64{fill[i]}} & load_copies[64*i +: 64]) |
+                                    ({64{keep[i]}} & entry_elements[64*i +: 64]);
     end
   end
 

@@ -44,7 +44,7 @@ module plover_rsu (
   output logic         irq
 );
 
-  localparam int DEPTH = 16;
+  localparam int DEPTH = 12;
   localparam int COUNT_WIDTH = $clog2(DEPTH + 1);
 
   // scan chains are stitched after synthesis

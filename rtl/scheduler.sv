@@ -149,6 +149,9 @@ module scheduler #(
   logic [27:0] head_count;
   logic [1:0]  head_column;
   logic [27:0] head_last;
+  logic        head_settled;
+  logic [25:0] head_last_line;
+  logic        head_in_pass;
   logic        head_small;
   logic        head_blocked;
   logic        pop_hold;
@@ -201,10 +204,24 @@ module scheduler #(
   assign head_count = stack_top[55:28];
   assign head_column = stack_top[57:56];
   assign head_last = head_start + head_count;
-  assign head_small = head_count < 28'(DEPTH);
+
+  // the checks on the top entry are registered, so a new top waits one cycle before it can be popped
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      head_settled <= 1'b0;
+    end else begin
+      head_settled <= stack_top_valid && !stack_pop && stack_push == 2'd0 && !stack_clear;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    head_last_line <= head_last[27:2];
+    head_in_pass <= head_start >= pass_low && 29'(head_start) < pass_high;
+    head_small <= head_count < 28'(DEPTH);
+  end
 
   // a child of the last scatter pass waits until the flush has written past its last line
-  assign head_blocked = tracking && head_start >= pass_low && 29'(head_start) < pass_high && head_last[27:2] >= watermark;
+  assign head_blocked = tracking && head_in_pass && head_last_line >= watermark;
   // the watermark restarts one cycle after the scatter is issued
   assign pop_hold = radix_state == RADIX_PREFIX || radix_state == RADIX_SCATTER_WAIT || radix_state == RADIX_SCATTER_ISSUE;
 
@@ -265,8 +282,8 @@ module scheduler #(
   assign stack_push_data = push_request_data;
 
   // dispatch
-  assign dispatch_sorter = busy && !failing && push_request == 2'd0 && stack_top_valid && !spare_valid && !pop_hold && !head_blocked && head_small && sorter_free != 4'd0;
-  assign dispatch_radix = busy && !failing && push_request == 2'd0 && stack_top_valid && !spare_valid && !pop_hold && !head_blocked && !head_small && radix_state == RADIX_IDLE;
+  assign dispatch_sorter = busy && !failing && push_request == 2'd0 && head_settled && !spare_valid && !pop_hold && !head_blocked && head_small && sorter_free != 4'd0;
+  assign dispatch_radix = busy && !failing && push_request == 2'd0 && head_settled && !spare_valid && !pop_hold && !head_blocked && !head_small && radix_state == RADIX_IDLE;
   assign issue_scatter = busy && !failing && radix_state == RADIX_SCATTER_WAIT && !tracking && !spare_valid;
   assign stack_pop = dispatch_sorter || dispatch_radix;
   assign issue = stack_pop || issue_scatter;

@@ -94,6 +94,69 @@ over the largest spill. Without the lane steering, periodic keys stall 18.99%
 of every pass. The depth costs about 1,200 flops over 12 entries, and the 192
 spill rows need 192 address and mask entries in flops.
 
+Spill rows after the first synthesis
+------------------------------------
+
+The flop registers of 192 spill rows (5,952 flops and their read
+multiplexer) were the largest single item of the first synthesis, so the
+model was run again with fewer rows.
+
+.. code-block:: console
+
+   $ python3 model/queue_model.py --spill-rows 128
+   fifo 16, spill above 4, refill below 3, 128 spill rows
+   periodic     65536    on     0   16386      2  0.0122   14   128   140  554
+   periodic     65536    on     3   16385      1  0.0061   13   128     1  852
+   periodic   1048576    on     0  262153      9  0.0034   14   128   140  546
+   periodic   1048576    on     3  262154     10  0.0038   14   128     1  851
+   PASS queue model
+
+With 128 rows the model stalls no uniform, sorted or equal case, and at most
+0.0122% of a pass on periodic keys, where the store runs full. The slice
+needs more than the model, however. In the testbench's groups run, a
+4,096-element child whose scattered digit repeats every 256 indices took
+1,046 and 1,032 cycles for 1,024 beats with 128 rows, which is over the 0.1%
+allowance of a single pass. A count of the rows in use in that run gave a
+peak of 162. The model sends a refill through the FIFO and has no sorter beats
+on the port, while the slice sends a refill straight to the port and serves
+the sorters in the same pass, which may explain the difference. The run
+passes with 168 and 176 rows.
+
+.. code-block:: console
+
+   $ python3 model/queue_model.py --spill-rows 176
+   periodic   1048576    on     3  262144      0  0.0000   10   145     1  851
+   PASS queue model
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Spill rows
+     - model, worst stall
+     - model, peak rows
+     - groups run, worst pass
+     - flops for rows
+   * - 192
+     - 0.0000%
+     - 145
+     - 1,024 cycles
+     - 5,952
+   * - 128
+     - 0.0122%
+     - 128 (full)
+     - 1,046 cycles
+     - 3,968
+   * - 176
+     - 0.0000%
+     - 145
+     - 1,024 cycles
+     - 5,456
+
+The slice uses 176 rows, which leave 14 rows over the peak of the groups run.
+Only the testbench's key patterns were tried on the slice, and the model was
+not changed to send refills to the port or to carry sorter beats.
+
 Flush and gap
 -------------
 

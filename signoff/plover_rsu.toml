@@ -4,7 +4,7 @@ patience = 4
 
 [files]
 synth = "build/flow/results/asap7/plover_rsu/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/plover_rsu/base/6_final.odb"
+odb = "build/flow/results/asap7/plover_rsu/base/3_place.odb"
 gds = "build/flow/results/asap7/plover_rsu/base/6_final.gds"
 
 [platform]
@@ -32,13 +32,41 @@ name = "fakeram_256x64"
 model = ["models/fakeram_256x64.sv"]
 
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*", "scan_en"]
 stage = "layout"
-reason = "the scan chains are stitched by placement after global placement"
+reason = "scan flops, their chains and their enable are added after global placement"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_cfg_n"]
 modes = ["func"]
 reason = "each asynchronous reset enters a two-flop synchronizer in its own clock domain"
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.47]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.47]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10

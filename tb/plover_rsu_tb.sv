@@ -3,7 +3,7 @@ module plover_rsu_tb;
   timeprecision 1ps;
 
   // must equal the design's DEPTH
-  localparam int DEPTH = 16;
+  localparam int DEPTH = 12;
   localparam int STACK_ENTRIES = 1024;
   localparam int TRACK_LIMIT = 1 << 20;
   localparam int PRINT_LIMIT = 400;
