@@ -102,6 +102,7 @@ module beat_queue #(
   logic                        take_head;
   logic                        take_sorter;
   logic [1:0]                  sorter_pick;
+  logic [1:0]                  sorter_candidate;
   logic [1:0]                  sorter_turn;
   logic [1:0]                  pops;
 
@@ -211,8 +212,9 @@ module beat_queue #(
   always_comb begin
     sorter_pick = sorter_turn;
     for (int step = 3; step >= 0; step--) begin
-      if (sorter_beat_valid[2'(int'(sorter_turn) + step)]) begin
-        sorter_pick = 2'(int'(sorter_turn) + step);
+      sorter_candidate = sorter_turn + 2'(step);
+      if (sorter_beat_valid[sorter_candidate]) begin
+        sorter_pick = sorter_candidate;
       end
     end
   end

@@ -241,8 +241,10 @@ module insertion_sorter #(
   end
 
   always_ff @(posedge clock) begin
-    if (park) begin
-      line_elements[64*out_slot +: 64] <= incoming_element;
+    for (int k = 0; k < 3; k++) begin
+      if (park && out_slot == 2'(k)) begin
+        line_elements[64*k +: 64] <= incoming_element;
+      end
     end
   end
 
