@@ -1,0 +1,149 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := place
+
+NUM_CORES ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+OPENROAD ?= openroad
+PYTHON_EXE ?= python3
+
+KIT_PLATFORM := $(FLOW_HOME)/platforms/asap7
+PLATFORM_DIR := build/platform/asap7
+FLOW_WORK ?= build/flow
+STAMPS := $(FLOW_WORK)/stamps
+RESULTS := $(FLOW_WORK)/results/asap7/plover_rsu/base
+LOGS := $(FLOW_WORK)/logs/asap7/plover_rsu/base
+REPORTS := $(FLOW_WORK)/reports/asap7/plover_rsu/base
+
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+
+# DFFHQx4 has no scan twin, and the kit's own list is set inside its config, so the list
+# goes on the command line.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(CURDIR)/$(FLOW_WORK) \
+	FLOW_HOME=$(FLOW_HOME) \
+	NUM_CORES=$(NUM_CORES) \
+	RTL_FILES="$(abspath $(RTL_FILES))" \
+	DONT_USE_CELLS="$(DONT_USE_CELLS)"
+
+# content hashes
+# A stage's stamp is named by the hash of everything it reads, its upstream stage's hash
+# included, so an edit anywhere upstream gives new stamp names and dates never matter.
+hash_files = $(shell cat $(1) /dev/null | sha1sum | cut -c1-16)
+hash_text = $(shell echo '$(1)' | sha1sum | cut -c1-16)
+
+PLATFORM_HASH := $(call hash_text,$(call hash_files,scripts/make_platform.tcl) \
+	$(shell cd $(KIT_PLATFORM) && find . -type f | sort | xargs sha1sum | sha1sum | cut -c1-16))
+SYNTH_HASH := $(call hash_text,$(PLATFORM_HASH) $(RTL_FILES) $(DONT_USE_CELLS) \
+	$(call hash_files,$(RTL_FILES) flow/config.mk flow/synth.mk constraints/plover_rsu_func.sdc constraints/plover_rsu_flow.sdc))
+FLOORPLAN_HASH := $(call hash_text,$(SYNTH_HASH) \
+	$(call hash_files,flow/floorplan.mk flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl))
+GLOBAL_HASH := $(call hash_text,$(FLOORPLAN_HASH) $(call hash_files,flow/place.mk flow/scan_stitch.tcl))
+PLACE_HASH := $(call hash_text,$(GLOBAL_HASH) $(call hash_files,flow/place_timing.tcl))
+
+PLATFORM_STAMP := $(STAMPS)/platform.$(PLATFORM_HASH)
+SYNTH_STAMP := $(STAMPS)/synth.$(SYNTH_HASH)
+FLOORPLAN_STAMP := $(STAMPS)/floorplan.$(FLOORPLAN_HASH)
+GLOBAL_STAMP := $(STAMPS)/global.$(GLOBAL_HASH)
+PLACE_STAMP := $(STAMPS)/place.$(PLACE_HASH)
+
+# a stamp whose database has gone is stale
+$(if $(wildcard $(PLATFORM_DIR)/config.mk),,$(shell rm -f $(STAMPS)/platform.*))
+$(if $(wildcard $(RESULTS)/1_synth.odb),,$(shell rm -f $(STAMPS)/synth.*))
+$(if $(wildcard $(RESULTS)/2_floorplan.odb),,$(shell rm -f $(STAMPS)/floorplan.*))
+$(if $(wildcard $(RESULTS)/3_3_place_gp.odb),,$(shell rm -f $(STAMPS)/global.*))
+$(if $(wildcard $(RESULTS)/3_place.odb),,$(shell rm -f $(STAMPS)/place.*))
+
+.PHONY: platform synth floorplan global-place place ci-flow check-flow check-floorplan feed-points placed-image clean-flow
+
+platform: $(PLATFORM_STAMP)
+synth: $(SYNTH_STAMP)
+floorplan: $(FLOORPLAN_STAMP)
+global-place: $(GLOBAL_STAMP)
+place: $(PLACE_STAMP)
+
+# technology set-up
+$(PLATFORM_STAMP):
+	rm -f $(STAMPS)/platform.*
+	tclsh scripts/make_platform.tcl $(KIT_PLATFORM) $(PLATFORM_DIR)
+	PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -no_init -no_splash -exit scripts/check_platform.tcl
+	mkdir -p $(STAMPS) && touch $@
+
+# synthesis
+$(SYNTH_STAMP): | $(PLATFORM_STAMP)
+	rm -f $(STAMPS)/synth.* $(RESULTS)/1_* $(RESULTS)/clock_period.txt
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	mkdir -p $(STAMPS) && touch $@
+
+# floorplan: outline, pins, scan flops, macros, taps and grid
+$(FLOORPLAN_STAMP): | $(SYNTH_STAMP)
+	rm -f $(STAMPS)/floorplan.* $(RESULTS)/2_*
+	$(ORFS) do-floorplan
+	mkdir -p $(STAMPS) && touch $@
+
+# global placement and scan stitching
+$(GLOBAL_STAMP): | $(FLOORPLAN_STAMP)
+	rm -f $(STAMPS)/global.* $(RESULTS)/3_*
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	mkdir -p $(STAMPS) && touch $@
+
+# buffering, detailed placement and the slow-corner report
+$(PLACE_STAMP): | $(GLOBAL_STAMP)
+	rm -f $(STAMPS)/place.* $(RESULTS)/3_4_* $(RESULTS)/3_5_* $(RESULTS)/3_place.*
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	mkdir -p $(STAMPS) && touch $@
+
+# what continuous integration runs
+ci-flow: global-place
+	$(MAKE) --no-print-directory check-flow
+	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(RESULTS)/3_3_place_gp.odb
+
+CHECK_DB ?= $(RESULTS)/3_place.odb
+
+check-flow:
+	for mode in func shift; do \
+		CHECK_FREE=$$([ $$mode = shift ] && echo scan_en) \
+		CHECK_DB=$(CURDIR)/$(RESULTS)/3_3_place_gp.odb CHECK_SDC=$(CURDIR)/constraints/plover_rsu_$$mode.sdc \
+		FLOW_LOGS=$(CURDIR)/$(LOGS) $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_flow.tcl \
+		RUN_LOG_NAME_STEM=check_flow_$$mode || exit 1; \
+	done
+
+check-floorplan:
+	CHECK_DB=$(abspath $(CHECK_DB)) $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
+		RUN_LOG_NAME_STEM=check_floorplan
+
+# supply feed points for the drop analysis, as lines for [power]
+feed-points: floorplan
+	FEED_DB=$(CURDIR)/$(RESULTS)/2_floorplan.odb FEED_OUT=$(CURDIR)/$(FLOW_WORK)/feed_points.toml \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/feed_points.tcl RUN_LOG_NAME_STEM=feed_points
+	cat $(FLOW_WORK)/feed_points.toml
+
+LEFS := $(addprefix $(CURDIR)/$(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+	asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeregfile_128x64.lef)
+
+# picture of the placed block: macros grey, scan flops green, other cells blue, pins red
+placed-image: place
+	$(ORFS) 3_place.odb.def
+	$(PYTHON_EXE) scripts/placed_image.py $(CURDIR)/$(RESULTS)/3_place.odb.def $(CURDIR)/$(FLOW_WORK)/placed.png $(LEFS)
+
+clean-flow:
+	rm -rf $(FLOW_WORK)
+
+# what continuous integration runs, from a clean checkout
+SIGNOFF_CONFIG := signoff/plover_rsu.toml
+
+.PHONY: ci ci-function ci-early model
+
+ci: ci-function ci-flow ci-early
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/function
+
+ci-early: global-place
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.odb -j $(NUM_CORES)
+
+model:
+	python3 model/run_all.py
