@@ -1604,6 +1604,13 @@ module plover_rsu_tb;
       measure_passes = 0;
       $display("groups: %0d fetches of 4,096 or more at full rate, %0d bytes in %0d cycles", pass_count, pass_bytes,
                pass_cycles);
+
+      // equal keys in an odd bucket with 65,537 of them in every lane, so that the last lane's region starts more than
+      // 2^16 elements below the group's end
+      clear_keys();
+      set_key(0, 32'h8B5A_3C17, 0, 1, 0, 0);
+      set_models(0, 100, 1, 2, 0, 100, 0);
+      run_job(4 * 65537, 1);
     endtask
 
     // chain keys: a group at level L splits on digit L into 255 side groups of DEPTH + 1 rows and one group of the
@@ -1702,6 +1709,23 @@ module plover_rsu_tb;
       abort_now();
       finish_job(END_ABORTED);
       run_random_job(2500, 1);
+
+      // during the walk after a scatter, and during the count clear after a pass with one bucket
+      set_models(0, 100, 1, 2, 0, 100, 0);
+      for (int offset = 0; offset < 150; offset += 30) begin
+        clear_keys();
+        if (offset % 60 == 30)
+          set_key(0, random32(RNG_KEYS) & 32'hFF00_0000, 0, 1, 0, 32'h00FF_FFFF);
+        configure_job(1500, 1);
+        issue_start();
+        deadline = core_cycle + 100000;
+        while (radix_fetches_done < ((offset % 60 == 30) ? 1 : 2) && core_cycle < deadline)
+          core_step();
+        core_step(offset % 60 == 30 ? offset / 2 : offset);
+        abort_now();
+        finish_job(END_ABORTED);
+        run_random_job(600, 2);
+      end
 
       // with sorters busy
       set_models(0, 100, 1, 2, 2, 100, 1);
@@ -1841,6 +1865,21 @@ module plover_rsu_tb;
       reset_in_job(1, 1, 2000);
       control_reset_parity(1);
       control_reset_parity(0);
+
+      // a core reset alone after an odd number of STARTs, with the port idle and no interrupt pending
+      if (start_commands % 2 == 0) begin
+        configure_job(0, 1);
+        issue_start();
+        finish_job(END_SORTED);
+      end
+      reg_write(REG_IRQ, 32'h2);
+      cfg_step(4);
+      pulse_reset(1, 0, 16);
+      cfg_step(2);
+      core_step(300);
+      check_reset_values("after a core reset with the port idle", 0);
+      random_keys(2, 300);
+      run_job(300, 2);
 
       // resets at random moments of random jobs
       for (int r = 0; r < 6; r++) begin
@@ -2020,6 +2059,98 @@ module plover_rsu_tb;
       run_random_job(2000, 2);
     endtask
 
+    // both clock muxes switch while clk_core, clk_cfg and scan_clk are low, so that no edge is cut short
+    static task automatic switch_scan_mode(input bit mode);
+      @(negedge clk_cfg);
+      @(negedge clk_core);
+      master_scan_mode = mode;
+      -> drive_inputs;
+    endtask
+
+    // one AXI4-Lite write in capture (scan_mode 1, scan_en 0), first with scan_clk stopped, when nothing may move,
+    // then with scan_clk running, which alone clocks the control registers
+    static task automatic scan_capture_write(input logic [11:0] address, input logic [31:0] data);
+      int saved_writes;
+      int saved_reads;
+      bit accepted;
+      bit responded;
+      saved_writes = writes_in_flight;
+      saved_reads = reads_in_flight;
+      scan_active = 1;
+      switch_scan_mode(1);
+      master_awaddr = address;
+      master_wdata = data;
+      master_wstrb = 4'hF;
+      master_awvalid = 1;
+      master_wvalid = 1;
+      master_bready = 1;
+      -> drive_inputs;
+      for (int c = 0; c < 8; c++) begin
+        cfg_step();
+        if (s_axil_awready || s_axil_wready || s_axil_bvalid)
+          fail($sformatf("AXI4-Lite write handshake in scan capture with scan_clk stopped (awready %b wready %b bvalid %b)",
+                         s_axil_awready, s_axil_wready, s_axil_bvalid));
+      end
+
+      master_scan_clock_on = 1;
+      -> drive_inputs;
+      accepted = 0;
+      responded = 0;
+      for (int c = 0; c < 12 && !responded; c++) begin
+        @(negedge scan_clk);
+        if (!accepted && s_axil_awready && s_axil_wready) begin
+          accepted = 1;
+          shadow_write(address, data, 4'hF);
+          @(posedge scan_clk);
+          #1;
+          master_awvalid = 0;
+          master_wvalid = 0;
+          -> drive_inputs;
+        end else if (accepted && s_axil_bvalid) begin
+          responded = 1;
+          @(posedge scan_clk);
+          #1;
+        end
+      end
+      master_awvalid = 0;
+      master_wvalid = 0;
+      master_bready = 0;
+      master_scan_clock_on = 0;
+      -> drive_inputs;
+      if (!responded)
+        fail($sformatf("write of %h to %h in scan capture: accepted %b, no response in 12 scan_clk cycles", data, address,
+                       accepted));
+      #10;
+      switch_scan_mode(0);
+      cfg_step(2);
+      writes_in_flight = saved_writes;
+      reads_in_flight = saved_reads;
+      scan_active = 0;
+    endtask
+
+    // a running job's CYCLES stands still in capture while scan_clk is stopped and clk_core runs
+    static task automatic scan_capture_freeze(input int cycles);
+      logic [31:0] start_value;
+      logic [31:0] end_value;
+      longint start_cycle;
+      longint window_start;
+      longint outside;
+      reg_read(REG_CYCLES, start_value);
+      start_cycle = read_data_core_cycle;
+      scan_active = 1;
+      switch_scan_mode(1);
+      window_start = core_cycle;
+      core_step(cycles);
+      switch_scan_mode(0);
+      outside = -(core_cycle - window_start);
+      cfg_step(2);
+      scan_active = 0;
+      reg_read(REG_CYCLES, end_value);
+      outside += read_data_core_cycle - start_cycle;
+      if (longint'(end_value - start_value) > outside + 16 || longint'(end_value - start_value) < outside - 16)
+        fail($sformatf("CYCLES advanced by %0d over %0d cycles outside scan capture", end_value - start_value, outside));
+    endtask
+
     static task automatic test_axil();
       logic [31:0] status;
       logic [31:0] value;
@@ -2140,12 +2271,20 @@ module plover_rsu_tb;
         core_step();
       if (!desc_valid || desc_data != 64'h00FF_FFFF_F000_0000)
         fail($sformatf("first descriptor of a job of 2^28 rows: valid %b data %h", desc_valid, desc_data));
+      scan_capture_freeze(400);
       pulse_reset(1, 0, 16);
       reader_hold = 0;
       job_armed = 0;
       cfg_step(2);
       check_reset_values("after a core reset of a job of 2^28 rows", 0);
       run_random_job(500, 4);
+
+      // capture with scan_mode 1: a write to the control registers waits for scan_clk
+      reg_write(REG_ROWS, 32'h0123_4567);
+      scan_capture_write(REG_ROWS, 32'h0765_4321);
+      reg_check(REG_ROWS, shadow_read(REG_ROWS), "ROWS after a write in scan capture");
+      if (shadow_read(REG_ROWS) != 32'h0765_4321)
+        fail("write in scan capture not completed by scan_clk");
 
       // scan mode on every clock tree with the reader and writer held in reset, then both resets bring back the slice
       scan_active = 1;
