@@ -4,9 +4,9 @@ Design review
 The design was reviewed before design work by reviewers who had no part in
 it, working concrete cases through it. Rows 1 to 9 are the findings of the
 design review. Rows 10 to 14 are those of the second review, held on the
-fixed design before the RTL. Every finding was fixed in the design, and the
+fixed design before the RTL. Every finding led to a fix in the design, and the
 last column names the bench run (by its plusargs), model run or sign-off
-check that covers it.
+check that covers it. Where that run does not exist yet, the column says so.
 
 .. list-table::
    :header-rows: 1
@@ -73,8 +73,9 @@ check that covers it.
      - high
      - Every clock gate is open while its domain's synchronized reset is
        active, and each reset's minimum length counts those edges.
-     - ``+test=reset`` and ``+test=reset_sweep`` on the netlists from random
-       and all-ones start states; the four-state reset simulation
+     - ``+test=reset`` and ``+test=reset_sweep`` on the RTL. The gate-level
+       runs from random and all-ones states and the four-state reset
+       simulation do not exist yet
    * - 6
      - An abort or a stack overflow during a 64K-element scatter with
        ``wr_ready`` low. Queued, spilled and open beats and sorter output
@@ -107,8 +108,9 @@ check that covers it.
      - The starting share is 35%, and the feed arrays are centred so that no
        point of the core is more than 28 um from a feed point of either
        supply.
-     - the sign-off IR check of the routed design with the feed points of
-       ``make feed-points``; the track-share check
+     - the track-share check of ``scripts/check_floorplan.tcl`` (M6 34.2%,
+       M7 34.5%); the sign-off IR check with the feed points of
+       ``make feed-points`` waits for a routed design
    * - 9
      - During a scatter the write port is full, so a 16-element sorter group
        (about 5 beats) costs 0.5% of a 4,096 pass. Sorter groups are not
@@ -118,8 +120,8 @@ check that covers it.
      - Scatter and flush beats have priority on the port and a sorter holds
        its output while it waits. The sorters' rate is stated as bounded by
        the port.
-     - ``+test=workload`` (``FIGURE pass_mbps`` with sorters active); a run
-       of sorter groups with the port free that measures the retire rate
+     - ``+test=workload`` (``FIGURE pass_mbps`` with sorters active). A run
+       that measures the retire rate with the port free does not exist yet
    * - 10
      - Keys that repeat every 256 indices, scattered on digit 3, put the
        same bucket phase in every lane, so all four lanes complete lines on
@@ -130,7 +132,8 @@ check that covers it.
        from an LFSR reloaded at the start of every histogram and scatter
        pass.
      - the queue model, periodic keys with and without steering;
-       ``+test=groups`` (key = index mod 256)
+       ``+test=groups`` (key = index mod 256). Keys of the form (index / 4)
+       mod 256 still stall 35.6%, which the interface states as a limit
    * - 11
      - A histogram pass whose scatter is skipped leaves its counts. The walk
        would clear them but overwrites the slot-3 records of open lines that
@@ -139,9 +142,9 @@ check that covers it.
      - high
      - A count-only clear of the four 128x64 macros at the start of every
        job and after every skipped scatter. Slot 3 is left alone.
-     - ``+test=stalls`` (sparse key masks, where a one-bucket digit follows a
-       long scatter whose lines still wait for their flush);
-       ``+test=random`` (equal keys and one-bucket digits)
+     - ``+test=random`` and ``+test=stalls`` (equal keys and one-bucket
+       digits). A directed run in which the skipped scatter follows a long
+       scatter whose lines still wait for their flush does not exist yet
    * - 12
      - A core reset in mid-traffic. The slice forgets its fetches, but the
        column reader goes on sending beats of an old fetch, which are taken
@@ -159,7 +162,9 @@ check that covers it.
      - Integration limit of 20 ps either way at the block boundary, added as
        inter-clock setup and hold uncertainty in both directions in the
        ``func`` constraints.
-     - the sign-off timing run in ``func`` at SS and FF
+     - the inter-clock uncertainty in the ``func`` constraints, held by the
+       early sign-off run in CI; the sign-off timing run at SS and FF waits
+       for a routed design
    * - 14
      - A fetch whose start is not a multiple of four: the element positions
        within the stream beats were not defined, so reader and slice could
