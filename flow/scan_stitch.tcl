@@ -1,9 +1,3 @@
-# scan chains
-# The scan flops are split by clock tree (clk_core or clk_cfg, which scan_clk reaches through
-# the clock muxes), the chains are shared out between the two trees by flop count, and each
-# tree is cut into vertical strips of equal count with one chain per strip, ordered up the
-# strip in bands that alternate direction. A synchroniser's first stage is always followed by
-# its own second stage, so no chain ends on one.
 namespace eval ::scan {
     variable block [ord::get_db_block]
     variable dbu [$block getDbUnitsPerMicron]
@@ -90,6 +84,9 @@ foreach inst [$::scan::block getInsts] {
 }
 
 # units by clock tree: a flop, or a synchroniser's two stages in order
+# A chain stays within the clk_core or the clk_cfg tree, which scan_clk reaches through the
+# clock muxes. A synchroniser's first stage is always followed by its own second stage, so no
+# chain ends on one.
 set units {}
 dict for {name inst} $flops {
     if {[string first $::scan::second_stage $name] >= 0} continue
@@ -119,6 +116,8 @@ set largest [lindex [lsort -stride 2 -index 1 -integer -decreasing $shares] 0]
 dict incr shares $largest [expr {$chain_count - $given}]
 
 # strips and bands
+# Each tree is cut into vertical strips of equal flop count, one chain a strip, ordered up the
+# strip in 5 um bands that alternate direction.
 set band [expr {5 * $::scan::dbu}]
 set chains {}
 foreach domain {clk_core clk_cfg} {

@@ -209,19 +209,19 @@ proc buffer_output {inst} {
     return "NULL"
 }
 
-# Follows a chain net through buffers to the next SI, or to the port.
+# Follows a chain net through buffers, on every branch, to the next SI or to the port.
 proc next_stage {net} {
-    for {set hops 0} {$hops < 32 && $net ne "NULL"} {incr hops} {
+    set queue [list $net]
+    for {set visited 0} {$visited < [llength $queue] && $visited < 256} {incr visited} {
+        set net [lindex $queue $visited]
         foreach bterm [$net getBTerms] {
             if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} { return [list port [$bterm getName]] }
         }
-        set through "NULL"
         foreach iterm [loads $net] {
             if {[[$iterm getMTerm] getName] eq "SI"} { return [list flop [$iterm getInst]] }
             set output [buffer_output [$iterm getInst]]
-            if {$output ne "NULL"} { set through $output }
+            if {$output ne "NULL"} { lappend queue $output }
         }
-        set net $through
     }
     return [list none ""]
 }
