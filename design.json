@@ -60,6 +60,7 @@
       "+test=random +seed=2",
       "+test=stalls +seed=3",
       "+test=groups",
+      "+test=sorters +seed=8",
       "+test=overflow",
       "+test=abort +seed=4",
       "+test=reset +seed=5",

@@ -120,8 +120,12 @@ check that covers it. Where that run does not exist yet, the column says so.
      - Scatter and flush beats have priority on the port and a sorter holds
        its output while it waits. The sorters' rate is stated as bounded by
        the port.
-     - ``+test=workload`` (``FIGURE pass_mbps`` with sorters active). A run
-       that measures the retire rate with the port free does not exist yet
+     - ``+test=workload`` (``FIGURE pass_mbps``); ``+test=sorters``
+       (``wr_ready`` held high on jobs of 234 to 744 sorter groups, each
+       group's beats held to one element a cycle plus the other beats on the
+       port, ``FIGURE sorter_retire_per_cycle`` and
+       ``FIGURE sorter_beats_per_cycle``, and two sorter groups that write
+       during a scatter of 4,096, which must still stall under 0.1%)
    * - 10
      - Keys that repeat every 256 indices, scattered on digit 3, put the
        same bucket phase in every lane, so all four lanes complete lines on
@@ -143,8 +147,11 @@ check that covers it. Where that run does not exist yet, the column says so.
      - A count-only clear of the four 128x64 macros at the start of every
        job and after every skipped scatter. Slot 3 is left alone.
      - ``+test=random`` and ``+test=stalls`` (equal keys and one-bucket
-       digits). A directed run in which the skipped scatter follows a long
-       scatter whose lines still wait for their flush does not exist yet
+       digits); ``+test=groups`` (after a scatter of 4,096 the first child
+       ends its histogram pass while the flush still runs, then skips two
+       scatters or is copied on equal keys of the last column. Each job is
+       checked in full, and the child's scatter must be fetched after the
+       last flush write)
    * - 12
      - A core reset in mid-traffic. The slice forgets its fetches, but the
        column reader goes on sending beats of an old fetch, which are taken

@@ -334,9 +334,11 @@ other beats. Each sorter retires one element a cycle while the port takes its
 beats.
 
 Scatter and flush beats have priority on the write port. Sorter groups are
-not line-aligned, so a group of 16 elements needs 4.75 beats on average, and
-the four sorters together are bounded by the port at 16 / 4.75 = 3.4
-elements a cycle.
+not line-aligned, so a full group of 12 elements needs 3.75 beats on
+average, and the port bounds the four sorters together at 12 / 3.75 = 3.2
+elements a cycle. Loading and draining come first, because a sorter loads a
+group before it emits it: on many small groups the four sorters together
+retire about one element a cycle (0.93 in the bench's sorter run).
 
 Write ordering
 --------------

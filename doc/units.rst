@@ -318,17 +318,20 @@ therefore depends only on this unit's registers.
 
 The port takes beats in this order of priority: a refilled beat, the FIFO
 head, then the beat in the sorter register. A chosen beat is registered in a
-pick register, its byte address is formed as the line plus the base of its
-buffer (work buffer of the pass or result), and it is registered again in
-``wr_addr``, ``wr_data``, ``wr_mask`` with ``wr_valid``. A skid register
-behind the output register follows the pick register while it is empty and
-holds its beat when the output is held. The pick register is loaded only
-while the skid register is empty, so ``wr_ready`` only enables the output
-register and the two valid bits.
+pick register together with the base of its buffer (work buffer of the pass or
+result, zero for a sorter beat, whose line is already absolute). The address
+stage adds the two into the line address, and the beat is registered again in
+``wr_addr``, ``wr_data``, ``wr_mask`` with ``wr_valid``. The sum has a cycle of
+its own because a 35-bit add does not fit in the cycle of the pick or of the
+port register's load. A skid register behind the output register follows the
+address stage while it is empty and holds its beat when the output is held.
+The address stage moves only while the skid register is empty, and the pick
+register only while the address stage moves or is empty, so ``wr_ready`` only
+enables the output register and the two valid bits.
 
 A sorter's beat has been taken by its ``beat_ready`` before it reaches the
 port. ``sorter_writing`` marks each sorter with a beat still in the sorter,
-pick, skid or output register, and the scheduler takes that sorter's runs only
+pick, address, skid or output register, and the scheduler takes that sorter's runs only
 when its bit is clear.
 
 Flush
@@ -341,7 +344,10 @@ before bucket 2w + 1 and lane 0 to lane 3 within a bucket, one read a cycle.
 This is the order in which the children are popped, and the flush beats'
 lines never decrease. A read is issued only when the FIFO, the flush beats in
 flight and one more beat fit in ``ENTRIES``. The next row is read in the cycle
-of the current row's last issue. ``flush_done`` is a one-cycle pulse when every
+of the current row's last issue. The lowest marked row is found from the marks
+of the previous cycle, so the first read waits one cycle after ``flush_start``.
+The marks never change in the cycle after a read, because a read is followed
+by a cycle without one. ``flush_done`` is a one-cycle pulse when every
 marked row has been read and every flush beat has been accepted on the port.
 
 Watermark
@@ -358,7 +364,7 @@ Abort
 ~~~~~
 
 ``abort`` clears the FIFO, the spill store, a spill write still to be made,
-the sorter, pick and skid registers and the flush. A beat already presented on ``wr_valid`` is kept until it is accepted,
+the sorter, pick, address and skid registers and the flush. A beat already presented on ``wr_valid`` is kept until it is accepted,
 and is no longer counted as a flush beat.
 
 Descriptor stack

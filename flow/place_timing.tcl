@@ -4,10 +4,10 @@ read_sdc $::env(PLOVER_SDC)
 estimate_parasitics -placement
 
 # setup repair
-# Sizing and rebuffering the worst paths, with a cap on the moves: at 140,000 cells and 5,000
-# failing endpoints an uncapped repair cycled on the worst endpoint for over ten minutes, on
-# paths that only RTL changes can close. Hold waits for the clock tree.
-repair_timing -setup -repair_tns 0 -max_iterations 400 -skip_last_gasp -verbose
+# Sizing and rebuffering every failing endpoint, with a cap on the rounds: at 140,000 cells and
+# 5,000 failing endpoints an uncapped repair cycled on the worst endpoint for over ten minutes,
+# on paths that only RTL changes could close. Hold waits for the clock tree.
+repair_timing -setup -repair_tns 100 -max_iterations 2000 -skip_last_gasp -verbose
 detailed_placement
 optimize_mirroring
 utl::info FLW 972 "placement violations after repair: [check_placement -verbose]"

@@ -167,5 +167,37 @@ foreach chain $chains {
 }
 close $record
 
+# test enables of the clock gates
+# Synthesis ties the test enable of the gates that it inserts low. Joined to scan_en, they open
+# in shift, so that the chains shift through every gated register.
+set joined 0
+foreach inst [$::scan::block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set test_enable [$inst findITerm SE]
+    set net [$test_enable getNet]
+    if {$net eq $enable_net} continue
+    $test_enable disconnect
+    $test_enable connect $enable_net
+    incr joined
+    if {$net ne "NULL"} { lappend ::scan::tied $net }
+}
+set removed 0
+foreach net [lsort -unique [expr {[info exists ::scan::tied] ? $::scan::tied : {}}]] {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr loads }
+    }
+    if {$loads || [llength [$net getBTerms]]} continue
+    foreach iterm [$net getITerms] {
+        set driver [$iterm getInst]
+        if {[string match TIE* [[$driver getMaster] getName]]} {
+            odb::dbInst_destroy $driver
+            incr removed
+        }
+    }
+    odb::dbNet_destroy $net
+}
+utl::info FLW 965 "$joined clock gate test enables joined to scan_en, $removed tie cells removed"
+
 # supplies of the cells that placement and stitching added
 global_connect

@@ -10,6 +10,13 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 850
 
+# The stock speed script maps with &nf, which left ripple chains of 15 to 40 gates in
+# comparators, counters and adders. The area script's standard-cell mapper (map) maps for
+# delay first, and took the placed slack from -164 to -99 ps for 1% fewer cells.
+export ABC_AREA = 1
+
 # The beat queue keeps each spilled beat's address and mask in a flop array (256 x 31 bits),
 # over the stock guard of 4096 bits for memories built from flops.
 export SYNTH_MEMORY_MAX_BITS = 8192
+export SYNTH_SCRIPT = $(FLOW_DIR)/synth.tcl
+

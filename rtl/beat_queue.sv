@@ -86,6 +86,8 @@ module beat_queue #(
   logic [30:0]                 spill_meta [SPILL_ROWS];
   logic [SPILL_INDEX-1:0]      spill_write_row;
   logic [SPILL_INDEX-1:0]      spill_read_row;
+  logic [SPILL_ROWS-1:0]       refill_select;
+  logic [30:0]                 refill_line;
   logic [SPILL_COUNT-1:0]      spill_used;
   logic                        refill_held;
   logic [30:0]                 refill_meta;
@@ -96,6 +98,7 @@ module beat_queue #(
   logic                        spill_write;
   logic [SPILL_INDEX-1:0]      spill_write_address;
   logic [255:0]                spill_write_data;
+  logic [30:0]                 spill_write_meta;
 
   logic                        pick_free;
   logic                        take_refill;
@@ -117,12 +120,21 @@ module beat_queue #(
   logic         pick_valid;
   logic [1:0]   pick_sorter;
   logic         pick_radix;
-  logic         pick_result;
   logic         pick_flush;
+  logic [34:0]  pick_base;
   logic [34:0]  pick_line;
   logic [255:0] pick_data;
   logic [3:0]   pick_mask;
-  logic [34:0]  line_address;
+
+  logic         address_free;
+  logic         address_valid;
+  logic [1:0]   address_sorter;
+  logic         address_radix;
+  logic         address_flush;
+  logic [25:0]  address_index;
+  logic [34:0]  address_line;
+  logic [255:0] address_data;
+  logic [3:0]   address_mask;
 
   logic         spare_valid;
   logic         spare_radix;
@@ -140,6 +152,9 @@ module beat_queue #(
   logic         out_accept;
 
   logic              flush_active;
+  logic              flush_accepted;
+  logic [25:0]       accepted_index;
+  logic              flush_settled;
   logic [127:0]      open_words;
   logic [6:0]        next_word;
   logic [6:0]        read_word;
@@ -187,6 +202,8 @@ module beat_queue #(
 
   // the four entries from the head, one per bank
   assign head_bank = head[1:0];
+  logic [30:0] head_meta;
+  assign head_meta = bank_meta[head_bank];
   assign next_bank = head_bank + 2'd1;
 
   always_comb begin
@@ -203,7 +220,8 @@ module beat_queue #(
   end
 
   // write port pick: spill-store refill, then the fifo, then the held sorter beat
-  assign pick_free = !pick_valid || !spare_valid;
+  assign address_free = !address_valid || !spare_valid;
+  assign pick_free = !pick_valid || address_free;
   assign take_refill = pick_free && refill_held;
   assign take_head = pick_free && !refill_held && count != '0;
   assign take_sorter = pick_free && !refill_held && count == '0 && held_valid;
@@ -272,6 +290,7 @@ module beat_queue #(
     if (spill) begin
       spill_write_address <= spill_write_row;
       spill_write_data <= spill_data;
+      spill_write_meta <= spill_line;
     end
   end
 
@@ -295,6 +314,7 @@ module beat_queue #(
     if (reset || abort) begin
       spill_write_row <= '0;
       spill_read_row <= '0;
+      refill_select <= SPILL_ROWS'(1);
       spill_used <= '0;
       refill_held <= 1'b0;
     end else begin
@@ -303,6 +323,7 @@ module beat_queue #(
       end
       if (refill) begin
         spill_read_row <= spill_read_row == SPILL_INDEX'(SPILL_ROWS - 1) ? '0 : spill_read_row + 1'b1;
+        refill_select <= {refill_select[SPILL_ROWS-2:0], refill_select[SPILL_ROWS-1]};
       end
       spill_used <= spill_used + SPILL_COUNT'(spill) - SPILL_COUNT'(take_refill);
       if (refill) begin
@@ -315,16 +336,25 @@ module beat_queue #(
 
   always_ff @(posedge clock) begin
     for (int row = 0; row < SPILL_ROWS; row++) begin
-      if (spill && spill_write_row == SPILL_INDEX'(row)) begin
-        spill_meta[row] <= spill_line;
+      if (spill_write && spill_write_address == SPILL_INDEX'(row)) begin
+        spill_meta[row] <= spill_write_meta;
       end
     end
   end
 
   // the refilled beat's line and mask are read with its row, ahead of the pick
+  // The row is chosen by a one-hot copy of the read row, because the binary row's bits each
+  // selected among thousands of flops.
+  always_comb begin
+    refill_line = '0;
+    for (int row = 0; row < SPILL_ROWS; row++) begin
+      refill_line = refill_line | (spill_meta[row] & {31{refill_select[row]}});
+    end
+  end
+
   always_ff @(posedge clock) begin
     if (refill) begin
-      refill_meta <= spill_meta[spill_read_row];
+      refill_meta <= refill_line;
     end
   end
 
@@ -373,29 +403,50 @@ module beat_queue #(
     if (take_refill) begin
       pick_radix <= 1'b1;
       pick_flush <= 1'b0;
-      pick_result <= refill_meta[30];
+      pick_base <= refill_meta[30] ? result_base : work_base;
       pick_mask <= refill_meta[29:26];
       pick_line <= 35'(refill_meta[25:0]);
       pick_data <= slot3_read_data;
     end else if (take_head) begin
       pick_radix <= 1'b1;
       pick_flush <= bank_flush[head_bank];
-      pick_result <= bank_meta[head_bank][30];
-      pick_mask <= bank_meta[head_bank][29:26];
-      pick_line <= 35'(bank_meta[head_bank][25:0]);
+      pick_base <= head_meta[30] ? result_base : work_base;
+      pick_mask <= head_meta[29:26];
+      pick_line <= 35'(head_meta[25:0]);
       pick_data <= bank_data[head_bank];
     end else if (take_sorter) begin
       pick_radix <= 1'b0;
       pick_sorter <= held_sorter;
       pick_flush <= 1'b0;
-      pick_result <= 1'b1;
+      pick_base <= '0;
       pick_mask <= held_mask;
       pick_line <= held_line;
       pick_data <= held_data;
     end
   end
 
-  assign line_address = pick_radix ? (pick_result ? result_base : work_base) + pick_line : pick_line;
+  // address stage
+  // The buffer base is added in a stage of its own, because the 35-bit sum does not fit in the
+  // cycle with the pick ahead of it or with the port register's load behind it.
+  always_ff @(posedge clock) begin
+    if (reset || abort) begin
+      address_valid <= 1'b0;
+    end else if (address_free) begin
+      address_valid <= pick_valid;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (address_free) begin
+      address_sorter <= pick_sorter;
+      address_radix <= pick_radix;
+      address_flush <= pick_flush;
+      address_index <= pick_line[25:0];
+      address_line <= pick_base + pick_line;
+      address_data <= pick_data;
+      address_mask <= pick_mask;
+    end
+  end
 
   // write port register with its skid register
   assign out_load = !wr_valid || wr_ready;
@@ -412,11 +463,11 @@ module beat_queue #(
       end
     end else begin
       if (out_load) begin
-        wr_valid <= spare_valid || pick_valid;
+        wr_valid <= spare_valid || address_valid;
       end
       if (out_load) begin
         spare_valid <= 1'b0;
-      end else if (pick_valid && !spare_valid) begin
+      end else if (address_valid && !spare_valid) begin
         spare_valid <= 1'b1;
       end
     end
@@ -424,34 +475,37 @@ module beat_queue #(
 
   always_ff @(posedge clock) begin
     // a flush beat still presented at an abort no longer counts for the flush
+    // wr_ready reaches only the load enable, never the choice between the two sources
     if (abort) begin
       out_flush <= 1'b0;
-    end else if (out_load && spare_valid) begin
-      wr_addr <= {spare_line, 5'd0};
-      wr_data <= spare_data;
-      wr_mask <= spare_mask;
-      out_radix <= spare_radix;
-      out_sorter <= spare_sorter;
-      out_flush <= spare_flush;
-      out_index <= spare_index;
-    end else if (out_load && pick_valid) begin
-      wr_addr <= {line_address, 5'd0};
-      wr_data <= pick_data;
-      wr_mask <= pick_mask;
-      out_radix <= pick_radix;
-      out_sorter <= pick_sorter;
-      out_flush <= pick_flush;
-      out_index <= pick_line[25:0];
+    end else if (out_load && (spare_valid || address_valid)) begin
+      if (spare_valid) begin
+        wr_addr <= {spare_line, 5'd0};
+        wr_data <= spare_data;
+        wr_mask <= spare_mask;
+        out_radix <= spare_radix;
+        out_sorter <= spare_sorter;
+        out_flush <= spare_flush;
+        out_index <= spare_index;
+      end else begin
+        wr_addr <= {address_line, 5'd0};
+        wr_data <= address_data;
+        wr_mask <= address_mask;
+        out_radix <= address_radix;
+        out_sorter <= address_sorter;
+        out_flush <= address_flush;
+        out_index <= address_index;
+      end
     end
-    // the skid register follows the pick while empty, so wr_ready enables only the port register
+    // the skid register follows the address stage while empty, so wr_ready enables only the port register
     if (!spare_valid) begin
-      spare_line <= line_address;
-      spare_data <= pick_data;
-      spare_mask <= pick_mask;
-      spare_radix <= pick_radix;
-      spare_sorter <= pick_sorter;
-      spare_flush <= pick_flush;
-      spare_index <= pick_line[25:0];
+      spare_line <= address_line;
+      spare_data <= address_data;
+      spare_mask <= address_mask;
+      spare_radix <= address_radix;
+      spare_sorter <= address_sorter;
+      spare_flush <= address_flush;
+      spare_index <= address_index;
     end
   end
 
@@ -460,6 +514,7 @@ module beat_queue #(
     for (int sorter = 0; sorter < 4; sorter++) begin
       sorter_writing[sorter] = (held_valid && held_sorter == 2'(sorter)) ||
                                (pick_valid && !pick_radix && pick_sorter == 2'(sorter)) ||
+                               (address_valid && !address_radix && address_sorter == 2'(sorter)) ||
                                (spare_valid && !spare_radix && spare_sorter == 2'(sorter)) ||
                                (wr_valid && !out_radix && out_sorter == 2'(sorter));
     end
@@ -479,16 +534,19 @@ module beat_queue #(
   assign flush_enters = |(incoming & lane_beat_flush);
   assign flush_issue = flush_active && pending != 8'd0 && int'(count) + int'(flush_inflight) < ENTRIES;
   // only words holding an open line in some lane are read back
-  always_comb begin
-    next_word = '0;
+  // The lowest open word is registered, because the 128-bit search does not fit ahead of the
+  // slot-3 address. It is a cycle old, which is never seen: a read is followed by a cycle without
+  // one, and the first read waits a cycle after the flush starts, when the walk has set every word.
+  always_ff @(posedge clock) begin
+    next_word <= '0;
     for (int word = 127; word >= 0; word--) begin
       if (open_words[word]) begin
-        next_word = 7'(word);
+        next_word <= 7'(word);
       end
     end
   end
 
-  assign record_read = flush_active && open_words != '0 && !record_wait && (pending == 8'd0 || (flush_issue && pending == pending_first));
+  assign record_read = flush_settled && open_words != '0 && !record_wait && (pending == 8'd0 || (flush_issue && pending == pending_first));
 
   always_ff @(posedge clock) begin
     if (reset || abort) begin
@@ -507,6 +565,7 @@ module beat_queue #(
   always_ff @(posedge clock) begin
     if (reset || abort) begin
       flush_active <= 1'b0;
+      flush_settled <= 1'b0;
       record_wait <= 1'b0;
       pending <= '0;
       flush_inflight <= '0;
@@ -519,11 +578,12 @@ module beat_queue #(
       end else if (flush_done) begin
         flush_active <= 1'b0;
       end
+      flush_settled <= flush_active && !flush_done;
       record_wait <= record_read;
       if (record_wait) begin
         for (int half = 0; half < 2; half++) begin
           for (int lane = 0; lane < 4; lane++) begin
-            pending[4 * half + lane] <= slot3_read_data[lane][32 * half + 26 +: 4] != 4'd0;
+            pending[4 * half + lane] <= 4'(slot3_read_data[lane] >> (32 * half + 26)) != 4'd0;
           end
         end
       end else if (flush_issue) begin
@@ -546,7 +606,7 @@ module beat_queue #(
       pending_word <= read_word;
       for (int half = 0; half < 2; half++) begin
         for (int lane = 0; lane < 4; lane++) begin
-          records[4 * half + lane] <= slot3_read_data[lane][32 * half +: 31];
+          records[4 * half + lane] <= 31'(slot3_read_data[lane] >> (32 * half));
         end
       end
     end
@@ -556,14 +616,21 @@ module beat_queue #(
     end
   end
 
+  // The watermark follows a flush beat's acceptance a cycle late, which only delays a release,
+  // so wr_ready reaches a single register here.
+  always_ff @(posedge clock) begin
+    flush_accepted <= !reset && out_accept && out_flush;
+    accepted_index <= out_index;
+  end
+
   always_ff @(posedge clock) begin
     if (reset || scatter_start) begin
       watermark <= '0;
-    end else if (out_accept && out_flush) begin
-      watermark <= out_index;
+    end else if (flush_accepted) begin
+      watermark <= accepted_index;
     end
   end
 
-  assign idle = count == '0 && spill_used == '0 && !refill_held && !held_valid && !pick_valid && !spare_valid && !wr_valid && !flush_active;
+  assign idle = count == '0 && spill_used == '0 && !refill_held && !held_valid && !pick_valid && !address_valid && !spare_valid && !wr_valid && !flush_active;
 
 endmodule

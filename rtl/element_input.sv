@@ -219,7 +219,7 @@ module element_input (
       digits_equal <= 1'b1;
     end else begin
       for (int lane = 0; lane < 4; lane++) begin
-        if (lane_valid[lane] && lane_element[lane][63:32] != first_key) begin
+        if (lane_valid[lane] && (lane_element[lane] >> 32) != 64'(first_key)) begin
           keys_equal <= 1'b0;
         end
         if (lane_valid[lane] && lane_bucket[lane] != first_bucket) begin

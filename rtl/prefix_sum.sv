@@ -30,23 +30,23 @@ module prefix_sum (
   logic [6:0]  count_word;
   logic        sum_valid;
   logic [6:0]  sum_word;
-  logic [1:0][3:0][28:0] counts;
+  logic [28:0] counts [2][4];
 
   logic        offset_valid;
   logic [6:0]  offset_word;
-  logic [1:0][2:0][28:0] partial;
+  logic [28:0] partial [2][3];
   logic [1:0][28:0]      total;
 
   logic        base_valid;
   logic [6:0]  base_word;
-  logic [1:0][3:0][28:0] below;
+  logic [28:0] below [2][4];
   logic [1:0][28:0]      bucket_total;
   logic [28:0]           word_total;
   logic [28:0]           running;
 
   logic        pointer_valid;
   logic [6:0]  pointer_word;
-  logic [1:0][3:0][27:0] pointer;
+  logic [27:0] pointer [2][4];
   logic [1:0][28:0]      child_count;
 
   logic [1:0]        bucket_finished;
@@ -93,7 +93,7 @@ module prefix_sum (
       sum_word <= count_word;
       for (int half = 0; half < 2; half++) begin
         for (int lane = 0; lane < 4; lane++) begin
-          counts[half][lane] <= read_data[lane][32 * half +: 29];
+          counts[half][lane] <= 29'(read_data[lane] >> (32 * half));
         end
       end
     end
@@ -162,9 +162,7 @@ module prefix_sum (
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      for (int half = 0; half < 2; half++) begin
-        write_data[lane][32 * half +: 32] = {bucket_finished[half], 1'b1, pointer[half][lane][1:0], pointer[half][lane]};
-      end
+      write_data[lane] = {bucket_finished[1], 1'b1, pointer[1][lane][1:0], pointer[1][lane], bucket_finished[0], 1'b1, pointer[0][lane][1:0], pointer[0][lane]};
     end
   end
 

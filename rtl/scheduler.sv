@@ -116,6 +116,7 @@ module scheduler #(
   radix_state_t radix_state;
 
   logic start_seen;
+  logic start_next;
   logic abort_seen;
   logic clear_seen;
   logic start_command;
@@ -171,6 +172,10 @@ module scheduler #(
   logic        desc_load;
 
   logic        lanes_idle;
+  logic        rows_empty;
+  logic        rows_over;
+  logic        rows_usable;
+  logic [27:0] rows_last;
   logic        skip_push;
   logic [63:0] skip_data;
   logic        initial_push;
@@ -192,10 +197,15 @@ module scheduler #(
   assign start_command = start_toggle != start_seen && !reset && !config_reset;
   assign abort_command = abort_toggle != abort_seen && !reset && !config_reset;
   assign clear_command = pending_clear_toggle != clear_seen && !reset && !config_reset;
-  assign start_job = start_command && !busy;
+  // a job starts in the cycle after its command, when the row registers below hold this ROWS
+  always_ff @(posedge clock) begin
+    start_next <= start_command && !busy;
+  end
 
-  assign wake = reset || config_reset || busy || start_command || abort_command || clear_command || radix_state != RADIX_IDLE || tracking;
-  assign job_active = busy || start_command;
+  assign start_job = start_next;
+
+  assign wake = reset || config_reset || busy || start_command || start_next || abort_command || clear_command || radix_state != RADIX_IDLE || tracking;
+  assign job_active = busy || start_command || start_next;
   assign radix_active = radix_state != RADIX_IDLE || tracking || abort;
   assign prefix_active = radix_state == RADIX_PREFIX || abort;
 
@@ -236,11 +246,21 @@ module scheduler #(
     end
   end
 
+  // row count of the next job
+  // ROWS is a clk_cfg register written before START. Its decoded copy is taken at the edge after
+  // the command, which the unit's clock gate passes, so it is current when the job starts.
+  always_ff @(posedge clock) begin
+    rows_empty <= rows == '0;
+    rows_over <= rows > 29'h1000_0000;
+    rows_usable <= rows != '0 && rows <= 29'h1000_0000;
+    rows_last <= 28'(rows - 29'd1);
+  end
+
   // stack pushes: prefix sum, skipped pass, job start, then sorter runs
   assign lanes_idle = !lanes_busy && !walk_start && !clear_start;
   assign skip_push = radix_state == RADIX_HISTOGRAM_DRAIN && lanes_idle && ((keys_equal && !group_last_column) || (digits_equal && !keys_equal));
   assign skip_data = keys_equal ? {2'b00, group_buffer, 2'd0, group_column + 2'd1, group_count, group_start} : {2'b00, group_buffer, group_digit + 2'd1, group_column, group_count, group_start};
-  assign initial_push = start_job && rows != '0 && rows <= 29'h1000_0000;
+  assign initial_push = start_job && rows_usable;
 
   always_comb begin
     run_choice = '0;
@@ -269,7 +289,7 @@ module scheduler #(
       push_request_data = {64'd0, skip_data};
     end else if (initial_push) begin
       push_request = 2'b01;
-      push_request_data = {64'd0, 2'b00, 2'd0, 2'd0, 2'd0, 28'(rows - 29'd1), 28'd0};
+      push_request_data = {64'd0, 2'b00, 2'd0, 2'd0, 2'd0, rows_last, 28'd0};
     end else begin
       push_request = {1'b0, run_take};
       push_request_data = {64'd0, run_data};
@@ -397,7 +417,7 @@ module scheduler #(
         RADIX_HISTOGRAM_DRAIN: begin
           if (lanes_idle) begin
             histogram <= 1'b0;
-            radix_state <= skip_push ? RADIX_CLEAR : RADIX_PREFIX;
+            radix_state <= radix_state_t'(skip_push ? RADIX_CLEAR : RADIX_PREFIX);
           end
         end
         RADIX_PREFIX: begin
@@ -510,8 +530,8 @@ module scheduler #(
       abort <= error_event;
       stack_clear <= error_event;
       if (start_job) begin
-        end_code <= rows == '0 ? END_SORTED : rows > 29'h1000_0000 ? END_BAD_ROWS : 3'd0;
-        pending <= rows == '0 || rows > 29'h1000_0000;
+        end_code <= rows_empty ? END_SORTED : rows_over ? END_BAD_ROWS : 3'd0;
+        pending <= rows_empty || rows_over;
         busy <= initial_push;
         tlast_error <= 1'b0;
       end else begin

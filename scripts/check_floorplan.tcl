@@ -266,6 +266,15 @@ proc source_port {net} {
     return ""
 }
 
+# clock gates open in shift
+set gates 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    incr gates
+    if {[source_port [[$inst findITerm SE] getNet]] ne "scan_en"} { fail "clock gate [$inst getName] has SE off scan_en" }
+}
+if {$gates == 0} { fail "no clock gate found" }
+
 set chains 0
 set chain_lengths {}
 for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index} {

@@ -215,6 +215,8 @@ module plover_rsu_tb;
   bit key_tabled [4];
   logic [31:0] key_table [];
   int unsigned key_table_rows = 0;
+  int bucket_size [256];
+  int bucket_of_row [];
 
   function automatic logic [31:0] key_of(int column, logic [31:0] row);
     logic [31:0] sequence_value;
@@ -336,6 +338,30 @@ module plover_rsu_tb;
   longint last_activity_cycle = 0;
   longint last_write_cycle = 0;
   longint job_start_cycle = 0;
+  longint last_write_cycle_of [4];
+
+  // radix fetches of the job in order, each with the cycle in which it was accepted
+  logic [63:0] radix_log [$];
+  longint radix_log_cycle [$];
+  longint radix_end_cycle [$];
+
+  // sorter groups of the job, for the retire rate
+  bit measure_sorters = 0;
+  int sorter_group_of [];
+  longint unsigned sorter_group_start [$];
+  int sorter_group_count [$];
+  longint sorter_group_first_cycle [$];
+  longint sorter_group_last_cycle [$];
+  int sorter_group_first_write [$];
+  int sorter_group_last_write [$];
+  int sorter_group_beats [$];
+  int sorter_group_elements [$];
+  longint sorter_beats_measured = 0;
+  longint sorter_elements_measured = 0;
+  longint sorter_window_cycles = 0;
+  longint free_elements = 0;
+  longint free_cycles = 0;
+  int free_groups = 0;
 
   // write ordering: a fetch of buffer b at index i is legal only when i was written into b in this job and b holds
   // its latest data, which is b having taken the latest write of i or b being where i was last read (the second
@@ -385,6 +411,7 @@ module plover_rsu_tb;
       fail($sformatf("write of element address %h outside buffers A, B and result of %0d rows", address, job_rows));
       return;
     end
+    last_write_cycle_of[buffer] = core_cycle;
     if (!job_tracking)
       return;
     state = index_state[index];
@@ -412,6 +439,10 @@ module plover_rsu_tb;
   longint tlast_flip_beat = -1;
   int stream_gap_percent = 0;
   int desc_ready_percent = 100;
+  int desc_low_min = 150;
+  int desc_low_max = 0;
+  int desc_stretch_left = 0;
+  bit desc_stretch_high = 0;
   int reader_latency_min = 1;
   int reader_latency_max = 1;
   bit reader_hold = 0;
@@ -448,14 +479,28 @@ module plover_rsu_tb;
     if (fetch_total == 1 && descriptor != {8'b0, 28'(job_rows - 1), 28'b0})
       fail($sformatf("first descriptor %h of a job of %0d rows is not the whole table at column 0 and digit 0",
                      descriptor, job_rows));
-    if (count <= DEPTH)
+    if (count <= DEPTH) begin
       sorter_fetches++;
-    else begin
+      if (measure_sorters && job_tracking && start + count <= job_rows) begin
+        for (longint unsigned i = start; i < start + count; i++)
+          sorter_group_of[i] = sorter_group_start.size();
+        sorter_group_start.push_back(start);
+        sorter_group_count.push_back(int'(count));
+        sorter_group_first_cycle.push_back(-1);
+        sorter_group_last_cycle.push_back(-1);
+        sorter_group_first_write.push_back(0);
+        sorter_group_last_write.push_back(0);
+        sorter_group_beats.push_back(0);
+        sorter_group_elements.push_back(0);
+      end
+    end else begin
       if (descriptor == last_radix_descriptor)
         scatter_fetches++;
       else
         histogram_fetches++;
       last_radix_descriptor = descriptor;
+      radix_log.push_back(descriptor);
+      radix_log_cycle.push_back(core_cycle);
     end
     if (job_tracking && start + count <= job_rows)
       check_fetch_order(buffer, start, count);
@@ -498,6 +543,8 @@ module plover_rsu_tb;
           fail($sformatf("fetch of %0d elements took %0d cycles for %0d beats, over 0.1%% stalled", count, span, beats));
       end
     end
+    if (count > DEPTH && beat_number == beats - 1)
+      radix_end_cycle.push_back(core_cycle);
     beat_number++;
     if (beat_number == beats) begin
       void'(fetch_start_q.pop_front());
@@ -534,6 +581,21 @@ module plover_rsu_tb;
     s_axis_tlast <= (beat_number == (count + 3) / 4 - 1) ^ (beats_presented == tlast_flip_beat);
     s_axis_tvalid <= 1;
     beats_presented++;
+  endfunction
+
+  // with desc_low_max set, desc_ready is low for long stretches and high for a few cycles between them
+  function automatic logic next_desc_ready();
+    if (reader_hold)
+      return 0;
+    if (desc_low_max != 0) begin
+      if (desc_stretch_left == 0) begin
+        desc_stretch_high = !desc_stretch_high;
+        desc_stretch_left = desc_stretch_high ? random_range(RNG_READER, 1, 12) : random_range(RNG_READER, desc_low_min, desc_low_max);
+      end
+      desc_stretch_left--;
+      return desc_stretch_high;
+    end
+    return desc_ready_percent >= 100 || random_percent(RNG_READER, desc_ready_percent);
   endfunction
 
   initial begin
@@ -580,9 +642,33 @@ module plover_rsu_tb;
       fail($sformatf("write address %h is not 32-byte aligned", address));
     if (mask == 0)
       fail($sformatf("write to %h with an empty mask", address));
+    if (measure_sorters && job_tracking && mask != 0)
+      note_sorter_beat({address[39:5], 5'b0}, mask);
     for (int e = 0; e < 4; e++)
       if (mask[e])
         store_element({address[39:5], 5'b0} + 40'(8 * e), data[64 * e +: 64]);
+  endfunction
+
+  // a beat into the result buffer inside a fetched sorter group belongs to that group
+  function automatic void note_sorter_beat(logic [39:0] line_address, logic [3:0] mask);
+    longint offset;
+    int first;
+    int group;
+    first = mask[0] ? 0 : mask[1] ? 1 : mask[2] ? 2 : 3;
+    offset = longint'(line_address) + 8 * first - longint'(job_base[3]);
+    if (offset < 0 || offset >= 8 * longint'(job_rows))
+      return;
+    group = sorter_group_of[offset >> 3];
+    if (group < 0)
+      return;
+    if (sorter_group_first_cycle[group] < 0) begin
+      sorter_group_first_cycle[group] = core_cycle;
+      sorter_group_first_write[group] = write_total;
+    end
+    sorter_group_last_cycle[group] = core_cycle;
+    sorter_group_last_write[group] = write_total;
+    sorter_group_beats[group]++;
+    sorter_group_elements[group] += $countones(mask);
   endfunction
 
   initial wr_ready = 0;
@@ -595,6 +681,7 @@ module plover_rsu_tb;
       desc_ready <= 0;
       wr_ready <= 0;
       wr_stretch_left = 0;
+      desc_stretch_left = 0;
       fetch_start_q.delete();
       fetch_count_q.delete();
       fetch_column_q.delete();
@@ -611,7 +698,7 @@ module plover_rsu_tb;
         take_beat();
       if (!s_axis_tvalid || s_axis_tready)
         present_beat();
-      desc_ready <= !reader_hold && (desc_ready_percent >= 100 || random_percent(RNG_READER, desc_ready_percent));
+      desc_ready <= next_desc_ready();
       wr_ready <= next_wr_ready();
     end
   end
@@ -958,6 +1045,22 @@ module plover_rsu_tb;
     last_radix_descriptor = '1;
     first_descriptor_cycle = -1;
     last_activity_cycle = core_cycle;
+    for (int b = 0; b < 4; b++)
+      last_write_cycle_of[b] = -1;
+    radix_log.delete();
+    radix_log_cycle.delete();
+    radix_end_cycle.delete();
+    sorter_group_of = new[(measure_sorters && job_tracking) ? job_rows : 0];
+    foreach (sorter_group_of[i])
+      sorter_group_of[i] = -1;
+    sorter_group_start.delete();
+    sorter_group_count.delete();
+    sorter_group_first_cycle.delete();
+    sorter_group_last_cycle.delete();
+    sorter_group_first_write.delete();
+    sorter_group_last_write.delete();
+    sorter_group_beats.delete();
+    sorter_group_elements.delete();
     job_armed = 1;
   endfunction
 
@@ -1541,6 +1644,8 @@ module plover_rsu_tb;
 
     static task automatic test_stalls();
       set_models(0, 100, 1, 4, 2, 100, 1);
+      wr_low_min = 150;
+      wr_low_max = 700;
       for (int j = 0; j < 6; j++) begin
         int unsigned rows;
         int columns;
@@ -1563,23 +1668,141 @@ module plover_rsu_tb;
         set_key_random(2, 32'hFFFF_FFFF);
         run_job(random_range(RNG_TEST, 300, 1200), 3);
       end
+
+      // descriptor port low for long stretches, so that a sorter group popped during a histogram pass can still
+      // wait on desc_valid when the prefix sum ends and the scatter is issued
+      set_models(0, 100, 1, 4, 1, 90, 1);
+      desc_low_min = 140;
+      desc_low_max = 320;
+      for (int j = 0; j < 2; j++) begin
+        clear_keys();
+        set_key_random(0, sparse_mask(random_range(RNG_TEST, 5, 8)));
+        set_key_random(1, 32'hFFFF_FFFF);
+        run_job(random_range(RNG_TEST, 300, 700), 2);
+      end
+      desc_low_max = 0;
+    endtask
+
+    // rows of the table dealt to digit-0 buckets by bucket_size, in random order
+    static function automatic int unsigned deal_buckets();
+      int unsigned rows;
+      int unsigned row;
+      rows = 0;
+      foreach (bucket_size[b])
+        rows += bucket_size[b];
+      bucket_of_row = new[rows];
+      row = 0;
+      foreach (bucket_size[b])
+        for (int m = 0; m < bucket_size[b]; m++)
+          bucket_of_row[row++] = b;
+      for (int unsigned r = rows - 1; r > 0; r--) begin
+        int unsigned other;
+        int swap;
+        other = random_range(RNG_KEYS, 0, r);
+        swap = bucket_of_row[r];
+        bucket_of_row[r] = bucket_of_row[other];
+        bucket_of_row[other] = swap;
+      end
+      use_key_table(rows);
+      return rows;
+    endfunction
+
+    // a table of 4,096 whose digit 0 puts 1,036 rows in bucket 0, popped first, and DEPTH rows in each other bucket,
+    // so that its scatter leaves an open line in most lanes of most buckets. The rows of bucket 0 then skip two
+    // scatters (style 0 on equal keys and one bucket, style 1 on one bucket twice) or are equal on the last column
+    // and copied by a scatter of one bucket (style 2).
+    static function automatic int unsigned build_skip_keys(int style);
+      int unsigned rows;
+      foreach (bucket_size[b])
+        bucket_size[b] = (b == 0) ? 4096 - 255 * DEPTH : DEPTH;
+      rows = deal_buckets();
+      for (int unsigned r = 0; r < rows; r++) begin
+        logic [31:0] noise;
+        noise = mix(r, 32'h5C1F);
+        key_table[r * 4] = {8'(bucket_of_row[r]), noise[23:0]};
+        key_table[r * 4 + 1] = mix(r, 32'h2E1D);
+        if (bucket_of_row[r] == 0)
+          case (style)
+            0: begin
+              key_table[r * 4] = 32'h00A5_5A3C;
+              key_table[r * 4 + 1] = {8'h6B, noise[23:0]};
+            end
+            1: key_table[r * 4] = {24'h00_7799, noise[7:0]};
+            default: key_table[r * 4] = 32'h0042_4242;
+          endcase
+      end
+      return rows;
+    endfunction
+
+    // the first histogram pass of the group in bucket 0 ends while the flush of the table's scatter into A goes on,
+    // and its scatter is fetched only after that flush
+    static task automatic check_skip_under_flush(input int style, input int unsigned child_rows);
+      int child [$];
+      int skipped;
+      longint flush_end;
+      foreach (radix_log[i])
+        if (radix_log[i][27:0] == 0 && radix_log[i][55:28] == 28'(child_rows - 1))
+          child.push_back(i);
+      skipped = (style == 2) ? 0 : 2;
+      if (child.size() != skipped + 2) begin
+        fail($sformatf("skip case %0d: %0d radix fetches of the first child, expected %0d", style, child.size(),
+                       skipped + 2));
+        return;
+      end
+      for (int k = 0; k < skipped; k++)
+        if (radix_log[child[k]] == radix_log[child[k + 1]])
+          fail($sformatf("skip case %0d: fetch %h was repeated as a scatter", style, radix_log[child[k]]));
+      if (radix_log[child[skipped]] != radix_log[child[skipped + 1]])
+        fail($sformatf("skip case %0d: histogram %h was not followed by its scatter", style, radix_log[child[skipped]]));
+      flush_end = last_write_cycle_of[1];
+      if (radix_end_cycle.size() <= child[0]) begin
+        fail($sformatf("skip case %0d: the first pass of the child has no last beat", style));
+        return;
+      end
+      if (flush_end <= radix_end_cycle[child[0]])
+        fail($sformatf("skip case %0d: the flush ended at cycle %0d, before the first pass of the child", style,
+                       flush_end - job_start_cycle));
+      if (radix_log_cycle[child[skipped + 1]] <= flush_end)
+        fail($sformatf("skip case %0d: scatter fetched at cycle %0d, before the flush ended at %0d", style,
+                       radix_log_cycle[child[skipped + 1]] - job_start_cycle, flush_end - job_start_cycle));
+      $display("groups: skip case %0d, first child pass from cycle %0d to %0d, last flush write at %0d, scatter at %0d",
+               style, radix_log_cycle[child[0]] - job_start_cycle, radix_end_cycle[child[0]] - job_start_cycle,
+               flush_end - job_start_cycle, radix_log_cycle[child[skipped + 1]] - job_start_cycle);
     endtask
 
     static task automatic test_groups();
       int unsigned rows;
-      // four consecutive groups of exactly 4,096, each splitting into sorter groups of 16
+      // four consecutive groups of exactly 4,096 on digit 3, whose children are finished, so that each histogram pass
+      // runs under the flush of the scatter before it. Digits 0 and 1 fall in one bucket and digit 2 makes the groups.
       rows = 16384;
       use_key_table(rows);
-      for (int unsigned r = 0; r < rows; r++) begin
-        key_table[r * 4] = {6'b0, 2'(r % 4), 8'((r / 4) % 256), 16'(mix(r, 32'h7E57))};
-        key_table[r * 4 + 1] = mix(r, 32'h1111);
-      end
+      for (int unsigned r = 0; r < rows; r++)
+        key_table[r * 4] = {16'hC33C, 6'b0, 2'(r % 4), 8'(mix(r, 32'h7E57))};
       set_models(0, 100, 1, 2, 0, 100, 0);
       measure_passes = 1;
       run_job(rows, 1);
       measure_passes = 0;
+      if (radix_log.size() != 12)
+        fail($sformatf("consecutive groups: %0d radix fetches, expected 12", radix_log.size()));
+
+      // the same on column 1, behind equal keys on column 0, with stalls
+      for (int unsigned r = 0; r < rows; r++) begin
+        key_table[r * 4 + 1] = key_table[r * 4];
+        key_table[r * 4] = 32'h0BAD_F00D;
+      end
       set_models(3, 100, 1, 6, 1, 85, 1);
       run_job(rows, 2);
+
+      // a skipped scatter while the flush of a scatter of 4,096 is still going on
+      for (int style = 0; style < 3; style++) begin
+        if (style == 0)
+          set_models(0, 100, 1, 2, 0, 100, 0);
+        else
+          set_models(0, 100, 1, 2, 1, 70, 1);
+        rows = build_skip_keys(style);
+        run_job(rows, (style == 0) ? 2 : 1);
+        check_skip_under_flush(style, bucket_size[0]);
+      end
 
       // periodic keys, key = row index mod 256
       clear_keys();
@@ -2321,6 +2544,143 @@ module plover_rsu_tb;
       run_random_job(1500, 2);
     endtask
 
+    // each sorter retires one element a cycle while the port takes its beats, so a group's beats span at most the
+    // elements after its first beat plus the other beats that the port took in that time
+    static task automatic check_sorter_rate(input bit in_figures = 1);
+      longint window_first;
+      longint window_last;
+      longint beats;
+      longint elements;
+      window_first = -1;
+      window_last = -1;
+      beats = 0;
+      elements = 0;
+      foreach (sorter_group_start[g]) begin
+        int count;
+        int first_beat;
+        longint span;
+        longint others;
+        count = sorter_group_count[g];
+        if (sorter_group_elements[g] != count) begin
+          fail($sformatf("sorter group at %0d of %0d elements: %0d written", sorter_group_start[g], count,
+                         sorter_group_elements[g]));
+          continue;
+        end
+        first_beat = 4 - int'(sorter_group_start[g] % 4);
+        if (first_beat > count)
+          first_beat = count;
+        span = sorter_group_last_cycle[g] - sorter_group_first_cycle[g];
+        others = sorter_group_last_write[g] - sorter_group_first_write[g] + 1 - sorter_group_beats[g];
+        if (span > count - first_beat + others)
+          fail($sformatf("sorter group at %0d of %0d elements: beats span %0d cycles with %0d other beats between them",
+                         sorter_group_start[g], count, span, others));
+        if (in_figures && others == 0 && count > first_beat) begin
+          free_elements += count - first_beat;
+          free_cycles += span;
+          free_groups++;
+        end
+        beats += sorter_group_beats[g];
+        elements += count;
+        if (window_first < 0 || sorter_group_first_cycle[g] < window_first)
+          window_first = sorter_group_first_cycle[g];
+        if (sorter_group_last_cycle[g] > window_last)
+          window_last = sorter_group_last_cycle[g];
+      end
+      if (in_figures) begin
+        sorter_beats_measured += beats;
+        sorter_elements_measured += elements;
+        if (window_first >= 0)
+          sorter_window_cycles += window_last - window_first + 1;
+      end
+      $display("sorters: %0d groups, %0d beats from cycle %0d to %0d of the job", sorter_group_start.size(), beats,
+               window_first - job_start_cycle, window_last - job_start_cycle);
+    endtask
+
+    // a group of 4,096 in bucket 0 skips digits 1 and 2 and is scattered on digit 3, and sorter groups of DEPTH fill
+    // the other buckets. The descriptor port is held from the last histogram of that group until after its prefix
+    // sum, so that two sorter groups are fetched just ahead of the scatter and write while its lines leave.
+    static task automatic sorters_in_scatter();
+      int unsigned rows;
+      longint deadline;
+      longint scatter_first;
+      longint scatter_last;
+      int overlapping;
+      foreach (bucket_size[b])
+        bucket_size[b] = (b == 0) ? 4096 : DEPTH;
+      rows = deal_buckets();
+      for (int unsigned r = 0; r < rows; r++) begin
+        logic [31:0] noise;
+        noise = mix(r, 32'h3A7C);
+        key_table[r * 4] = (bucket_of_row[r] == 0) ? {24'h00_5566, noise[7:0]} : {8'(bucket_of_row[r]), noise[23:0]};
+      end
+      measure_sorters = 1;
+      measure_passes = 1;
+      configure_job(rows, 1);
+      issue_start();
+      deadline = core_cycle + 100000;
+      while (radix_log.size() < 5 && core_cycle < deadline)
+        core_step();
+      reader_hold = 1;
+      while (radix_end_cycle.size() < 5 && core_cycle < deadline)
+        core_step();
+      core_step(250);
+      if (!desc_valid || desc_data[55:28] >= DEPTH)
+        fail($sformatf("sorters in a scatter: no sorter group waits on the held descriptor port (desc_valid %b data %h)",
+                       desc_valid, desc_data));
+      reader_hold = 0;
+      finish_job(END_SORTED);
+      measure_passes = 0;
+      measure_sorters = 0;
+      check_sorter_rate(0);
+      if (radix_log.size() != 6 || radix_end_cycle.size() != 6 || radix_log[4] != radix_log[5]) begin
+        fail($sformatf("sorters in a scatter: %0d radix fetches, expected the last two to be the digit-3 pair",
+                       radix_log.size()));
+        return;
+      end
+      scatter_first = radix_log_cycle[5];
+      scatter_last = radix_end_cycle[5];
+      overlapping = 0;
+      foreach (sorter_group_start[g])
+        if (sorter_group_last_cycle[g] > scatter_first && sorter_group_first_cycle[g] < scatter_last)
+          overlapping++;
+      if (overlapping == 0)
+        fail("sorters in a scatter: no sorter group wrote during the scatter of 4,096");
+      $display("sorters: %0d groups wrote during the scatter of 4,096 from cycle %0d to %0d", overlapping,
+               scatter_first - job_start_cycle, scatter_last - job_start_cycle);
+    endtask
+
+    // many sorter groups with wr_ready held high: groups of DEPTH at aligned starts, groups of 1 to DEPTH, and groups
+    // with equal keys whose runs are sorted again on column 1
+    static task automatic test_sorters();
+      int unsigned rows;
+      set_models(0, 100, 1, 1, 0, 100, 0);
+      for (int style = 0; style < 3; style++) begin
+        foreach (bucket_size[b])
+          bucket_size[b] = (style == 0) ? DEPTH : random_range(RNG_KEYS, (style == 2) ? 2 : 1, DEPTH);
+        rows = deal_buckets();
+        for (int unsigned r = 0; r < rows; r++) begin
+          logic [31:0] noise;
+          noise = mix(r, 32'h50F7);
+          key_table[r * 4] = {8'(bucket_of_row[r]), (style == 2) ? 24'(noise % 3) : noise[23:0]};
+          key_table[r * 4 + 1] = mix(r, 32'h0C01);
+        end
+        measure_sorters = 1;
+        run_job(rows, (style == 2) ? 2 : 1);
+        measure_sorters = 0;
+        check_sorter_rate();
+      end
+      sorters_in_scatter();
+      if (free_groups == 0 || sorter_window_cycles == 0)
+        fail("sorters: no group met a free port");
+      else begin
+        $display("FIGURE sorter_retire_per_cycle %0.3f", real'(free_elements) / real'(free_cycles));
+        $display("FIGURE sorter_beats_per_cycle %0.3f", real'(sorter_beats_measured) / real'(sorter_window_cycles));
+        $display("FIGURE sorter_elements_per_cycle %0.3f", real'(sorter_elements_measured) / real'(sorter_window_cycles));
+        $display("sorters: %0d groups met a free port, %0d elements after their first beat in %0d cycles", free_groups,
+                 free_elements, free_cycles);
+      end
+    endtask
+
     static task automatic test_workload();
       int unsigned rows;
       logic [31:0] status;
@@ -2374,6 +2734,7 @@ module plover_rsu_tb;
       "random": bench::test_random();
       "stalls": bench::test_stalls();
       "groups": bench::test_groups();
+      "sorters": bench::test_sorters();
       "overflow": bench::test_overflow();
       "abort": bench::test_abort();
       "reset": bench::test_reset();
