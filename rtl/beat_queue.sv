@@ -590,7 +590,7 @@ module beat_queue #(
         pending <= pending & ~pending_first;
       end
       flush_inflight <= flush_inflight + 2'(flush_issue) - 2'(flush_enters);
-      flush_outstanding <= flush_outstanding + 6'(flush_issue) - 6'(out_accept && out_flush);
+      flush_outstanding <= flush_outstanding + 6'(flush_issue) - 6'(flush_accepted);
       for (int lane = 0; lane < 4; lane++) begin
         flush_read[lane] <= flush_issue && pending_pick[1:0] == 2'(lane);
       end
@@ -616,10 +616,11 @@ module beat_queue #(
     end
   end
 
-  // The watermark follows a flush beat's acceptance a cycle late, which only delays a release,
-  // so wr_ready reaches a single register here.
+  // The watermark and the count of flush beats outstanding follow a flush beat's acceptance a
+  // cycle late, which only delays a release and the end of the flush, so wr_ready reaches a
+  // single register here.
   always_ff @(posedge clock) begin
-    flush_accepted <= !reset && out_accept && out_flush;
+    flush_accepted <= !reset && !abort && out_accept && out_flush;
     accepted_index <= out_index;
   end
 

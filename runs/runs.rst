@@ -4,7 +4,9 @@ Runs
 Every run below is at the slow corner (SS, 0.63 V, 100 C) with the func
 constraints, 5% OCV and 28 ps of setup uncertainty. Slack is from the placed
 database with ideal clocks, so hold, overflow and DRC are not measured yet.
-Cells count the synthesized netlist with buffers and ties.
+Cells count the synthesized netlist with buffers and ties. From place 5 on, the
+cell area is the synthesized standard-cell area (Yosys, Liberty areas without the
+24 macros).
 
 .. list-table::
    :header-rows: 1
@@ -69,6 +71,56 @@ Cells count the synthesized netlist with buffers and ties.
      - not run
      - 137,938
      - 17,529
+   * - place 5
+     - address stage, clock gating
+     - detailed placement
+     - -164.4
+     - -376.7
+     - not run
+     - not run
+     - not run
+     - 97,818
+     - 13,844
+   * - place 6a
+     - as place 5, ROWS decode not yet registered
+     - detailed placement
+     - -168.9
+     - -262.0
+     - not run
+     - not run
+     - not run
+     - 92,549
+     - 13,188
+   * - place 6b
+     - as place 6a
+     - detailed placement
+     - -98.8
+     - -23.2
+     - not run
+     - not run
+     - not run
+     - 93,228
+     - 13,251
+   * - place 7
+     - registered searches, commit cf772c3
+     - detailed placement
+     - -49.1
+     - -0.22
+     - not run
+     - not run
+     - not run
+     - 89,431
+     - 13,087
+   * - place 8
+     - flush count from the delayed acceptance
+     - detailed placement
+     - 0.0
+     - 0.0
+     - not run
+     - not run
+     - not run
+     - 90,376
+     - 13,127
 
 Place 1 to 3 used RTL with the two write constructs that Yosys read
 differently from the simulator (runs/mutants.rst), so their netlists were not
@@ -111,3 +163,51 @@ registers in a region at the east edge as the plan asks, buffers
 ``wr_ready`` there, and adds the clock gating of enable flops in synthesis,
 which removed 28% of the cells in a trial synthesis of the place 1 RTL
 (109,830 against 153,178 cells).
+
+Place 5 took the three changes of that plan that the paths supported. The
+35-bit address add got a pipeline stage of its own (the pick register now
+carries the selected base), and Yosys's ``clockgate`` turns every set of eight
+or more flops on one enable into an ICG ahead of flop mapping (274 gates, their
+test enables joined to ``scan_en`` when the chains are stitched). Cells fell to
+97,818 and WNS to -164.4 ps. A region for the port registers was not needed:
+with the gates, ``wr_ready`` drives one ICG enable instead of 300 feedback
+multiplexers.
+
+The worst paths of place 5 were no longer long by logic but by mapping: the
+128-bit search for the lowest open flush word, the ROWS compare into the
+scheduler, the lane counters' increment and the prefix adders all came out as
+ripple chains of 15 to 40 OR3, AND5 or MAJ gates.
+
+.. code-block:: text
+
+   -164.4  29  u_config_regs.rows[2]/QN          u_scheduler.passes[31]/D
+   -163.9  32  u_beat_queue.open_words[127]/QN   u_lane1_slot3.macro/addr_in[1]
+   -157.5  26  u_sorter0.entry_elements[736]/QN  u_sorter0.entry_elements[704]/D
+
+ABC's ``-D`` target does not reach the stock speed script, whose ``&nf``
+mapper has no delay target (runs with ``-D`` 450 and 550 gave the same
+netlist, 99,345 cells, and were stopped). Two mapping scripts were placed
+side by side: ``map -D 600`` (place 6a, -168.9 ps) and the stock area script,
+whose ``map`` maps for delay first (place 6b, -98.8 ps, TNS -23 ns). Place 6b's
+script was kept.
+
+Place 7 then removed the RTL causes that remained in place 6b: ROWS is decoded
+into scheduler registers and a job starts a cycle after its command (the
+scheduler's clock gate passes that edge), the lowest open flush word is
+registered, a spilled row's address is written a cycle late and read through a
+one-hot row select, and the watermark follows an accepted flush beat a cycle
+late. It reaches -49.1 ps and -0.22 ns over 12 endpoints, 2.1 ps short of the
+-47 ps target. Its worst endpoints are the flush-beat counter behind
+``wr_ready`` (four bits, -49.1 to -20.4 ps), the flush word search (-33.1 ps)
+and the prefix adders (-14.7 ps):
+
+.. code-block:: text
+
+   -49.1   14  wr_ready                          u_beat_queue.flush_outstanding[5]/D
+   -33.1   65  u_beat_queue.open_words[127]/QN   u_beat_queue.next_word[0]/D
+   -14.7   34  u_prefix_sum.counts[1][59]/QN     u_prefix_sum.total[57]/D
+
+Place 8 counts the flush beats still outstanding from the same delayed
+acceptance as the watermark, so ``wr_ready`` reaches one register in the
+queue. Every endpoint meets timing at the slow corner after placement (WNS
+0.0 ps, TNS 0.0 ns).
