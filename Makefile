@@ -38,20 +38,21 @@ hash_text = $(shell echo '$(1)' | sha1sum | cut -c1-16)
 PLATFORM_HASH := $(call hash_text,$(call hash_files,scripts/make_platform.tcl) \
 	$(shell cd $(KIT_PLATFORM) && find . -type f | sort | xargs sha1sum | sha1sum | cut -c1-16))
 SYNTH_HASH := $(call hash_text,$(PLATFORM_HASH) $(RTL_FILES) $(DONT_USE_CELLS) \
-	$(call hash_files,$(RTL_FILES) flow/config.mk flow/synth.mk constraints/plover_rsu_func.sdc constraints/plover_rsu_flow.sdc))
+	$(call hash_files,$(RTL_FILES) flow/config.mk flow/synth.mk flow/synth.tcl constraints/plover_rsu_func.sdc constraints/plover_rsu_flow.sdc))
 FLOORPLAN_HASH := $(call hash_text,$(SYNTH_HASH) \
 	$(call hash_files,flow/floorplan.mk flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl))
 GLOBAL_HASH := $(call hash_text,$(FLOORPLAN_HASH) $(call hash_files,flow/place.mk flow/scan_stitch.tcl))
 PLACE_HASH := $(call hash_text,$(GLOBAL_HASH) $(call hash_files,flow/place_timing.tcl))
 
-PLATFORM_STAMP := $(STAMPS)/platform.$(PLATFORM_HASH)
+# The set-up is shared by every flow folder, so its stamp lives beside it.
+PLATFORM_STAMP := $(dir $(PLATFORM_DIR))stamp.$(PLATFORM_HASH)
 SYNTH_STAMP := $(STAMPS)/synth.$(SYNTH_HASH)
 FLOORPLAN_STAMP := $(STAMPS)/floorplan.$(FLOORPLAN_HASH)
 GLOBAL_STAMP := $(STAMPS)/global.$(GLOBAL_HASH)
 PLACE_STAMP := $(STAMPS)/place.$(PLACE_HASH)
 
 # a stamp whose database has gone is stale
-$(if $(wildcard $(PLATFORM_DIR)/config.mk),,$(shell rm -f $(STAMPS)/platform.*))
+$(if $(wildcard $(PLATFORM_DIR)/config.mk),,$(shell rm -f $(dir $(PLATFORM_DIR))stamp.*))
 $(if $(wildcard $(RESULTS)/1_synth.odb),,$(shell rm -f $(STAMPS)/synth.*))
 $(if $(wildcard $(RESULTS)/2_floorplan.odb),,$(shell rm -f $(STAMPS)/floorplan.*))
 $(if $(wildcard $(RESULTS)/3_3_place_gp.odb),,$(shell rm -f $(STAMPS)/global.*))
@@ -67,7 +68,7 @@ place: $(PLACE_STAMP)
 
 # technology set-up
 $(PLATFORM_STAMP):
-	rm -f $(STAMPS)/platform.*
+	rm -f $(dir $(PLATFORM_DIR))stamp.*
 	tclsh scripts/make_platform.tcl $(KIT_PLATFORM) $(PLATFORM_DIR)
 	PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -no_init -no_splash -exit scripts/check_platform.tcl
 	mkdir -p $(STAMPS) && touch $@
@@ -95,6 +96,83 @@ $(PLACE_STAMP): | $(GLOBAL_STAMP)
 	rm -f $(STAMPS)/place.* $(RESULTS)/3_4_* $(RESULTS)/3_5_* $(RESULTS)/3_place.*
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	mkdir -p $(STAMPS) && touch $@
+
+# stages after placement
+CTS_HASH := $(call hash_text,$(PLACE_HASH) \
+	$(call hash_files,flow/cts.mk flow/cts_macros.tcl flow/cts_timing.tcl flow/tree_sdc.tcl flow/corners.tcl))
+GROUTE_HASH := $(call hash_text,$(CTS_HASH) $(call hash_files,flow/route.mk flow/route_layers.tcl flow/route_repair.tcl))
+ROUTE_HASH := $(call hash_text,$(GROUTE_HASH))
+FINAL_HASH := $(call hash_text,$(ROUTE_HASH) $(call hash_files,flow/final_timing.tcl))
+
+CTS_STAMP := $(STAMPS)/cts.$(CTS_HASH)
+GROUTE_STAMP := $(STAMPS)/groute.$(GROUTE_HASH)
+ROUTE_STAMP := $(STAMPS)/route.$(ROUTE_HASH)
+FINAL_STAMP := $(STAMPS)/final.$(FINAL_HASH)
+
+$(if $(wildcard $(RESULTS)/4_cts.odb),,$(shell rm -f $(STAMPS)/cts.*))
+$(if $(wildcard $(RESULTS)/5_1_grt.odb),,$(shell rm -f $(STAMPS)/groute.*))
+$(if $(wildcard $(RESULTS)/5_route.odb),,$(shell rm -f $(STAMPS)/route.*))
+$(if $(wildcard $(RESULTS)/6_final.odb),$(if $(wildcard $(RESULTS)/6_final.gds),,$(shell rm -f $(STAMPS)/final.*)),$(shell rm -f $(STAMPS)/final.*))
+
+.PHONY: cts global-route route final signoff
+
+cts: $(CTS_STAMP)
+global-route: $(GROUTE_STAMP)
+route: $(ROUTE_STAMP)
+final: $(FINAL_STAMP)
+
+# The SDC that the flow writes after the tree names, for each port budget, the register that
+# it counts from. Each later stage reads the committed SDC over it, and OpenSTA fails some time
+# after a delay with a reference pin is replaced, so the written copy loses its reference pins.
+drop_reference_pins = sed -i 's/-reference_pin \[get_pins {[^}]*}\] //' $(1)
+
+# clock trees, the SRAM clock pins on the register tree, setup and hold repair
+$(CTS_STAMP): | $(PLACE_STAMP)
+	rm -f $(STAMPS)/cts.* $(RESULTS)/4_*
+	$(ORFS) do-4_1_cts do-4_cts
+	$(call drop_reference_pins,$(RESULTS)/4_cts.sdc)
+	mkdir -p $(STAMPS) && touch $@
+
+# global routing, repair and antennas
+$(GROUTE_STAMP): | $(CTS_STAMP)
+	rm -f $(STAMPS)/groute.* $(RESULTS)/5_* $(RESULTS)/route.guide
+	$(ORFS) do-5_1_grt
+	$(call drop_reference_pins,$(RESULTS)/5_1_grt.sdc)
+	mkdir -p $(STAMPS) && touch $@
+
+# detailed routing and filler cells
+$(ROUTE_STAMP): | $(GROUTE_STAMP)
+	rm -f $(STAMPS)/route.* $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.*
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	mkdir -p $(STAMPS) && touch $@
+
+# final netlist, extraction and report, and the GDS
+# The ORFS target writes the KLayout technology with its LEF paths relative to the results
+# folder and streams the DEF from there, so the vias keep their layers.
+$(FINAL_STAMP): | $(ROUTE_STAMP)
+	rm -f $(STAMPS)/final.* $(RESULTS)/6_*
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(ORFS) do-gds
+	mkdir -p $(STAMPS) && touch $@
+
+# the whole flow to GDS, then the sign-off command and the project's own checks
+# Both run whatever the other's result, so that one run shows every failure.
+# The sub-make goes through SIGNOFF_MAKE, because make -n runs every recipe line that names
+# $$(MAKE) itself, and this one would start the sign-off run.
+SIGNOFF_MAKE = $(MAKE) --no-print-directory
+
+signoff: final
+	@[ "$(FLOW_WORK)" = build/flow ] || { echo "signoff: $(SIGNOFF_CONFIG) reads build/flow, not $(FLOW_WORK)" >&2; exit 1; }
+	@signoff_status=0; checks_status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out build/signoff/full || signoff_status=$$?; \
+	if $(SIGNOFF_MAKE) -pRrq -f $(firstword $(MAKEFILE_LIST)) : 2>/dev/null | grep -q '^checks:'; then \
+		$(SIGNOFF_MAKE) checks || checks_status=$$?; \
+	else \
+		echo "signoff: no checks target, flow/checks.mk is missing or defines none" >&2; checks_status=1; \
+	fi; \
+	echo "signoff run: exit $$signoff_status, report in build/signoff/full"; \
+	echo "make checks: exit $$checks_status"; \
+	[ $$signoff_status -eq 0 ] && [ $$checks_status -eq 0 ]
 
 # what continuous integration runs
 ci-flow: global-place
@@ -147,3 +225,7 @@ ci-early: global-place
 
 model:
 	python3 model/run_all.py
+
+ifeq ($(filter flow/checks.mk,$(MAKEFILE_LIST)),)
+-include flow/checks.mk
+endif

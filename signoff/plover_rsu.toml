@@ -4,8 +4,102 @@ patience = 4
 
 [files]
 synth = "build/flow/results/asap7/plover_rsu/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/plover_rsu/base/3_place.odb"
+odb = "build/flow/results/asap7/plover_rsu/base/6_final.odb"
 gds = "build/flow/results/asap7/plover_rsu/base/6_final.gds"
+
+# Supply feed points: a 40 um array for each supply, VSS offset by 20 um, each point on the nearest
+# M7 strap of its net.
+# The lines below are written by `make feed-points` (scripts/feed_points.tcl) from the floorplan
+# of the fixed outline, 279.6 x 187.7 um.
+[power]
+mode = "func"
+sources.VDD = [
+  ["M7", 20.992, 13.825],
+  ["M7", 20.992, 53.825],
+  ["M7", 20.992, 93.825],
+  ["M7", 20.992, 133.825],
+  ["M7", 20.992, 173.825],
+  ["M7", 61.312, 13.825],
+  ["M7", 61.312, 53.825],
+  ["M7", 61.312, 93.825],
+  ["M7", 61.312, 133.825],
+  ["M7", 61.312, 173.825],
+  ["M7", 101.632, 13.825],
+  ["M7", 101.632, 53.825],
+  ["M7", 101.632, 93.825],
+  ["M7", 101.632, 133.825],
+  ["M7", 101.632, 173.825],
+  ["M7", 137.920, 13.825],
+  ["M7", 137.920, 53.825],
+  ["M7", 137.920, 93.825],
+  ["M7", 137.920, 133.825],
+  ["M7", 137.920, 173.825],
+  ["M7", 178.240, 13.825],
+  ["M7", 178.240, 53.825],
+  ["M7", 178.240, 93.825],
+  ["M7", 178.240, 133.825],
+  ["M7", 178.240, 173.825],
+  ["M7", 218.560, 13.825],
+  ["M7", 218.560, 53.825],
+  ["M7", 218.560, 93.825],
+  ["M7", 218.560, 133.825],
+  ["M7", 218.560, 173.825],
+  ["M7", 258.880, 13.825],
+  ["M7", 258.880, 53.825],
+  ["M7", 258.880, 93.825],
+  ["M7", 258.880, 133.825],
+  ["M7", 258.880, 173.825],
+]
+sources.VSS = [
+  ["M7", 2.848, 2.151],
+  ["M7", 2.848, 33.825],
+  ["M7", 2.848, 73.825],
+  ["M7", 2.848, 113.825],
+  ["M7", 2.848, 153.825],
+  ["M7", 2.848, 185.499],
+  ["M7", 39.136, 2.151],
+  ["M7", 39.136, 33.825],
+  ["M7", 39.136, 73.825],
+  ["M7", 39.136, 113.825],
+  ["M7", 39.136, 153.825],
+  ["M7", 39.136, 185.499],
+  ["M7", 79.456, 2.151],
+  ["M7", 79.456, 33.825],
+  ["M7", 79.456, 73.825],
+  ["M7", 79.456, 113.825],
+  ["M7", 79.456, 153.825],
+  ["M7", 79.456, 185.499],
+  ["M7", 119.776, 2.151],
+  ["M7", 119.776, 33.825],
+  ["M7", 119.776, 73.825],
+  ["M7", 119.776, 113.825],
+  ["M7", 119.776, 153.825],
+  ["M7", 119.776, 185.499],
+  ["M7", 160.096, 2.151],
+  ["M7", 160.096, 33.825],
+  ["M7", 160.096, 73.825],
+  ["M7", 160.096, 113.825],
+  ["M7", 160.096, 153.825],
+  ["M7", 160.096, 185.499],
+  ["M7", 200.416, 2.151],
+  ["M7", 200.416, 33.825],
+  ["M7", 200.416, 73.825],
+  ["M7", 200.416, 113.825],
+  ["M7", 200.416, 153.825],
+  ["M7", 200.416, 185.499],
+  ["M7", 240.736, 2.151],
+  ["M7", 240.736, 33.825],
+  ["M7", 240.736, 73.825],
+  ["M7", 240.736, 113.825],
+  ["M7", 240.736, 153.825],
+  ["M7", 240.736, 185.499],
+  ["M7", 277.024, 2.151],
+  ["M7", 277.024, 33.825],
+  ["M7", 277.024, 73.825],
+  ["M7", 277.024, 113.825],
+  ["M7", 277.024, 153.825],
+  ["M7", 277.024, 185.499],
+]
 
 [platform]
 lef = [

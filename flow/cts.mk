@@ -1,0 +1,25 @@
+# corners
+# The stages from the clock tree on time and repair the slow and the fast corner together. The
+# list is exported only to those stages, so synthesis and placement keep the slow corner alone.
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+$(addprefix do-,4_1_cts 5_1_grt 5_2_route 5_3_fillcell 6_1_fill 6_report): export CORNERS = slow fast
+
+# clock tree
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_macros.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_timing.tcl
+
+# The stock repair after the tree would time the SDC that the flow wrote out at placement, which
+# has no derates and whose port budgets count from an ideal clock, so repair runs in the
+# POST_CTS_TCL hook instead.
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# A 10 ps hold margin covers the gap between the flow's parasitics and extraction.
+export HOLD_SLACK_MARGIN = 10
+
+# Hold repair is off. After the tree, the slot-3 SRAMs' clock pins arrive up to 330 ps after the
+# queue registers that write them (fast corner), and 22,000 scan enable pins missed hold by the
+# insertion delay; a repair of 310 rounds added 1,158 buffers and moved the hold TNS from -361 to
+# -325 ns. The misses are left for the sign-off report until the macro clocking is reworked.
+export PLOVER_HOLD_REPAIR ?= 0

@@ -1,0 +1,187 @@
+set block [ord::get_db_block]
+
+# sram clock pins onto the register tree
+# Each pin taken off in cts_macros.tcl goes to the leaf net of its own clock net's tree whose
+# buffer is nearest, so the macro is clocked with the registers around it. A leaf net takes a
+# second macro pin only when every leaf of that tree already has one.
+proc ::leaf_nets {root} {
+    set leaves {}
+    set pending [list $root]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        set registers 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(BUF|INV)} $master]} {
+                foreach output [$inst getITerms] {
+                    if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+                        lappend pending [$output getNet]
+                    }
+                }
+            } elseif {![string match ICG* $master]} {
+                incr registers
+            }
+        }
+        if {$registers} { lappend leaves $net }
+    }
+    return $leaves
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set used {}
+foreach entry $::sram_clock_pins {
+    lassign $entry inst_name pin_name net_name
+    set iterm [[$block findInst $inst_name] findITerm $pin_name]
+    set root [$block findNet $net_name]
+    if {$root eq "NULL"} { utl::error FLW 983 "clock net $net_name of $inst_name/$pin_name is gone" }
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set choices {}
+    foreach leaf [::leaf_nets $root] {
+        set driver [$leaf getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set box [[$driver getInst] getBBox]
+        set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        set taken [expr {[dict exists $used [$leaf getName]] ? [dict get $used [$leaf getName]] : 0}]
+        lappend choices [list $taken $distance $leaf]
+    }
+    if {![llength $choices]} {
+        utl::warn FLW 984 "$inst_name/$pin_name: $net_name has no register leaf, pin goes back on it"
+        $iterm connect $root
+        continue
+    }
+    lassign [lindex [lsort -integer -index 0 [lsort -integer -index 1 $choices]] 0] taken distance leaf
+    $iterm connect $leaf
+    dict incr used [$leaf getName]
+    utl::info FLW 985 [format "%s/%s on %s, %.1f um from its buffer" $inst_name $pin_name [$leaf getName] \
+        [expr {double($distance) / $dbu}]]
+}
+
+# constraints after the tree
+source [file join [file dirname [info script]] tree_sdc.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# tree balance between the clocks
+# Paths between clk_core and clk_cfg are timed as synchronous, but the tree builder balances each
+# clock on its own, and the small clk_cfg tree came out over 300 ps ahead of the clk_core tree.
+# A chain of buffers after the earlier clock's mux delays that whole tree to the other's mean
+# register arrival at the slow corner. The first buffer also unloads the mux, so the delay of
+# one stage is measured on the second.
+proc ::clock_mux {port} {
+    set block [ord::get_db_block]
+    set net [[$block findBTerm $port] getNet]
+    for {set hops 0} {$hops < 4} {incr hops} {
+        set next ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match AO22* $master]} { return $inst }
+            if {[string match BUF* $master]} { set next [[$inst findITerm Y] getNet] }
+        }
+        if {$next eq ""} break
+        set net $next
+    }
+    utl::error FLW 990 "no clock mux found behind port $port"
+}
+
+proc ::delay_tree {mux count} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+    set output [$mux findITerm Y]
+    set box [$mux getBBox]
+    for {set index 0} {$index < $count} {incr index} {
+        set name "[string map {. _} [$mux getName]]_delay_[llength $::balance_buffers]"
+        set buffer [odb::dbInst_create $block $master $name]
+        set net [odb::dbNet_create $block "${name}_net"]
+        $net setSigType CLOCK
+        set loads [$output getNet]
+        $output disconnect
+        $output connect $net
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $loads
+        $buffer setLocation [$box xMin] [$box yMin]
+        $buffer setPlacementStatus PLACED
+        lappend ::balance_buffers $buffer
+    }
+    for {set index 0} {$index > $count} {incr index -1} {
+        set buffer [lindex $::balance_buffers end]
+        set ::balance_buffers [lrange $::balance_buffers 0 end-1]
+        set net [$output getNet]
+        set loads [[$buffer findITerm Y] getNet]
+        $output disconnect
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        $output connect $loads
+    }
+    global_connect
+    estimate_parasitics -placement
+}
+
+proc ::clock_mean {clock} {
+    return [mean_clock_arrival $clock slow]
+}
+
+set ::balance_buffers {}
+set core_mean [::clock_mean clk_core]
+set config_mean [::clock_mean clk_cfg]
+utl::info FLW 974 [format "mean register arrival at the slow corner: clk_core %.1f ps, clk_cfg %.1f ps" \
+    $core_mean $config_mean]
+set early [expr {$config_mean < $core_mean ? "clk_cfg" : "clk_core"}]
+set target [expr {max($core_mean, $config_mean)}]
+if {abs($core_mean - $config_mean) > 20} {
+    set mux [::clock_mux $early]
+    ::delay_tree $mux 1
+    set first [::clock_mean $early]
+    ::delay_tree $mux 1
+    set second [::clock_mean $early]
+    set step [expr {$second - $first}]
+    if {$step <= 0} { utl::error FLW 975 "a delay buffer on the $early tree moved its arrival by $step ps" }
+    ::delay_tree $mux [expr {int(round(($target - $second) / $step))}]
+    set arrival [::clock_mean $early]
+    set correction [expr {int(round(($target - $arrival) / $step))}]
+    if {$correction != 0} {
+        ::delay_tree $mux $correction
+        set arrival [::clock_mean $early]
+    }
+    utl::info FLW 976 [format "%d buffers of %.1f ps after %s: %s at %.1f ps against %.1f ps" \
+        [llength $::balance_buffers] $step [$mux getName] $early $arrival $target]
+}
+
+set report $::env(REPORTS_DIR)/4_cts_timing.rpt
+file delete $report
+::report_corners $report "before repair"
+utl::info FLW 986 "before repair: [::slacks]"
+
+# setup and hold repair at both corners
+# Setup repair is capped as at placement, since a repair that cannot move its worst endpoint
+# keeps cycling on it. Hold repair counts the scan shift paths, because scan_en is free in the
+# flow SDC.
+repair_timing -setup -repair_tns 0 -max_iterations 400 -skip_last_gasp -verbose
+if {$::env(PLOVER_HOLD_REPAIR)} {
+    set cells_before [llength [$block getInsts]]
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+    utl::info FLW 987 "hold repair added [expr {[llength [$block getInsts]] - $cells_before}] cells"
+}
+detailed_placement
+optimize_mirroring
+utl::info FLW 988 "placement violations after repair: [check_placement -verbose]"
+estimate_parasitics -placement
+
+# report after the tree
+::report_corners $report "after repair"
+report_clock_skew -setup -digits 1 >> $report
+report_clock_skew -hold -digits 1 >> $report
+report_clock_latency -digits 1 >> $report
+report_checks -path_delay min -scenes fast -group_path_count 5 -digits 1 >> $report
+report_checks -path_delay max -scenes slow -group_path_count 5 -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+utl::info FLW 989 "after repair: [::slacks], report in $report"

@@ -1,0 +1,10 @@
+source [file join [file dirname [info script]] tree_sdc.tcl]
+
+# routing layers
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# capacity
+# M2 and M3 also carry the cells' pin access, so they keep more of their tracks in reserve.
+set_global_routing_layer_adjustment M2 0.35
+set_global_routing_layer_adjustment M3 0.3
+set_global_routing_layer_adjustment M4-M7 0.2
