@@ -53,6 +53,8 @@ module plover_rsu (
   logic core_clock;
   logic config_clock;
   logic core_reset;
+  logic core_gate_reset;
+  logic config_gate_reset;
   logic config_reset;
 
   logic scheduler_clock;
@@ -214,83 +216,85 @@ module plover_rsu (
     .clock         (core_clock),
     .reset_n_async (rst_core_n),
     .scan_mode     (scan_mode),
-    .reset         (core_reset)
+    .reset         (core_reset),
+    .gate_reset    (core_gate_reset)
   );
 
   reset_sync u_config_reset_sync (
     .clock         (config_clock),
     .reset_n_async (rst_cfg_n),
     .scan_mode     (scan_mode),
-    .reset         (config_reset)
+    .reset         (config_reset),
+    .gate_reset    (config_gate_reset)
   );
 
   // clock gates, open while their domain is in reset
   clock_gate u_config_gate (
     .clock       (config_clock),
-    .enable      (config_active || config_reset || core_reset || config_core_reset_seen),
+    .enable      (config_active || config_gate_reset || core_gate_reset || config_core_reset_seen),
     .test_enable (scan_en),
     .gated_clock (config_regs_clock)
   );
 
   clock_gate u_scheduler_gate (
     .clock       (core_clock),
-    .enable      (scheduler_wake || core_reset),
+    .enable      (scheduler_wake || core_gate_reset),
     .test_enable (scan_en),
     .gated_clock (scheduler_clock)
   );
 
   clock_gate u_stack_gate (
     .clock       (core_clock),
-    .enable      (job_active || core_reset),
+    .enable      (job_active || core_gate_reset),
     .test_enable (scan_en),
     .gated_clock (stack_clock)
   );
 
   clock_gate u_input_gate (
     .clock       (core_clock),
-    .enable      (job_active || core_reset),
+    .enable      (job_active || core_gate_reset),
     .test_enable (scan_en),
     .gated_clock (input_clock)
   );
 
   clock_gate u_prefix_gate (
     .clock       (core_clock),
-    .enable      (prefix_active || core_reset),
+    .enable      (prefix_active || core_gate_reset),
     .test_enable (scan_en),
     .gated_clock (prefix_clock)
   );
 
   clock_gate u_queue_gate (
     .clock       (core_clock),
-    .enable      (job_active || core_reset),
+    .enable      (job_active || core_gate_reset),
     .test_enable (scan_en),
     .gated_clock (queue_clock)
   );
 
   clock_gate u_lane0_gate (
     .clock       (core_clock),
-    .enable      (radix_active || core_reset),
+    .enable      (radix_active || core_gate_reset),
     .test_enable (scan_en),
     .gated_clock (lane_clock[0])
   );
 
   clock_gate u_lane1_gate (
     .clock       (core_clock),
-    .enable      (radix_active || core_reset),
+    .enable      (radix_active || core_gate_reset),
     .test_enable (scan_en),
     .gated_clock (lane_clock[1])
   );
 
   clock_gate u_lane2_gate (
     .clock       (core_clock),
-    .enable      (radix_active || core_reset),
+    .enable      (radix_active || core_gate_reset),
     .test_enable (scan_en),
     .gated_clock (lane_clock[2])
   );
 
   clock_gate u_lane3_gate (
     .clock       (core_clock),
-    .enable      (radix_active || core_reset),
+    .enable      (radix_active || core_gate_reset),
     .test_enable (scan_en),
     .gated_clock (lane_clock[3])
   );
@@ -299,28 +303,28 @@ module plover_rsu (
 
   clock_gate u_sorter0_gate (
     .clock       (core_clock),
-    .enable      (sorter_active[0] || core_reset),
+    .enable      (sorter_active[0] || core_gate_reset),
     .test_enable (scan_en),
     .gated_clock (sorter_clock[0])
   );
 
   clock_gate u_sorter1_gate (
     .clock       (core_clock),
-    .enable      (sorter_active[1] || core_reset),
+    .enable      (sorter_active[1] || core_gate_reset),
     .test_enable (scan_en),
     .gated_clock (sorter_clock[1])
   );
 
   clock_gate u_sorter2_gate (
     .clock       (core_clock),
-    .enable      (sorter_active[2] || core_reset),
+    .enable      (sorter_active[2] || core_gate_reset),
     .test_enable (scan_en),
     .gated_clock (sorter_clock[2])
   );
 
   clock_gate u_sorter3_gate (
     .clock       (core_clock),
-    .enable      (sorter_active[3] || core_reset),
+    .enable      (sorter_active[3] || core_gate_reset),
     .test_enable (scan_en),
     .gated_clock (sorter_clock[3])
   );
@@ -376,6 +380,8 @@ module plover_rsu (
     .clock                (scheduler_clock),
     .reset                (core_reset),
     .config_reset         (config_reset),
+    .gate_reset           (core_gate_reset),
+    .config_gate_reset    (config_gate_reset),
     .wake                 (scheduler_wake),
     .job_active           (job_active),
     .radix_active         (radix_active),

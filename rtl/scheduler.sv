@@ -4,6 +4,8 @@ module scheduler #(
   input  logic                           clock,
   input  logic                           reset,
   input  logic                           config_reset,
+  input  logic                           gate_reset,
+  input  logic                           config_gate_reset,
   output logic                           wake,
   output logic                           job_active,
   output logic                           radix_active,
@@ -194,9 +196,10 @@ module scheduler #(
     clear_seen <= pending_clear_toggle;
   end
 
-  assign start_command = start_toggle != start_seen && !reset && !config_reset;
-  assign abort_command = abort_toggle != abort_seen && !reset && !config_reset;
-  assign clear_command = pending_clear_toggle != clear_seen && !reset && !config_reset;
+  // The commands and the wake-up take the resets' copies, because they reach the clock gates.
+  assign start_command = start_toggle != start_seen && !gate_reset && !config_gate_reset;
+  assign abort_command = abort_toggle != abort_seen && !gate_reset && !config_gate_reset;
+  assign clear_command = pending_clear_toggle != clear_seen && !gate_reset && !config_gate_reset;
   // a job starts in the cycle after its command, when the row registers below hold this ROWS
   always_ff @(posedge clock) begin
     start_next <= start_command && !busy;
@@ -204,7 +207,7 @@ module scheduler #(
 
   assign start_job = start_next;
 
-  assign wake = reset || config_reset || busy || start_command || start_next || abort_command || clear_command || radix_state != RADIX_IDLE || tracking;
+  assign wake = gate_reset || config_gate_reset || busy || start_command || start_next || abort_command || clear_command || radix_state != RADIX_IDLE || tracking;
   assign job_active = busy || start_command || start_next;
   assign radix_active = radix_state != RADIX_IDLE || tracking || abort;
   assign prefix_active = radix_state == RADIX_PREFIX || abort;

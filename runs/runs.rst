@@ -211,3 +211,39 @@ Place 8 counts the flush beats still outstanding from the same delayed
 acceptance as the watermark, so ``wr_ready`` reaches one register in the
 queue. Every endpoint meets timing at the slow corner after placement (WNS
 0.0 ps, TNS 0.0 ns).
+
+Clock tree
+----------
+
+The first tree (cts 7, on place 7) and the second (cts 8, on place 8) were
+built with BUFx12 buffers, the clock wires at M5's resistance, the SRAM clock
+pins hung on the nearest leaf of their own unit's tree after the build, and
+the ``clk_cfg`` tree delayed by a buffer chain to the mean register arrival of
+``clk_core``. The tree report of cts 8 shows what binds:
+
+.. code-block:: text
+
+   FLW-0974 mean register arrival at the slow corner: clk_core 597.2 ps, clk_cfg 296.8 ps
+   FLW-0986 before repair: setup -514.7 ps, hold -361.0 ps
+   FLW-0989 after repair: setup -174.1 ps, hold -365.4 ps
+
+   clk_core setup skew   653.2 u_core_reset_sync.second_stage/CLK  -175.1 u_queue_gate.gate/CLK
+   clk_core hold skew    474.5 u_beat_queue.spill_write_address[4]/CLK  -930.3 u_lane0_slot3.macro/clk
+
+The insertion delay, about 600 ps, is twice what a tree of this size gives
+without gating. The 14 unit clock gates sit near the root (175 to 250 ps), so
+their enables, launched by registers at 600 to 670 ps, have the period less
+about 450 ps. Every enable passed the reset's buffer tree to 22,000 flops: the
+worst, ``u_queue_gate.gate/ENA`` from ``u_config_reset_sync.second_stage``,
+missed by 174 ps after repair. The RTL now gives the gates and the
+scheduler's command logic a copy of the synchronizer's second flop (a cell of
+its own, since synthesis merges equal registers).
+
+The SRAMs' clock pins came out 300 to 400 ps later than the registers that
+drive their inputs, because each hangs on one of the two leaves that its
+unit's ungated registers have, up to 174 um from the leaf's buffer. Hold
+repair at that point (cts 7) made 310 rounds and 1,158 buffers and moved the
+hold TNS only from -361 to -325 ns, so it was switched off for this pass. The
+scan enable's hold checks were dropped from the flow's constraints after the
+tree: the tester changes ``scan_en`` only with the clocks held, and from an
+input delay of zero each of its pins missed by the insertion delay.
