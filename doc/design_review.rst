@@ -73,9 +73,11 @@ check that covers it. Where that run does not exist yet, the column says so.
      - high
      - Every clock gate is open while its domain's synchronized reset is
        active, and each reset's minimum length counts those edges.
-     - ``+test=reset`` and ``+test=reset_sweep`` on the RTL. The gate-level
-       runs from random and all-ones states and the four-state reset
-       simulation do not exist yet
+     - ``+test=reset`` and ``+test=reset_sweep`` on the RTL, and the
+       four-state reset simulation (``make check-reset-x``), which shows every
+       control output known after each reset alone and both together. The
+       gate-level runs from random and all-ones states (the sign-off's
+       ``gatesim``) have not been run yet
    * - 6
      - An abort or a stack overflow during a 64K-element scatter with
        ``wr_ready`` low. Queued, spilled and open beats and sorter output

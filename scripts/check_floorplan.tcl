@@ -37,7 +37,10 @@ if {abs($core_area - $planned) > 0.02 * $planned} {
 }
 set ratio [expr {double([$core dx]) / [$core dy]}]
 if {abs($ratio - 1.5) > 0.015} { fail [format "core is %.3f times as wide as tall" $ratio] }
-if {$::env(CORE_UTILIZATION) != 56} { fail "CORE_UTILIZATION is $::env(CORE_UTILIZATION)" }
+# the outline fixed at RTL freeze
+set fixed {2.160 2.160 277.452 185.490}
+set actual [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {format %.3f [um $value]}]
+if {$actual ne $fixed} { fail "core is $actual, the fixed outline is $fixed" }
 
 set placed_area 0
 foreach inst [$block getInsts] {

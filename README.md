@@ -11,59 +11,81 @@ to M7 only.
 
 ![placed layout](runs/placed.png)
 
-The picture is the placed database of run place 4 (`runs/runs.rst`). The
-design is **not signed off**: it has been placed but not yet routed.
+The picture is the placed database of run place 9 (`runs/runs.rst`), the
+frozen RTL. The design is **not signed off**: its clock
+trees are built, but it has not been routed.
+
+## RTL freeze
+
+The RTL is frozen as of commit `c380d4f`. Later RTL changes need a reason from a report, a review or a failing
+test. 56% utilization of the frozen netlist (13,136 um2 of standard cells and
+14,860 um2 of macros after synthesis) at 1.5 : 1 gives a core of 275.292 x
+183.330 um and, with a margin of 2.16 um, a die of **279.612 x 187.650 um
+(52,469 um2)**. The outline is fixed in `flow/floorplan.mk` and held by
+`scripts/check_floorplan.tcl`.
 
 ## Targets and results
 
-Figures come from the commit that carries this table, and from the runs named
-in its last column; `runs/runs.rst` records each run.
+Figures come from the runs named in the last column, which `runs/runs.rst`
+records with their commits.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock `clk_core` | 937.5 ps at SS, 0.63 V, 100 C, 5% OCV | WNS -261.5 ps placed, ideal clocks (target at placement -47 ps) | place 4 |
-| Hold | met at SS and FF | not measured (no clock tree yet) | |
+| Clock `clk_core` | 937.5 ps at SS, 0.63 V, 100 C, 5% OCV | placed, ideal clocks: WNS -5.1 ps, TNS -5.3 ps (target at placement -47 ps); after the tree: WNS -174.1 ps | place 9 (`c380d4f`); cts 8 (`42cef14`) |
+| Hold | met at SS and FF | -365.4 ps after the tree, hold repair off (SRAM clocks late) | cts 8 |
 | Pass rate | 34,100 MB/s | 34,128 MB/s (`bench_pass_mbps`, RTL) | bench workload run |
-| Cells | about 50,000 (estimate); 100,000 planned in the limits | 137,938 after synthesis (124,400 without buffers and ties), `DEPTH` = 12 | place 4 |
-| Utilization | 56% at the floorplan | 56.1% at the floorplan, 60.0% after global placement | CI flow on the place 4 RTL |
-| Outline | 1.5 : 1 | core 295.9 x 197.1 um, die 300.3 x 201.6 um (not frozen) | place 4 |
-| M6 and M7 grid share | at most 40% (35% planned) | M6 34.2%, M7 34.5% (`scripts/check_floorplan.tcl`) | CI flow on the place 4 RTL |
+| Cells | about 50,000 (estimate); 100,000 planned in the limits | 90,466 after synthesis, `DEPTH` = 12, 274 inserted clock gates | place 9 |
+| Utilization | 56% at the floorplan | 56% (fixed outline) | place 9 |
+| Outline | 1.5 : 1 | die 279.612 x 187.650 um, fixed | place 9 |
+| M6 and M7 grid share | at most 40% (35% planned) | M6 34.2%, M7 34.5% (`scripts/check_floorplan.tcl`) | CI flow |
+| Routing | no overflow at global routing | overflow not removed after 20 of 30 rounds, run stopped | grt 8 |
 | Static IR drop | at most 3% | not measured (needs a routed database) | |
-| SLVT share | at most 35% of cells | 9.5% after synthesis | place 4 |
-| No shape above M7 | none | not measured (no GDS yet) | |
-| Coverage | 90% of lines and branches | passed | `signoff --only coverage` |
-| Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 19 of 20 | `signoff --only mutants` |
+| SLVT share | at most 35% of cells | 4.7% placed (`scripts/check_vt_mix.tcl`) | place 4 |
+| No shape above M7 | none | not measured on a routed GDS | |
+| Coverage | 90% of lines and branches | 99.8% of lines, 99.6% of branches | `signoff --only coverage` |
+| Mutants | 26 of 30 and 14 of 20 caught | 26 of 30 and 19 of 20 | `signoff --only mutants` |
 
 ## Status
 
 Closed:
 - The specification, interface, integration notes, review table and the
   reference model with its queue model (`doc/`, `model/`).
-- The RTL of every unit at full size with all 24 macros, `DEPTH` = 12.
-- The self-checking bench: eleven runs pass on the RTL in `signoff`.
-- The seven-layer technology set-up, synthesis, floorplan, power grid, global
-  placement, scan stitching into eight chains and detailed placement.
+- The RTL of every unit at full size with all 24 macros, `DEPTH` = 12, and
+  its freeze with the outline.
+- The self-checking bench: twelve runs pass on the RTL in `signoff`. The
+  review table (`doc/design_review.rst`) names the covering run of each
+  finding.
+- Synthesis with clock gating, floorplan, power grid, scan stitching into
+  eight chains and detailed placement, which meets the placement target.
+- The flow after placement (`make cts`, `global-route`, `route`, `final`),
+  `make signoff`, and the project's own checks (`make checks`: four-state
+  reset simulation in Icarus, scan shift simulation, utilization, Vt mix,
+  grid share, clock slew, skew, GDS layers), each seen to fail on a bad
+  input. The reset simulation passes on the RTL.
 
 Open:
-- Placed setup slack at SS is -261.5 ps against the -47 ps allowed at
-  placement. Every worst path ends in the write-port registers of
-  `beat_queue`, which lie far from the east pins (`runs/runs.rst`).
-- The cell count is 2.8 times the estimate, with `DEPTH` already at its
-  smallest accepted value. Clock gating of enable flops in synthesis is not
-  in the flow yet.
-- Not built yet: clock trees, routing, GDS, hand-off views, the whole
-  sign-off run, and the project's own checks of clock slew, skew, Vt mix,
-  the GDS layers, the scan shift simulation and the four-state reset
-  simulation. The RTL is not frozen and the outline is not fixed.
+- No routed database, GDS or whole sign-off run yet. Global routing of the
+  placed and clocked design (grt 8) still had overflow after 20 rounds of
+  its overflow iterations and was stopped for lack of time; the congestion
+  has not been read yet. Detailed routing is capped at 12 iterations in
+  `flow/route.mk` so that a pass ends in hours.
+- After the clock tree, setup misses by 174 ps at the clock gates' enables
+  (the gates sit 350 to 450 ps earlier in the tree than the registers) and
+  hold misses by up to 365 ps into the slot-3 SRAMs, whose clock pins hang on
+  leaves up to 174 um away. Hold repair is switched off until the SRAM
+  clocking is reworked (`flow/cts.mk`). The RTL change for the enables (a
+  copy of each reset synchronizer) has been placed but not yet clocked.
+- `signoff/pending` does not exist yet, because no whole sign-off run has
+  been made.
+- The cell count is 1.8 times the estimate, with `DEPTH` at its smallest
+  accepted value.
 - Keys whose scattered digit is the same for all four elements of every beat
   and changes every beat (key = (index / 4) mod 256) stall a pass 35.6% in
   the reference model; the interface states this limit.
-- The bench has no run that measures a sorter's retire rate with the port
-  free, and the case of a skipped scatter right after a long scatter whose
-  lines still wait for their flush is reached only by the random runs, not
-  by a directed one (`doc/design_review.rst`).
-
-Every open sign-off item stands in `signoff/pending` with its figure.
+- The mutant check is at its bar for the general draw (26 of 30); two
+  survivors are new with the frozen RTL (`runs/mutants.rst`).
+- The bench runs take about 60 s of Verilator time together, over the 40 s
+  that `signoff` aims at, which will make its gate-level simulation slow.
 
 ## Use
 
@@ -74,21 +96,22 @@ The test command, which continuous integration runs from a clean checkout:
 It runs `signoff` on the lock, design, bench, coverage and mutants, then the
 flow through global placement with its own checks (`make ci-flow`), and
 `signoff run --early` on the placed database. Other targets: `make place`
-(the flow to a placed database), `make model` (the reference model),
-`make feed-points` (the supply feed points for the drop analysis).
+(the flow to a placed database), `make final` (to the GDS), `make signoff`
+(the whole flow, the whole sign-off run and `make checks`, outside CI),
+`make model` (the reference model), `make feed-points` (the supply feed
+points for the drop analysis, which `signoff/plover_rsu.toml` carries).
 
-Build results go to `build/`, which is not committed. On a clean checkout
-`make ci` took 38 minutes with four threads, of which the flow through
-global placement took about 19 minutes with eight. The eleven bench runs take
-about 46 s of Verilator time together, over the 40 s that `signoff` aims at.
+Build results go to `build/`, which is not committed. A stage is rebuilt when
+the content of its inputs changes.
 
 ## Tools
 
 The project needs these tools, installed on the machine:
 - `signoff`, the sign-off command, configured in `signoff/plover_rsu.toml`
   with the specification's limits in `signoff/plover_rsu.limits.toml`
-- Verilator, Yosys with its built-in `read_slang`, OpenROAD and
-  OpenROAD-flow-scripts with the ASAP7 platform, KLayout
+- Verilator, Icarus Verilog (for the reset check), Yosys with its built-in
+  `read_slang`, OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform,
+  KLayout with its Python module
 - Python 3, Tcl, GNU make
 
 ## Layout of the repository
@@ -97,11 +120,11 @@ The project needs these tools, installed on the machine:
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `models/` | behavioural models of the two SRAM macros |
-| `tb/` | the self-checking testbench |
+| `tb/` | the self-checking testbench, the reset and scan shift benches |
 | `model/` | reference model and queue model |
 | `constraints/` | SDC by mode (`func`, `shift`) and the flow's copy |
-| `flow/` | flow settings and Tcl scripts by stage |
+| `flow/` | flow settings and Tcl scripts by stage, and the own checks |
 | `scripts/` | technology set-up generator and the project's own checks |
-| `signoff/` | sign-off configuration, limits and open items |
+| `signoff/` | sign-off configuration and limits |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table, run records and pictures |
