@@ -1,8 +1,10 @@
 Mutant check
 ============
 
-The mutant check of ``signoff`` was run on the RTL with DEPTH 12 and the
-eleven bench runs.
+The mutant check of ``signoff`` is run on the RTL with DEPTH 12. It draws 30
+general mutants, of which 26 must be caught, and 20 control mutants, of which
+14 must be caught. The first run below had eleven bench runs and the latest
+twelve.
 
 .. list-table::
    :header-rows: 1
@@ -11,14 +13,22 @@ eleven bench runs.
      - General draw
      - Control draw
      - Verdict
-   * - before the cases below
-     - 25 of 30 (26 needed)
-     - 19 of 20 (14 needed)
+   * - first run, before its cases
+     - 25 of 30
+     - 19 of 20
      - fail
-   * - with the cases below
+   * - first run, with its cases
      - 27 of 30 (25 failed, 2 hung)
      - 19 of 20
      - pass
+   * - latest run
+     - 26 of 30 (24 failed, 2 hung)
+     - 19 of 20 (18 failed, 1 hung)
+     - pass
+   * - latest run, with the odd-key case
+     - 27 of 30, survivor 7 applied to a scratch copy
+     - 19 of 20
+     - check not rerun
 
 The first run also showed that the bench failed on the RTL as Yosys reads it,
 before any mutant was applied. Running each unit's Yosys rendition in the
@@ -43,13 +53,30 @@ Cases added
   checked in full.
 - ``+test=abort``: aborts that land in the walk and in the count clear, each
   followed by a job checked in full.
+- ``+test=directed``: one odd key among 32 equal keys, placed in turn at each
+  index of the first eight beats, on one column (where it differs in digit 3
+  only and must end first) and on two columns (where it differs in digit 0 and
+  must end last). Lane steering puts it in lane 1 at indices 5, 9, 13, 19, 22,
+  26 and 28. This catches survivor 7, an equal-key check that ignores lane 1,
+  which fails exactly those 14 jobs (``result index 9 row 5 key 5a3c7e10 on
+  column 0 follows row 0 key 5a3c7e11``).
+- ``+test=reset_sweep``: the START write of the core reset sweep is also
+  presented in the last ten cycles of a 16-cycle core reset and in the first
+  two after it. It must be taken after the reset and start a job that is
+  checked in full. It does not catch survivor 14, for the reason given below.
+
+The two cases add about 180 us of simulated time to the bench (directed from
+99 to 172 us, reset_sweep from 149 to 253 us), under 2 s at the bench's speed.
 
 Survivors
 ---------
 
-Each survivor was applied to a scratch copy of the RTL and all eleven runs
-passed, which agrees with the reasoning below. None of them is proved
-equivalent by the tool.
+Each survivor of the first run was applied to a scratch copy of the RTL and
+all eleven runs passed, which agrees with the reasoning below. In the latest
+run, survivor 14 was applied in the same way and all twelve runs passed.
+Survivors 10, 16 and 96 of the latest run were not applied. Survivors 16 and
+96 are the lane sweep and ``prefix_end`` rows of the first run. None of them is
+proved equivalent by the tool.
 
 .. list-table::
    :header-rows: 1
@@ -74,3 +101,23 @@ equivalent by the tool.
      - The registers are loaded one cycle early and again with the same
        values, since their inputs hold from the end of the histogram pass to
        the end of the prefix sum.
+   * - ``plover_rsu``: the enable of the control clock gate stuck at 1
+       (latest run, survivor 10)
+     - The gate is kept open only in cycles with no request, response,
+       PENDING, ``irq`` or core reset, and in those cycles every register of
+       ``config_regs`` loads the value that it holds.
+   * - ``scheduler``: the core reset stuck inactive in the START command
+       (latest run, survivor 14)
+     - A START toggle can change while the core reset is active only in the
+       first two cycles of the synchronized reset: at the clear of the toggles
+       on the first ``clk_cfg`` edge of the reset, or from a write taken in
+       the cycle before the port closes. The job start that the mutant makes
+       from it falls one cycle later, still in the reset, which holds BUSY,
+       END and the counters at zero. A scratch bench with shorter core resets
+       saw the mutant start a job after a reset held across 2 or 3
+       ``clk_core`` edges, where the RTL starts none, and agree with it from
+       4 edges on. The specification's minimum is 16 cycles. With a reset
+       across 1 or 2 edges the RTL itself starts a job from the cleared
+       toggle. A probe in a scratch copy of the mutant counted 62 such toggle
+       changes in the reset, reset_sweep and axil runs, each followed by a
+       cycle still in reset.

@@ -2,8 +2,9 @@ Runs
 ====
 
 Every run below is at the slow corner (SS, 0.63 V, 100 C) with the func
-constraints, 5% OCV and 28 ps of setup uncertainty. Slack is from the placed
-database with ideal clocks, so hold, overflow and DRC are not measured yet.
+constraints, 5% OCV and 28 ps of setup uncertainty. Slack of a placed
+database is with ideal clocks; after the clock tree it is with propagated
+clocks, and hold is the worst of the slow and fast corners.
 Cells count the synthesized netlist with buffers and ties. From place 5 on, the
 cell area is the synthesized standard-cell area (Yosys, Liberty areas without the
 24 macros).
@@ -117,6 +118,26 @@ cell area is the synthesized standard-cell area (Yosys, Liberty areas without th
      - 0.0
      - 0.0
      - not run
+     - not run
+     - not run
+     - 90,376
+     - 13,127
+   * - place 9
+     - reset copies for the gates, frozen RTL c380d4f
+     - detailed placement
+     - -5.1
+     - -0.005
+     - not run
+     - not run
+     - not run
+     - 90,466
+     - 13,136
+   * - cts 8
+     - as place 8, commit 42cef14
+     - clock tree, setup repair
+     - -174.1
+     - -23.9
+     - -365.4
      - not run
      - not run
      - 90,376
@@ -247,3 +268,19 @@ hold TNS only from -361 to -325 ns, so it was switched off for this pass. The
 scan enable's hold checks were dropped from the flow's constraints after the
 tree: the tester changes ``scan_en`` only with the clocks held, and from an
 input delay of zero each of its pins missed by the insertion delay.
+
+Place 9 is the frozen RTL with those reset copies, on the outline that its
+own synthesis gives (which is the outline of place 8 too). It reaches -5.1 ps
+and -5.3 ps over three endpoints at placement. Its picture
+(``placed.png``) shows the logic packed into the horizontal band between the
+two macro rows and into the vertical channels between macros, with the
+macro rows' outer corners left empty.
+
+Global routing
+--------------
+
+Global routing of cts 8 (grt 8, eight threads) spent 25 minutes on pin
+access and then entered the router's overflow iterations with overflow
+left after the first routing. After 21 of its 30 rounds, 50 minutes in, the
+overflow was still not removed. The layer adjustments (0.35 on M2, 0.3 on
+M3, 0.2 above) had not been tried at placement before.

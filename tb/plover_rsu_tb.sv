@@ -1573,8 +1573,22 @@ module plover_rsu_tb;
           end
       end
 
-      // mismatched tlast, early and late
+      // one odd key among equal keys, placed in turn at every index of the first eight beats so that it travels in
+      // every lane. On two columns it differs in digit 0 and must end last. On one column it differs in digit 3 only
+      // and must end first.
       set_models(0, 100, 1, 1, 0, 100, 0);
+      for (int columns = 1; columns <= 2; columns++)
+        for (int unsigned odd = 1; odd < 32; odd++) begin
+          use_key_table(32);
+          for (int unsigned r = 0; r < 32; r++) begin
+            key_table[r * 4] = 32'h5A3C_7E11;
+            key_table[r * 4 + 1] = 32'd1000 - r;
+          end
+          key_table[odd * 4] = (columns == 2) ? 32'hC13C_7E11 : 32'h5A3C_7E10;
+          run_job(32, columns);
+        end
+
+      // mismatched tlast, early and late
       random_keys(2, 40);
       configure_job(40, 2);
       tlast_flip_beat = beats_presented + 2;
@@ -2163,8 +2177,9 @@ module plover_rsu_tb;
       set_models(0, 100, 1, 1, 0, 100, 0);
       reg_write(REG_IRQ, 1);
 
-      // core reset swept over a START write
-      for (int offset = 0; offset < 26; offset++) begin
+      // core reset swept over a START write. Negative offsets present the write in the last ten cycles of the reset
+      // and the first two after it, where it must wait for the port and then start a job.
+      for (int offset = -12; offset < 26; offset++) begin
         random_keys(1, 80);
         configure_job(80, 1);
         arm_job();
@@ -2172,11 +2187,11 @@ module plover_rsu_tb;
         write_response_core_cycle = -1;
         fork
           begin
-            core_step(6);
+            core_step(6 - ((offset < 0) ? offset : 0));
             axil_write_raw(REG_CTRL, 32'h1, 4'hF, completed);
             job_start_cycle = write_accept_core_cycle;
           end
-          sweep_reset_fall(1, 0, offset, fall_cycle, rise_cycle);
+          sweep_reset_fall(1, 0, (offset < 0) ? 0 : offset, fall_cycle, rise_cycle);
         join
         if (!completed)
           fail($sformatf("START write lost with a core reset %0d cycles into it", offset - 6));
