@@ -280,7 +280,25 @@ Global routing
 --------------
 
 Global routing of cts 8 (grt 8, eight threads) spent 25 minutes on pin
-access and then entered the router's overflow iterations with overflow
-left after the first routing. After 21 of its 30 rounds, 50 minutes in, the
-overflow was still not removed. The layer adjustments (0.35 on M2, 0.3 on
-M3, 0.2 above) had not been tried at placement before.
+access and then entered the router's overflow iterations. All 30 rounds
+(about 3 minutes each) left overflow; the router then took the non-default
+rule off 17 clock nets and began a second set of rounds, and the run was
+stopped after its sixth, 115 minutes in. The report of round 25 has 2,262
+overflowing gcells with a total overflow of 52,942 tracks, two thirds of it
+in x 160 to 220 um, y 40 to 80 um, below the centre band of the die:
+
+.. code-block:: text
+
+   region (um)        overflow
+   x 200, y 40          12,863
+   x 180, y 40          11,778
+   x 200, y 60           7,691
+   x 180, y 60           4,370
+
+   capacity:15 usage:208 overflow:193  (193.8, 57.0)  clknet_0__084525_ clknet_0__084412_ ...
+
+The worst gcells are crossed by the first-level nets of many gated clocks at
+once, which the tree routes with double width and spacing. Which gates are
+clustered there, and whether the layer adjustments (0.35 on M2, 0.3 on M3,
+0.2 above, not tried at placement) or the clock nets' rule are the larger
+share, has not been read yet.

@@ -38,12 +38,12 @@ records with their commits.
 | Utilization | 56% at the floorplan | 56% (fixed outline) | place 9 |
 | Outline | 1.5 : 1 | die 279.612 x 187.650 um, fixed | place 9 |
 | M6 and M7 grid share | at most 40% (35% planned) | M6 34.2%, M7 34.5% (`scripts/check_floorplan.tcl`) | CI flow |
-| Routing | no overflow at global routing | overflow not removed after 20 of 30 rounds, run stopped | grt 8 |
+| Routing | no overflow at global routing | 52,942 tracks of overflow after 25 rounds, run stopped | grt 8 |
 | Static IR drop | at most 3% | not measured (needs a routed database) | |
 | SLVT share | at most 35% of cells | 4.7% placed (`scripts/check_vt_mix.tcl`) | place 4 |
 | No shape above M7 | none | not measured on a routed GDS | |
 | Coverage | 90% of lines and branches | 99.8% of lines, 99.6% of branches | `signoff --only coverage` |
-| Mutants | 26 of 30 and 14 of 20 caught | 26 of 30 and 19 of 20 | `signoff --only mutants` |
+| Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 19 of 20 | `signoff --only mutants` on `af254f1` |
 
 ## Status
 
@@ -65,9 +65,9 @@ Closed:
 
 Open:
 - No routed database, GDS or whole sign-off run yet. Global routing of the
-  placed and clocked design (grt 8) still had overflow after 20 rounds of
-  its overflow iterations and was stopped for lack of time; the congestion
-  has not been read yet. Detailed routing is capped at 12 iterations in
+  placed and clocked design (grt 8) kept its overflow through the router's
+  30 rounds, two thirds of it in one region where many gated clocks' first
+  nets cross (`runs/runs.rst`), and was stopped. Detailed routing is capped at 12 iterations in
   `flow/route.mk` so that a pass ends in hours.
 - After the clock tree, setup misses by 174 ps at the clock gates' enables
   (the gates sit 350 to 450 ps earlier in the tree than the registers) and
@@ -82,8 +82,13 @@ Open:
 - Keys whose scattered digit is the same for all four elements of every beat
   and changes every beat (key = (index / 4) mod 256) stall a pass 35.6% in
   the reference model; the interface states this limit.
-- The mutant check is at its bar for the general draw (26 of 30); two
-  survivors are new with the frozen RTL (`runs/mutants.rst`).
+- Four mutants survive (`runs/mutants.rst`), each argued unobservable at
+  the ports, none proved. One, a reset term of the start command, is new
+  with the frozen RTL and cannot be seen with resets of the specified
+  length.
+- A core reset held over only one or two `clk_core` edges, shorter than the
+  specified 16 cycles, can start a job from the START toggle that the reset
+  clears. The design relies on the minimum length.
 - The bench runs take about 60 s of Verilator time together, over the 40 s
   that `signoff` aims at, which will make its gate-level simulation slow.
 
@@ -102,7 +107,8 @@ flow through global placement with its own checks (`make ci-flow`), and
 points for the drop analysis, which `signoff/plover_rsu.toml` carries).
 
 Build results go to `build/`, which is not committed. A stage is rebuilt when
-the content of its inputs changes.
+the content of its inputs changes. On a clean checkout `make ci` took 29
+minutes with four threads (commit `51a0408`).
 
 ## Tools
 
