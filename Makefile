@@ -99,7 +99,7 @@ $(PLACE_STAMP): | $(GLOBAL_STAMP)
 
 # stages after placement
 CTS_HASH := $(call hash_text,$(PLACE_HASH) \
-	$(call hash_files,flow/cts.mk flow/cts_macros.tcl flow/cts_timing.tcl flow/tree_sdc.tcl flow/corners.tcl))
+	$(call hash_files,flow/cts.mk flow/cts_macros.tcl flow/cts_timing.tcl flow/macro_clocks.tcl flow/tree_sdc.tcl flow/corners.tcl))
 GROUTE_HASH := $(call hash_text,$(CTS_HASH) $(call hash_files,flow/route.mk flow/route_layers.tcl flow/route_repair.tcl))
 ROUTE_HASH := $(call hash_text,$(GROUTE_HASH))
 FINAL_HASH := $(call hash_text,$(ROUTE_HASH) $(call hash_files,flow/final_timing.tcl))

@@ -22,4 +22,4 @@ export HOLD_SLACK_MARGIN = 10
 # queue registers that write them (fast corner), and 22,000 scan enable pins missed hold by the
 # insertion delay; a repair of 310 rounds added 1,158 buffers and moved the hold TNS from -361 to
 # -325 ns. The misses are left for the sign-off report until the macro clocking is reworked.
-export PLOVER_HOLD_REPAIR ?= 0
+export PLOVER_HOLD_REPAIR ?= 1

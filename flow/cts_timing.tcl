@@ -1,73 +1,15 @@
 set block [ord::get_db_block]
 
-# sram clock pins onto the register tree
-# Each pin taken off in cts_macros.tcl goes to the leaf net of its own clock net's tree whose
-# buffer is nearest, so the macro is clocked with the registers around it. A leaf net takes a
-# second macro pin only when every leaf of that tree already has one.
-proc ::leaf_nets {root} {
-    set leaves {}
-    set pending [list $root]
-    while {[llength $pending]} {
-        set net [lindex $pending 0]
-        set pending [lrange $pending 1 end]
-        set registers 0
-        foreach iterm [$net getITerms] {
-            if {[$iterm getIoType] ne "INPUT"} continue
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {[regexp {^(BUF|INV)} $master]} {
-                foreach output [$inst getITerms] {
-                    if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
-                        lappend pending [$output getNet]
-                    }
-                }
-            } elseif {![string match ICG* $master]} {
-                incr registers
-            }
-        }
-        if {$registers} { lappend leaves $net }
-    }
-    return $leaves
-}
-
-set dbu [$block getDbUnitsPerMicron]
-set used {}
-foreach entry $::sram_clock_pins {
-    lassign $entry inst_name pin_name net_name
-    set iterm [[$block findInst $inst_name] findITerm $pin_name]
-    set root [$block findNet $net_name]
-    if {$root eq "NULL"} { utl::error FLW 983 "clock net $net_name of $inst_name/$pin_name is gone" }
-    set box [$iterm getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set choices {}
-    foreach leaf [::leaf_nets $root] {
-        set driver [$leaf getFirstOutput]
-        if {$driver eq "NULL"} continue
-        set box [[$driver getInst] getBBox]
-        set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
-        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-        set taken [expr {[dict exists $used [$leaf getName]] ? [dict get $used [$leaf getName]] : 0}]
-        lappend choices [list $taken $distance $leaf]
-    }
-    if {![llength $choices]} {
-        utl::warn FLW 984 "$inst_name/$pin_name: $net_name has no register leaf, pin goes back on it"
-        $iterm connect $root
-        continue
-    }
-    lassign [lindex [lsort -integer -index 0 [lsort -integer -index 1 $choices]] 0] taken distance leaf
-    $iterm connect $leaf
-    dict incr used [$leaf getName]
-    utl::info FLW 985 [format "%s/%s on %s, %.1f um from its buffer" $inst_name $pin_name [$leaf getName] \
-        [expr {double($distance) / $dbu}]]
-}
-
 # constraints after the tree
 source [file join [file dirname [info script]] tree_sdc.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+
+# sram clock pins onto the register tree, each by a branch of its own (macro_clocks.tcl)
+source [file join [file dirname [info script]] macro_clocks.tcl]
+set worst [::place_macro_clocks $::sram_clock_pins]
+utl::info FLW 970 [format "macro clock pins placed within %.1f ps of their trees' flops" $worst]
 
 # tree balance between the clocks
 # Paths between clk_core and clk_cfg are timed as synchronous, but the tree builder balances each
@@ -162,10 +104,11 @@ file delete $report
 utl::info FLW 986 "before repair: [::slacks]"
 
 # setup and hold repair at both corners
-# Setup repair is capped as at placement, since a repair that cannot move its worst endpoint
-# keeps cycling on it. Hold repair counts the scan shift paths, because scan_en is free in the
-# flow SDC.
-repair_timing -setup -repair_tns 0 -max_iterations 400 -skip_last_gasp -verbose
+# Setup repair works on every violating endpoint and is capped as at placement, since a repair
+# that cannot move its worst endpoint keeps cycling on it. With the worst endpoint alone
+# (-repair_tns 0), cts 10 repaired 1 of 1,466 endpoints and left 20 ns of TNS. Hold repair counts
+# the scan shift paths, because scan_en is free in the flow SDC.
+repair_timing -setup -repair_tns 100 -max_iterations 2000 -skip_last_gasp -verbose
 if {$::env(PLOVER_HOLD_REPAIR)} {
     set cells_before [llength [$block getInsts]]
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose

@@ -3,7 +3,30 @@
 # wrapper around dfflibmap, defined once the preamble has imported the Yosys commands. Each set
 # of eight or more flops on one enable gets an ICG and loses its feedback mux. The gates' test
 # enables are tied low here and joined to scan_en when the chains are stitched.
+#
+# The spill address store is left out: its 176 rows of 31 bits each had a gate, the placer spreads
+# every row along the bit columns of the refill read (120 to 270 um), and the tree builder then
+# gave each of the 176 gated nets a tree of its own with double-width wires. Global routing of
+# that netlist overflowed in the gcells where those trees start, up to 208 tracks used against a
+# capacity of 15 (Runs, grt 8).
+#
+# The write port register is left out as well: its load enable comes from the wr_ready input,
+# and a gate on it is clocked about 300 ps ahead of the flops that it gates, which left the
+# enable 202 ps short after the tree and its repair (Runs, cts 10).
+#
+# Those flops keep their enable as a feedback mux.
+set ::ungated_flops {
+    c:u_beat_queue.spill_meta*
+    c:u_beat_queue.wr_addr* c:u_beat_queue.wr_data* c:u_beat_queue.wr_mask*
+    c:u_beat_queue.out_radix* c:u_beat_queue.out_sorter* c:u_beat_queue.out_flush* c:u_beat_queue.out_index*
+}
 proc gated_dfflibmap {args} {
+    foreach pattern $::ungated_flops {
+        yosys log "flops kept off the clock gates, $pattern:"
+        yosys select -count $pattern
+        yosys select -assert-min 1 $pattern
+        yosys dffunmap -ce-only $pattern
+    }
     yosys clockgate -pos ICGx1_ASAP7_75t_L ENA:CLK:GCLK -tie_lo SE -min_net_size 8
     yosys dfflibmap {*}$args
 }

@@ -537,13 +537,26 @@ module beat_queue #(
   // The lowest open word is registered, because the 128-bit search does not fit ahead of the
   // slot-3 address. It is a cycle old, which is never seen: a read is followed by a cycle without
   // one, and the first read waits a cycle after the flush starts, when the walk has set every word.
-  always_ff @(posedge clock) begin
-    next_word <= '0;
-    for (int word = 127; word >= 0; word--) begin
-      if (open_words[word]) begin
-        next_word <= 7'(word);
+  // The search is a tree of seven levels: each node passes on the lower half's index if that
+  // half has an open word, else the upper half's with the level's bit set. A loop over the words
+  // gave a priority chain of 64 gate levels, the worst placed path (Runs, place 10).
+  function automatic logic [6:0] lowest_open(input logic [127:0] words);
+    logic [127:0]      valid;
+    logic [127:0][6:0] index;
+    valid = words;
+    index = '0;
+    for (int level = 0; level < 7; level++) begin
+      for (int node = 0; node < (64 >> level); node++) begin
+        index[node] = valid[2 * node] ? index[2 * node] : (index[2 * node + 1] | 7'(1 << level));
+        valid[node] = valid[2 * node] | valid[2 * node + 1];
       end
     end
+    // no open word gives word 0, as the loop did
+    return valid[0] ? index[0] : 7'd0;
+  endfunction
+
+  always_ff @(posedge clock) begin
+    next_word <= lowest_open(open_words);
   end
 
   assign record_read = flush_settled && open_words != '0 && !record_wait && (pending == 8'd0 || (flush_issue && pending == pending_first));

@@ -269,6 +269,34 @@ scan enable's hold checks were dropped from the flow's constraints after the
 tree: the tester changes ``scan_en`` only with the clocks held, and from an
 input delay of zero each of its pins missed by the insertion delay.
 
+Cts 10 (place 10's netlist, six threads) hung the SRAM clock pins in a new
+way: each gets a BUFx4 beside its pin, with a repeater for each further
+60 um, driven from the net of its own clock net's tree whose arrival plus
+the branch's estimated delay is nearest the mean arrival of that tree's
+flops; each pin is then measured and a branch more than 25 ps off is built
+again with its own error added (flow/macro_clocks.tcl). The pins came
+within 60 ps of their flops, 24 of the 28 within 20 ps, against 300 to
+400 ps in cts 8. Hold before repair went from -330.1 ps to -105.2 ps:
+
+.. code-block:: text
+
+   FLW-0985 u_lane0_slot0.macro/clk from delaynet_83_clk_core, 94.4 um, 2 buffers: 653.6 ps against the flops' 649.3 ps
+   FLW-0985 u_stack.u_bank2.macro/clk from delaynet_118_clk_core, 6.6 um, 1 buffers: 678.4 ps against the flops' 737.9 ps
+   FLW-0970 macro clock pins placed within 59.7 ps of their trees' flops
+   FLW-0986 before repair: setup -592.4 ps, hold -105.2 ps
+   FLW-0989 after repair: setup -226.5 ps, hold -118.9 ps
+
+Hold repair, now switched on, added 14,255 buffers in about 15 minutes, and
+left the scan input port ``scan_in[7]`` into ``u_config_regs`` short. The
+worst setup endpoint, -592.4 ps before repair and -226.5 ps after, is the
+enable of the clock gate on the write port register (324 flops), whose load
+enable comes from the ``wr_ready`` input and whose gate is clocked about
+300 ps ahead of the flops. Setup repair worked on that endpoint alone
+(``-repair_tns 0``) and left 1,466 endpoints and 20 ns of TNS. From the
+next run, synthesis leaves the write port register out of the clock gating,
+and the repair after the tree works on every violating endpoint, as at
+placement.
+
 Place 9 is the frozen RTL with those reset copies, on the outline that its
 own synthesis gives (which is the outline of place 8 too). It reaches -5.1 ps
 and -5.3 ps over three endpoints at placement. Its picture
@@ -299,6 +327,44 @@ in x 160 to 220 um, y 40 to 80 um, below the centre band of the die:
 
 The worst gcells are crossed by the first-level nets of many gated clocks at
 once, which the tree routes with double width and spacing. Which gates are
-clustered there, and whether the layer adjustments (0.35 on M2, 0.3 on M3,
-0.2 above, not tried at placement) or the clock nets' rule are the larger
-share, has not been read yet.
+clustered there was read from the tree's database (cts 8): the 25 x 17 um
+window around the worst gcell holds 90 ICGs and 197 BUFx12 clock buffers.
+Every one of the 90 gates belongs to the spill address store, whose 176
+rows of 31 bits each had a gate of their own (176 of the 274 gates). The
+gates sit together beside the row decoder, while the placer spreads each
+row's 31 flops along the bit columns of the refill read, 120 to 270 um
+wide, so the tree builder gave each of the 176 gated nets its own tree of
+BUFx12 with double-width, double-spacing first-level nets, and all of them
+start in the same few gcells:
+
+.. code-block:: text
+
+   _151479_ at 186.2 50.5  sinks 31  x 121.3-251.0  y 37.3-64.0  u_beat_queue.spill_meta[2][31]
+   _151482_ at 194.6 50.2  sinks 31  x 123.3-265.4  y 32.1-68.6  u_beat_queue.spill_meta[2][137]
+   ...
+   176 u_beat_queue.spill_meta   10 u_beat_queue.entry_data   5 u_element_input.record_count ...
+
+Synthesis now leaves the spill address store out of the clock gating
+(its flops keep a feedback mux), from place 10 on. The layer adjustments
+were left as they were, so that the effect of this change can be read alone.
+
+Place 10 and 11
+---------------
+
+Place 10 is the frozen RTL with the spill store ungated: 102,526 cells after
+synthesis (12,060 more than place 9, the feedback muxes), 112 clock gates,
+and a placed WNS of -68.2 ps. Its worst path is the flush-word search, now
+64 gate levels (the loop over 128 words gave a priority chain), and the
+scheduler's pass counter, whose increment came out as a 30-level AND chain:
+
+.. code-block:: text
+
+   -68.2   64  u_beat_queue.open_words[123]/QN   u_beat_queue.next_word[0]/D
+   -44.0   45  u_beat_queue.open_words[127]/QN   u_beat_queue.next_word[1]/D
+   -24.1   30  u_scheduler.clear_start/QN        u_scheduler.passes[31]/D
+
+The search is now written as a tree of seven levels (the lowest open word's
+index from the two halves at each level), the same function as the loop,
+which a random comparison of 20,000 words against the loop showed in Icarus
+and Verilator, and which the bench passes (17 of 17). Place 11, with that RTL, reaches +3.7 ps
+at placement.
