@@ -41,7 +41,7 @@ SYNTH_HASH := $(call hash_text,$(PLATFORM_HASH) $(RTL_FILES) $(DONT_USE_CELLS) \
 	$(call hash_files,$(RTL_FILES) flow/config.mk flow/synth.mk flow/synth.tcl constraints/plover_rsu_func.sdc constraints/plover_rsu_flow.sdc))
 FLOORPLAN_HASH := $(call hash_text,$(SYNTH_HASH) \
 	$(call hash_files,flow/floorplan.mk flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl))
-GLOBAL_HASH := $(call hash_text,$(FLOORPLAN_HASH) $(call hash_files,flow/place.mk flow/scan_stitch.tcl))
+GLOBAL_HASH := $(call hash_text,$(FLOORPLAN_HASH) $(call hash_files,flow/place.mk flow/port_gate.tcl flow/scan_stitch.tcl))
 PLACE_HASH := $(call hash_text,$(GLOBAL_HASH) $(call hash_files,flow/place_timing.tcl))
 
 # The set-up is shared by every flow folder, so its stamp lives beside it.
@@ -58,7 +58,7 @@ $(if $(wildcard $(RESULTS)/2_floorplan.odb),,$(shell rm -f $(STAMPS)/floorplan.*
 $(if $(wildcard $(RESULTS)/3_3_place_gp.odb),,$(shell rm -f $(STAMPS)/global.*))
 $(if $(wildcard $(RESULTS)/3_place.odb),,$(shell rm -f $(STAMPS)/place.*))
 
-.PHONY: platform synth floorplan global-place place ci-flow check-flow check-floorplan feed-points placed-image clean-flow
+.PHONY: platform synth floorplan global-place place ci-flow check-flow check-floorplan feed-points placed-image routed-image clean-flow
 
 platform: $(PLATFORM_STAMP)
 synth: $(SYNTH_STAMP)
@@ -206,6 +206,10 @@ LEFS := $(addprefix $(CURDIR)/$(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap
 placed-image: place
 	$(ORFS) 3_place.odb.def
 	$(PYTHON_EXE) scripts/placed_image.py $(CURDIR)/$(RESULTS)/3_place.odb.def $(CURDIR)/$(FLOW_WORK)/placed.png $(LEFS)
+
+# picture of the final GDS, every layer in KLayout's default colours
+routed-image: final
+	$(PYTHON_EXE) scripts/layout_image.py $(RESULTS)/6_final.gds plover_rsu $(FLOW_WORK)/routed.png
 
 clean-flow:
 	rm -rf $(FLOW_WORK)

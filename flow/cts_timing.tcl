@@ -104,11 +104,12 @@ file delete $report
 utl::info FLW 986 "before repair: [::slacks]"
 
 # setup and hold repair at both corners
-# Setup repair works on every violating endpoint and is capped as at placement, since a repair
-# that cannot move its worst endpoint keeps cycling on it. With the worst endpoint alone
+# Setup repair works on every violating endpoint and is capped, since a repair that cannot move
+# its worst endpoint keeps cycling on it; at 100,000 cells a round takes about a second, so the
+# cap is 1,000 rounds here and 400 after global routing. With the worst endpoint alone
 # (-repair_tns 0), cts 10 repaired 1 of 1,466 endpoints and left 20 ns of TNS. Hold repair counts
 # the scan shift paths, because scan_en is free in the flow SDC.
-repair_timing -setup -repair_tns 100 -max_iterations 2000 -skip_last_gasp -verbose
+repair_timing -setup -repair_tns 100 -max_iterations 1000 -skip_last_gasp -verbose
 if {$::env(PLOVER_HOLD_REPAIR)} {
     set cells_before [llength [$block getInsts]]
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose

@@ -44,10 +44,14 @@ foreach {columns y} [list $::rows::north_columns $::rows::north_y $::rows::south
 }
 
 # count macros
-# Each lane's 128x64 macro sits against its slot 0 macro, between the row and the middle band,
-# with its pin edge in line with the mouth of the slot 0 and 1 channel.
+# Each lane's 128x64 macro sits against one of its staging macros, between the row and the middle
+# band, with its pin edge in line with the mouth of that channel: the slot 0 and 1 channel for
+# lanes 0 and 1 in the north row, the slot 2 and 3 channel for lanes 2 and 3 in the south row.
+# With all four at the first channel, the north and south macros stood at the same x and left
+# 32 um of the 99 um band between them, and global routing overflowed across them (Runs,
+# grt 10); staggered, each takes a third of the band's height at its x.
 foreach lane {0 1 2 3} {
-    set column [expr {2 + 4 * ($lane % 2)}]
+    set column [expr {($lane < 2 ? 2 : 4) + 4 * ($lane % 2)}]
     set x [expr {[::rows::column_x $column] + $::rows::macro_width - $::rows::counts_width}]
     if {$lane < 2} {
         set y [expr {$::rows::north_y - $::rows::counts_height}]

@@ -15,7 +15,7 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 
 # setup and hold at both corners
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100 -max_iterations 2000 -skip_last_gasp -verbose
+repair_timing -setup -repair_tns 100 -max_iterations 400 -skip_last_gasp -verbose
 if {$::env(PLOVER_HOLD_REPAIR)} {
     set cells_before [llength [$block getInsts]]
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose

@@ -10,15 +10,13 @@
 # that netlist overflowed in the gcells where those trees start, up to 208 tracks used against a
 # capacity of 15 (Runs, grt 8).
 #
-# The write port register is left out as well: its load enable comes from the wr_ready input,
-# and a gate on it is clocked about 300 ps ahead of the flops that it gates, which left the
-# enable 202 ps short after the tree and its repair (Runs, cts 10).
-#
 # Those flops keep their enable as a feedback mux.
+#
+# The write port register keeps its gate. Left ungated, wr_ready selected 324 feedback muxes and
+# 1,348 endpoints missed by up to 274 ps at placement (Runs, place 13); its gate is instead placed
+# at the port before global placement (port_gate.tcl).
 set ::ungated_flops {
     c:u_beat_queue.spill_meta*
-    c:u_beat_queue.wr_addr* c:u_beat_queue.wr_data* c:u_beat_queue.wr_mask*
-    c:u_beat_queue.out_radix* c:u_beat_queue.out_sorter* c:u_beat_queue.out_flush* c:u_beat_queue.out_index*
 }
 proc gated_dfflibmap {args} {
     foreach pattern $::ungated_flops {

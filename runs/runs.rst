@@ -368,3 +368,45 @@ index from the two halves at each level), the same function as the loop,
 which a random comparison of 20,000 words against the loop showed in Icarus
 and Verilator, and which the bench passes (17 of 17). Place 11, with that RTL, reaches +3.7 ps
 at placement.
+
+Grt 10 (cts 10, six threads) took 20 minutes of pin access and then kept
+its overflow through the first ten rounds (22,450 tracks after five, 21,327
+after ten); it was stopped. With the spill store ungated, the overflow has
+left the place of grt 8 and lies almost all (18,508 of 21,327) over the four
+128x64 count macros, each 8.4 x 33.6 um, which stand in the middle band
+under the north row and over the south row at the same x (80 and 171 um):
+
+.. code-block:: text
+
+   region (um)        overflow (round 10)
+   x 160, y 40          7,010
+   x 160, y 100         5,099
+   x 160, y 60          3,996
+   x 160, y 120         3,078
+   x 80,  y 60            477
+
+Each pair leaves 32 um of the 99 um band between them, and over a macro only
+M6 runs across (M1 to M4 are its obstruction), so every net that crosses the
+band from west to east at those x shares that gap: the staging macros' read
+data, the count read data, the sorter and queue buses and the first-level
+clock nets. The south lanes' count macros now stand at the mouth of their
+second channel (slots 2 and 3), so that at any x only one count macro
+narrows the band, to two thirds of its height. The change was judged by a short global
+routing of the globally placed databases, without the clock tree and pin
+access, five rounds, the same layer adjustments: 6,032 tracks of overflow on
+the first floorplan (place 10), 1,127 on the staggered one (place 13), of
+which 461 over the count macros.
+
+Place 12 and 13 left the write port register out of the clock gating, as
+cts 10 suggested. Without the gate, ``wr_ready`` selects 324 feedback
+multiplexers at the east edge, and the resizer's repair of place 13 started
+at -274.2 ps over 1,348 endpoints (TNS -109.5 ns), all in the write port
+register, and stood at about -140 ps after 440 of its 2,000 rounds, a
+round a second. Both runs were stopped. The gate is kept: its cost is the
+gate's early clock, and its enable path had grown because global placement
+put the gate 230 um from the port. From place 14 on, the gate is fixed
+before global placement in the first free site west of the ``wr_ready``
+pin (``flow/port_gate.tcl``), so that the placer draws its enable logic
+there too. Place 14 (frozen RTL with the tree search, spill store ungated,
+write port gate fixed 5.2 um from ``wr_ready``, staggered count macros)
+reaches +8.2 ps at placement.

@@ -105,14 +105,17 @@ dict for {row columns} $rows {
         fail "$row row leaves [um $west] um at the west and [um $east] um at the east"
     }
 }
+# Lanes 0 and 1 have their count macro against slot 0, lanes 2 and 3 against slot 2, so that
+# the north and south count macros do not stand at the same x.
 foreach lane {0 1 2 3} {
-    if {![dict exists $roles [list counts $lane]] || ![dict exists $roles [list staging $lane 0]]} continue
+    set slot_number [expr {$lane < 2 ? 0 : 2}]
+    if {![dict exists $roles [list counts $lane]] || ![dict exists $roles [list staging $lane $slot_number]]} continue
     set counts [dict get $roles [list counts $lane]]
     set box [$counts getBBox]
-    set slot [[dict get $roles [list staging $lane 0]] getBBox]
+    set slot [[dict get $roles [list staging $lane $slot_number]] getBBox]
     if {[$counts getOrient] ne "MY"} { fail "[$counts getName] is [$counts getOrient], MY expected" }
     if {[$box xMax] != [$slot xMax] || ([$box yMax] != [$slot yMin] && [$box yMin] != [$slot yMax])} {
-        fail "[$counts getName] is not against lane $lane slot 0 at its channel"
+        fail "[$counts getName] is not against lane $lane slot $slot_number at its channel"
     }
 }
 
