@@ -4,7 +4,10 @@ Design review
 The design was reviewed before design work by reviewers who had no part in
 it, working concrete cases through it. Rows 1 to 9 are the findings of the
 design review. Rows 10 to 14 are those of the second review, held on the
-fixed design before the RTL. Every finding led to a fix in the design, and the
+fixed design before the RTL. Rows 15 to 17 are those of the review of the
+floorplan change after the RTL freeze (the south lanes' count macros at their
+second channel), worked from the plan's budgets and the placed databases
+before and after the change. Every finding led to a fix in the design, and the
 last column names the bench run (by its plusargs), model run or sign-off
 check that covers it. Where that run does not exist yet, the column says so.
 
@@ -184,3 +187,38 @@ check that covers it. Where that run does not exist yet, the column says so.
        beat has unused elements, at its top.
      - ``+test=directed`` (sorter groups at unaligned starts, the children
        of its jobs of ``DEPTH`` + 1 to 300 rows), ``+test=random``
+   * - 15
+     - The four 128x64 count macros stood in north and south pairs at the
+       same x, leaving 32 um of the 99 um middle band between each pair, and
+       global routing overflowed across them (grt 10: 18,508 of 21,327 tracks
+       of overflow over the count macros). The change moves the south lanes'
+       macros to the mouth of their second channel. Worked through it: the
+       count loop of lanes 2 and 3 (+106.9 and +113.7 ps at placement, lane 0
+       unchanged at +66.0 ps), the loop's branch to the staging enables, the
+       prefix sum's reads (+584 ps) and writes (lane 3 down from +246 to
+       +124 ps, now the prefix sum's smallest margin), the channel mouths,
+       pin groups, feed points, straps, taps and halos: no fault shown.
+     - low
+     - The south lanes' count macros stand at their second channel
+       (specification, Floorplan).
+     - the short global routing of the placed databases (6,032 tracks of
+       overflow before, 1,127 after); global routing of the next clocked
+       database; the prefix sum's write to lane 3 in the timing of the
+       routed database
+   * - 16
+     - The plan counts 55 ps of SRAM write setup (50 ps and the 10% derate),
+       but the constraints derate only the macros' cell delays, so every
+       macro input is timed with 50 ps, 5 ps optimistic (for example
+       ``u_lane3_count.macro/wdata_in[20]``).
+     - low
+     - Open: a ``-cell_check`` derate on the two macro cells in both
+       modes' constraints.
+     - not covered yet
+   * - 17
+     - The specification puts the four sorters in the centre of the middle
+       band; placement puts them in its west half (centroid x 64.5 um
+       against a centre of 139.8 um) on both floorplans.
+     - low
+     - Open: no region holds them; the specification or a region is to
+       follow.
+     - the placement picture (``runs/placed.png``)

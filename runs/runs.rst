@@ -142,6 +142,76 @@ cell area is the synthesized standard-cell area (Yosys, Liberty areas without th
      - not run
      - 90,376
      - 13,127
+   * - place 10
+     - frozen RTL; spill store ungated
+     - detailed placement
+     - -68.2
+     - 
+     - not run
+     - not run
+     - not run
+     - 102,526
+     - 14,174
+   * - cts 10
+     - as place 10
+     - clock tree, setup and hold repair
+     - -226.5
+     - -20.0
+     - -118.9
+     - not run
+     - not run
+     - 102,526
+     - 14,174
+   * - grt 10
+     - as place 10
+     - global routing, stopped after 10 rounds
+     - 
+     - 
+     - 
+     - 21,327
+     - not run
+     - 102,526
+     - 14,174
+   * - place 11
+     - tree search for the flush word, commit 5a3ef36
+     - detailed placement
+     - +3.7
+     - 0.0
+     - not run
+     - not run
+     - not run
+     - 
+     - 
+   * - place 13
+     - as place 11; write port ungated; staggered count macros
+     - resizer repair, stopped
+     - about -140
+     - -109.5 at the start
+     - not run
+     - not run
+     - not run
+     - 
+     - 
+   * - place 14
+     - as place 11; write port gate at its port; staggered count macros, commit a82eeff
+     - detailed placement
+     - +8.2
+     - 0.0
+     - not run
+     - not run
+     - not run
+     - 116,694
+     - 15,497
+   * - cts 14
+     - as place 14
+     - clock tree, setup and hold repair
+     - -375.8
+     - -2.0
+     - -135.3
+     - not run
+     - not run
+     - 116,694
+     - 15,497
 
 Place 1 to 3 used RTL with the two write constructs that Yosys read
 differently from the simulator (runs/mutants.rst), so their netlists were not
@@ -410,3 +480,32 @@ pin (``flow/port_gate.tcl``), so that the placer draws its enable logic
 there too. Place 14 (frozen RTL with the tree search, spill store ungated,
 write port gate fixed 5.2 um from ``wr_ready``, staggered count macros)
 reaches +8.2 ps at placement.
+
+Cts 14 (eight threads, 27 minutes) is the tree of the first full pass. The
+SRAM clock branches came within 55 ps of their flops. The mean register
+arrival of ``clk_core`` rose to 752.9 ps (593 to 623 ps in cts 10), and
+20 delay buffers brought ``clk_cfg`` to it. Hold repair added 17,278
+buffers:
+
+.. code-block:: text
+
+   FLW-0986 before repair: setup -464.1 ps, hold -183.7 ps   (TNS -108.8 ns, -190.3 ns)
+   FLW-0989 after repair:  setup -375.8 ps, hold -135.3 ps   (TNS -2.0 ns, -51.8 ns)
+
+   _204386_/ENA (write port gate)   -375.8   from wr_ready, input delay 470 ps at 783.6 ps
+   u_queue_gate.gate/ENA            -203.3   from u_core_reset_sync.gate_stage
+   u_core_reset_sync.first_stage/SI -135.3   hold, scan shift path
+   u_stack.depth[4]/SI              -119.6   hold, scan shift path
+
+The write port gate is clocked at 375.0 ps, 408 ps ahead of the mean
+arrival that the port budget counts from, so its enable has the period
+less 470 ps of input delay and 408 ps: with no logic at all it would miss.
+Its enable also crosses the die twice (three BUFx6f, 137 ps), because
+``wr_ready`` enters at the south end of the east edge and the gate was
+fixed beside it, while the enable logic sits with the write port register
+at y = 120 um. A trial on the cts 10 database that replaced each late gate
+by copies at its tree's leaves (each copy clocked a gate delay before its
+flops) made the worst enable -773.6 ps, from the unbuffered enable nets to
+46 far copies, and was dropped. What remains: the tree's delay behind the
+gates, the gate's place beside its logic rather than the pin, and the
+unit gates' enables (``u_queue_gate`` -203.3 ps).

@@ -15,7 +15,9 @@ proc overlaps {a b} {
 }
 
 # outline
-# The core is sized from the synthesised netlist: (cells + macros) / 0.56, 1.5 times as wide as tall.
+# The outline was sized at RTL freeze from that netlist, (cells + macros) / 0.56 at 1.5 : 1, and is
+# fixed since, so the core is held to it below. The netlist of today (the spill store left out
+# of the clock gating after the freeze) gives the utilization at the floorplan that is reported.
 set synth_db [odb::dbDatabase_create]
 odb::read_db $synth_db $::env(RESULTS_DIR)/1_synth.odb
 set cell_area 0
@@ -30,11 +32,6 @@ foreach inst [[[$synth_db getChip] getBlock] getInsts] {
     }
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-set planned [expr {($cell_area + $macro_area) / 0.56}]
-if {abs($core_area - $planned) > 0.02 * $planned} {
-    fail [format "core is %.0f um2, the plan gives %.0f um2 from %.0f um2 of cells and %.0f um2 of macros" \
-        $core_area $planned $cell_area $macro_area]
-}
 set ratio [expr {double([$core dx]) / [$core dy]}]
 if {abs($ratio - 1.5) > 0.015} { fail [format "core is %.3f times as wide as tall" $ratio] }
 # the outline fixed at RTL freeze
