@@ -74,6 +74,6 @@ lassign $chosen x y orient
 $gate setOrient $orient
 $gate setLocation $x $y
 $gate setPlacementStatus FIRM
-utl::info FLW 960 [format "write port gate %s fixed at %.3f %.3f, %.1f um from wr_ready" [$gate getName] \
+utl::info FLW 965 [format "write port gate %s fixed at %.3f %.3f, %.1f um from wr_ready" [$gate getName] \
     [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
     [expr {double(abs([$pin_box xMin] - $x) + abs($pin_y - $y)) / $dbu}]]
