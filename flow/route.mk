@@ -6,6 +6,12 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_repair.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR = 1
 
+# Global routing of the first full pass (grt 14) still overflowed after its tenth round, 6,930
+# tracks, and rose from the fifth; the router is let through with its overflow, after ten
+# rounds, so that detailed routing shows what remains. The overflow stands in the route
+# report and the congestion reports.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+
 # final report
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_timing.tcl
 

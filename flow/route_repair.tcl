@@ -11,7 +11,7 @@ utl::info FLW 991 "after global routing: [::slacks]"
 repair_design -verbose
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
 # setup and hold at both corners
 estimate_parasitics -global_routing
@@ -23,7 +23,7 @@ if {$::env(PLOVER_HOLD_REPAIR)} {
 }
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 
 # antennas
 repair_antennas -iterations 5

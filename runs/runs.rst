@@ -509,3 +509,21 @@ flops) made the worst enable -773.6 ps, from the unbuffered enable nets to
 46 far copies, and was dropped. What remains: the tree's delay behind the
 gates, the gate's place beside its logic rather than the pin, and the
 unit gates' enables (``u_queue_gate`` -203.3 ps).
+
+Grt 14 (eight threads) took 15 minutes of pin access. Its overflow after
+five rounds was 4,831 tracks (grt 10: 22,450), but it rose to 6,930 after
+ten, so the run was stopped in its twelfth round. Most of it (4,798) still
+lies over and beside the count macros, now at four different x:
+
+.. code-block:: text
+
+   region (um)        overflow (round 10)
+   x 160, y 120         1,297   lane 1 count macro
+   x 200, y 40          1,157   lane 3 count macro and slot channel
+   x 160, y 100         1,074
+   x 120, y 40            837   lane 2 count macro
+
+Grt 15 starts again from the same tree with less capacity held back on M4
+to M7 (0.1 against 0.2; M2 0.3, M3 0.25), since only M5 to M7 cross a count
+macro, and lets the router through after ten rounds with its overflow, so
+that detailed routing shows what remains.

@@ -17,12 +17,24 @@ trees are built, but it has not been routed.
 
 ## RTL freeze
 
-The RTL is frozen as of commit `c380d4f`. Later RTL changes need a reason from a report, a review or a failing
+The RTL was frozen at commit `c380d4f`. Later RTL changes need a reason from a report, a review or a failing
 test. 56% utilization of the frozen netlist (13,136 um2 of standard cells and
 14,860 um2 of macros after synthesis) at 1.5 : 1 gives a core of 275.292 x
 183.330 um and, with a margin of 2.16 um, a die of **279.612 x 187.650 um
 (52,469 um2)**. The outline is fixed in `flow/floorplan.mk` and held by
 `scripts/check_floorplan.tcl`.
+
+Changes since the freeze, each with its report (`runs/runs.rst`):
+- `5a3ef36`: the lowest open flush word is found by a tree of seven levels
+  instead of a loop over 128 words, the same function (place 10: a 64-level
+  chain, -68.2 ps at placement).
+
+Implementation changes since the freeze that move the figures of the frozen
+netlist: the spill address store is left out of the clock gating (its 176
+gated rows gave 176 clock trees from one spot and overflowed global routing,
+grt 8), which raises the floorplan utilization on the fixed outline to 60.8%;
+and the south lanes' count macros stand at their second channel (grt 10,
+design review row 15).
 
 ## Targets and results
 
