@@ -11,9 +11,12 @@ to M7 only.
 
 ![placed layout](runs/placed.png)
 
-The picture is the placed database of run place 9 (`runs/runs.rst`), the
-frozen RTL. The design is **not signed off**: its clock
-trees are built, but it has not been routed.
+The picture is the placed database of run place 14 (`runs/runs.rst`,
+commit `a82eeff`): macros grey, scan flops green, other cells blue, pins red.
+The count macros of the north lanes hang under the north row at their first
+channel, those of the south lanes over the south row at their second. The
+design is **not signed off**: its clock trees are built, and global routing
+still overflows.
 
 ## RTL freeze
 
@@ -43,19 +46,19 @@ records with their commits.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock `clk_core` | 937.5 ps at SS, 0.63 V, 100 C, 5% OCV | placed, ideal clocks: WNS -5.1 ps, TNS -5.3 ps (target at placement -47 ps); after the tree: WNS -174.1 ps | place 9 (`c380d4f`); cts 8 (`42cef14`) |
-| Hold | met at SS and FF | -365.4 ps after the tree, hold repair off (SRAM clocks late) | cts 8 |
+| Clock `clk_core` | 937.5 ps at SS, 0.63 V, 100 C, 5% OCV | placed, ideal clocks: WNS +8.2 ps (target at placement -47 ps); after the tree and repair: WNS -375.8 ps at the write port's clock gate, TNS -2.0 ns | place 14, cts 14 (`a82eeff`) |
+| Hold | met at SS and FF | -135.3 ps after the tree and repair (scan shift paths), TNS -51.8 ns, 17,278 hold buffers | cts 14 |
 | Pass rate | 34,100 MB/s | 34,128 MB/s (`bench_pass_mbps`, RTL) | bench workload run |
-| Cells | about 50,000 (estimate); 100,000 planned in the limits | 90,466 after synthesis, `DEPTH` = 12, 274 inserted clock gates | place 9 |
-| Utilization | 56% at the floorplan | 56% (fixed outline) | place 9 |
-| Outline | 1.5 : 1 | die 279.612 x 187.650 um, fixed | place 9 |
-| M6 and M7 grid share | at most 40% (35% planned) | M6 34.2%, M7 34.5% (`scripts/check_floorplan.tcl`) | CI flow |
-| Routing | no overflow at global routing | 52,942 tracks of overflow after 25 rounds, run stopped | grt 8 |
+| Cells | about 50,000 (estimate); 100,000 planned in the limits | 116,694 after synthesis, `DEPTH` = 12, 112 clock gates | place 14 |
+| Utilization | 56% at the floorplan, outline fixed at freeze | 60.8% on the fixed outline (the netlist grew after the freeze) | place 14 |
+| Outline | 1.5 : 1 | die 279.612 x 187.650 um, fixed | place 14 |
+| M6 and M7 grid share | at most 40% (35% planned) | M6 34.1%, M7 34.5% (`scripts/check_floorplan.tcl`) | place 14 |
+| Routing | no overflow at global routing | 6,930 tracks of overflow after 10 rounds (grt 14); grt 15 with lower adjustments: 3,345 after 5 rounds | grt 14, grt 15 |
 | Static IR drop | at most 3% | not measured (needs a routed database) | |
 | SLVT share | at most 35% of cells | 4.7% placed (`scripts/check_vt_mix.tcl`) | place 4 |
 | No shape above M7 | none | not measured on a routed GDS | |
-| Coverage | 90% of lines and branches | 99.8% of lines, 99.6% of branches | `signoff --only coverage` |
-| Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 19 of 20 | `signoff --only mutants` on `af254f1` |
+| Coverage | 90% of lines and branches | 99.8% of lines, 99.6% of branches | `signoff --only coverage` on `c5191ac` |
+| Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 19 of 20 (90%, 95%) | `signoff --only mutants` on `c5191ac` |
 
 ## Status
 
@@ -63,12 +66,15 @@ Closed:
 - The specification, interface, integration notes, review table and the
   reference model with its queue model (`doc/`, `model/`).
 - The RTL of every unit at full size with all 24 macros, `DEPTH` = 12, and
-  its freeze with the outline.
+  its freeze with the outline; one change since, with its report.
 - The self-checking bench: twelve runs pass on the RTL in `signoff`. The
   review table (`doc/design_review.rst`) names the covering run of each
   finding.
 - Synthesis with clock gating, floorplan, power grid, scan stitching into
-  eight chains and detailed placement, which meets the placement target.
+  eight chains and detailed placement, which meets the placement target
+  (place 14: +8.2 ps).
+- The SRAM clock pins hang on their own trees by buffered branches, within
+  55 ps of their flops (`flow/macro_clocks.tcl`, cts 14).
 - The flow after placement (`make cts`, `global-route`, `route`, `final`),
   `make signoff`, and the project's own checks (`make checks`: four-state
   reset simulation in Icarus, scan shift simulation, utilization, Vt mix,
@@ -77,20 +83,31 @@ Closed:
 
 Open:
 - No routed database, GDS or whole sign-off run yet. Global routing of the
-  placed and clocked design (grt 8) kept its overflow through the router's
-  30 rounds, two thirds of it in one region where many gated clocks' first
-  nets cross (`runs/runs.rst`), and was stopped. Detailed routing is capped at 12 iterations in
-  `flow/route.mk` so that a pass ends in hours.
-- After the clock tree, setup misses by 174 ps at the clock gates' enables
-  (the gates sit 350 to 450 ps earlier in the tree than the registers) and
-  hold misses by up to 365 ps into the slot-3 SRAMs, whose clock pins hang on
-  leaves up to 174 um away. Hold repair is switched off until the SRAM
-  clocking is reworked (`flow/cts.mk`). The RTL change for the enables (a
-  copy of each reset synchronizer) has been placed but not yet clocked.
+  first full pass still overflows over the four 128x64 count macros, which
+  stand in the middle band (grt 14: 6,930 tracks after ten rounds). The
+  macros of the south lanes were moved to their second channel, which cut
+  the overflow by three quarters (grt 10 to grt 14). Global routing now
+  holds back less of M4 to M7 and lets the router through with its
+  overflow (grt 15), and detailed routing is capped at 12 iterations in
+  `flow/route.mk`.
+- After the clock tree (cts 14), setup misses by 375.8 ps at the write
+  port's clock gate: its enable comes from the `wr_ready` input, which has
+  470 ps of input delay, and the gate is clocked 408 ps ahead of the mean
+  arrival that the budget counts from. The unit gates' enables miss too
+  (`u_queue_gate` -203.3 ps). The tree's insertion delay is 753 ps at the
+  slow corner, mostly the builder's delay chains that balance gated against
+  free branches.
+- Hold misses by up to 135.3 ps on scan shift paths after 17,278 hold
+  buffers (cts 14).
 - `signoff/pending` does not exist yet, because no whole sign-off run has
   been made.
-- The cell count is 1.8 times the estimate, with `DEPTH` at its smallest
-  accepted value.
+- The cell count is 2.3 times the estimate, with `DEPTH` at its smallest
+  accepted value; 14,168 cells more than place 10 after the flush-word tree,
+  not yet traced.
+- The design review of the count macro move found two faults outside it:
+  the SRAM write setup is not derated as the plan counts it (5 ps
+  optimistic), and placement does not put the sorters in the centre of the
+  band (review rows 16 and 17).
 - Keys whose scattered digit is the same for all four elements of every beat
   and changes every beat (key = (index / 4) mod 256) stall a pass 35.6% in
   the reference model; the interface states this limit.
