@@ -10,3 +10,15 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2 0.3
 set_global_routing_layer_adjustment M3 0.25
 set_global_routing_layer_adjustment M4-M7 0.1
+
+# overflow let through at every global routing call
+# The stock stage also routes incrementally after its power recovery, without the flag that
+# GLOBAL_ROUTE_ARGS gives the first call, and grt 15 stopped there on GRT-0116 after 73 minutes
+# of routing that left 277 tracks of overflow. Every call of the stage takes the flag.
+if {[info commands ::stock_global_route] eq ""} {
+    rename ::global_route ::stock_global_route
+    proc ::global_route {args} {
+        if {"-allow_congestion" ni $args && "-start_incremental" ni $args} { lappend args -allow_congestion }
+        uplevel 1 [list ::stock_global_route {*}$args]
+    }
+}

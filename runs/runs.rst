@@ -527,3 +527,22 @@ Grt 15 starts again from the same tree with less capacity held back on M4
 to M7 (0.1 against 0.2; M2 0.3, M3 0.25), since only M5 to M7 cross a count
 macro, and lets the router through after ten rounds with its overflow, so
 that detailed routing shows what remains.
+
+Grt 15 (14 threads) took 10 minutes of pin access and 73 minutes of
+routing. The router took the non-default rule off seven clock nets, one at
+a time, each starting another set of rounds, and ended with 277 tracks of
+overflow (M6 150, M4 106, M2 12), down from 3,345 after the first five
+rounds:
+
+.. code-block:: text
+
+   GRT-0096 Final congestion report:
+   M4    1105621   539498   48.80%   3 / 0 / 106
+   M6     878513   327281   37.25%   2 / 0 / 150
+   Total 6240782  2558092   40.99%   9 / 4 / 277
+   GRT-0303 Global routing runtime = 01:12:48
+
+The stage then stopped on GRT-0116: after its power recovery, the stock
+script routes the changed nets again without the flag that let the first
+call through. Every global routing call of the stage now takes the flag
+(``flow/route_layers.tcl``), and grt 16 repeats the stage with it.

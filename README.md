@@ -53,7 +53,7 @@ records with their commits.
 | Utilization | 56% at the floorplan, outline fixed at freeze | 60.8% on the fixed outline (the netlist grew after the freeze) | place 14 |
 | Outline | 1.5 : 1 | die 279.612 x 187.650 um, fixed | place 14 |
 | M6 and M7 grid share | at most 40% (35% planned) | M6 34.1%, M7 34.5% (`scripts/check_floorplan.tcl`) | place 14 |
-| Routing | no overflow at global routing | 6,930 tracks of overflow after 10 rounds (grt 14); grt 15 with lower adjustments: 3,345 after 5 rounds | grt 14, grt 15 |
+| Routing | no overflow at global routing | 277 tracks of overflow at the end of global routing (M6 150, M4 106), against 6,930 in grt 14; detailed routing not yet run | grt 15 |
 | Static IR drop | at most 3% | not measured (needs a routed database) | |
 | SLVT share | at most 35% of cells | 4.7% placed (`scripts/check_vt_mix.tcl`) | place 4 |
 | No shape above M7 | none | not measured on a routed GDS | |
@@ -86,10 +86,11 @@ Open:
   first full pass still overflows over the four 128x64 count macros, which
   stand in the middle band (grt 14: 6,930 tracks after ten rounds). The
   macros of the south lanes were moved to their second channel, which cut
-  the overflow by three quarters (grt 10 to grt 14). Global routing now
-  holds back less of M4 to M7 and lets the router through with its
-  overflow (grt 15), and detailed routing is capped at 12 iterations in
-  `flow/route.mk`.
+  the overflow by three quarters (grt 10 to grt 14). With less of M4 to M7
+  held back, grt 15 ended with 277 tracks of overflow and then stopped in
+  the stock stage's power recovery, whose incremental routing lacked the
+  flag that lets overflow through; grt 16 repeats it with the flag on every
+  call. Detailed routing is capped at 12 iterations in `flow/route.mk`.
 - After the clock tree (cts 14), setup misses by 375.8 ps at the write
   port's clock gate: its enable comes from the `wr_ready` input, which has
   470 ps of input delay, and the gate is clocked 408 ps ahead of the mean
@@ -102,8 +103,10 @@ Open:
 - `signoff/pending` does not exist yet, because no whole sign-off run has
   been made.
 - The cell count is 2.3 times the estimate, with `DEPTH` at its smallest
-  accepted value; 14,168 cells more than place 10 after the flush-word tree,
-  not yet traced.
+  accepted value. Place 14 has 14,168 cells more than place 10; a count by
+  cell type shows ABC mapping differently throughout (AO221 4,910 to 1,482,
+  AOI21 1,455 to 5,823, NAND2 4,486 to 8,989), not the flush-word tree
+  alone. Why ABC took the smaller cells has not been read.
 - The design review of the count macro move found two faults outside it:
   the SRAM write setup is not derated as the plan counts it (5 ps
   optimistic), and placement does not put the sorters in the centre of the
