@@ -212,6 +212,26 @@ cell area is the synthesized standard-cell area (Yosys, Liberty areas without th
      - not run
      - 116,694
      - 15,497
+   * - grt 14
+     - as place 14
+     - global routing, stopped in round 12
+     - 
+     - 
+     - 
+     - 6,930
+     - not run
+     - 116,694
+     - 15,497
+   * - grt 15
+     - as place 14; M4-M7 adjustment 0.1
+     - global routing rounds done; stage stopped on GRT-0116
+     - 
+     - 
+     - 
+     - 277
+     - not run
+     - 116,694
+     - 15,497
 
 Place 1 to 3 used RTL with the two write constructs that Yosys read
 differently from the simulator (runs/mutants.rst), so their netlists were not
