@@ -99,7 +99,9 @@ Open:
   slow corner, mostly the builder's delay chains that balance gated against
   free branches.
 - Hold misses by up to 135.3 ps on scan shift paths after 17,278 hold
-  buffers (cts 14).
+  buffers (cts 14). The worst endpoints of both corners after the tree are
+  in `runs/cts14_timing.txt`; the shift mode has not been timed on a
+  clocked database.
 - `signoff/pending` does not exist yet, because no whole sign-off run has
   been made.
 - The cell count is 2.3 times the estimate, with `DEPTH` at its smallest
@@ -140,7 +142,7 @@ points for the drop analysis, which `signoff/plover_rsu.toml` carries).
 
 Build results go to `build/`, which is not committed. A stage is rebuilt when
 the content of its inputs changes. On a clean checkout `make ci` took 29
-minutes with four threads (commit `51a0408`).
+minutes with six threads (commit `c5191ac`).
 
 ## Tools
 
