@@ -77,7 +77,7 @@ while {[llength $queue]} {
         if {$onward} {
             foreach output [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
                 set next [get_nets -quiet -of_objects $output]
-                if {$next ne ""} { lappend queue $next }
+                if {$next ne "" && $next ne "NULL"} { lappend queue $next }
             }
         }
     }

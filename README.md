@@ -50,12 +50,14 @@ records with their commits.
 | Hold | met at SS and FF | -135.3 ps after the tree and repair (scan shift paths), TNS -51.8 ns, 17,278 hold buffers | cts 14 |
 | Pass rate | 34,100 MB/s | 34,128 MB/s (`bench_pass_mbps`, RTL) | bench workload run |
 | Cells | about 50,000 (estimate); 100,000 planned in the limits | 116,694 after synthesis, `DEPTH` = 12, 112 clock gates | place 14 |
-| Utilization | 56% at the floorplan, outline fixed at freeze | 60.8% on the fixed outline (the netlist grew after the freeze) | place 14 |
+| Utilization | 56% at the floorplan, outline fixed at freeze | 60.8% on the fixed outline (the netlist grew after the freeze), 69.3% after the tree; `scripts/check_utilization.tcl` fails | cts 14 |
 | Outline | 1.5 : 1 | die 279.612 x 187.650 um, fixed | place 14 |
 | M6 and M7 grid share | at most 40% (35% planned) | M6 34.1%, M7 34.5% (`scripts/check_floorplan.tcl`) | place 14 |
 | Routing | no overflow at global routing | 277 tracks of overflow at the end of global routing (M6 150, M4 106), against 6,930 in grt 14; detailed routing not yet run | grt 15 |
 | Static IR drop | at most 3% | not measured (needs a routed database) | |
-| SLVT share | at most 35% of cells | 4.7% placed (`scripts/check_vt_mix.tcl`) | place 4 |
+| SLVT share | at most 35% of cells | 10.4% of 142,391 cells after the tree (`scripts/check_vt_mix.tcl`) | cts 14 |
+| Clock slew | the SDC's and Liberty's limits | worst 202.6 ps (Liberty 320 ps), none over, both corners and modes (`scripts/check_clock_slew.tcl`) | cts 14 |
+| Skew at the registers | none given | `clk_core` 279.5 ps at SS, 257.1 ps at FF (`scripts/check_skew.tcl`) | cts 14 |
 | No shape above M7 | none | not measured on a routed GDS | |
 | Coverage | 90% of lines and branches | 99.8% of lines, 99.6% of branches | `signoff --only coverage` on `c5191ac` |
 | Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 19 of 20 (90%, 95%) | `signoff --only mutants` on `c5191ac` |
@@ -79,7 +81,9 @@ Closed:
   `make signoff`, and the project's own checks (`make checks`: four-state
   reset simulation in Icarus, scan shift simulation, utilization, Vt mix,
   grid share, clock slew, skew, GDS layers), each seen to fail on a bad
-  input. The reset simulation passes on the RTL.
+  input. On the clocked database of cts 14 the reset simulation, Vt mix,
+  grid share, clock slew, skew report and the scan shift simulation of all
+  eight chains pass, and the utilization check fails (60.8% against 56%).
 
 Open:
 - No routed database, GDS or whole sign-off run yet. Global routing of the
@@ -104,6 +108,9 @@ Open:
   clocked database.
 - `signoff/pending` does not exist yet, because no whole sign-off run has
   been made.
+- The utilization check fails: 60.8% at the floorplan on the outline fixed
+  at the freeze, against the 56% of the plan, since the netlist grew after
+  the freeze (the ungated spill store and ABC's mapping).
 - The cell count is 2.3 times the estimate, with `DEPTH` at its smallest
   accepted value. Place 14 has 14,168 cells more than place 10; a count by
   cell type shows ABC mapping differently throughout (AO221 4,910 to 1,482,
