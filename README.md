@@ -93,7 +93,7 @@ Open:
   the overflow by three quarters (grt 10 to grt 14). With less of M4 to M7
   held back, grt 15 ended with 277 tracks of overflow and then stopped in
   the stock stage's power recovery, whose incremental routing lacked the
-  flag that lets overflow through; grt 16 repeats it with the flag on every
+  flag that lets overflow through; the next global routing repeats it with the flag on every
   call. Detailed routing is capped at 12 iterations in `flow/route.mk`.
 - After the clock tree (cts 14), setup misses by 375.8 ps at the write
   port's clock gate: its enable comes from the `wr_ready` input, which has
