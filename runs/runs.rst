@@ -566,7 +566,7 @@ The stage then stopped on GRT-0116: after its power recovery, the stock
 script routes the changed nets again without the flag that let the first
 call through. Every global routing call of the stage now takes the flag
 (``flow/route_layers.tcl``), and the next run repeats the stage with it (a start, grt 16, was
-stopped at its pin access when the session was landed).
+stopped during its pin access).
 
 Own checks on the clocked database
 ----------------------------------
