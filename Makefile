@@ -103,23 +103,31 @@ CTS_HASH := $(call hash_text,$(PLACE_HASH) \
 	$(call hash_files,flow/cts.mk flow/cts_macros.tcl flow/cts_timing.tcl flow/macro_clocks.tcl flow/tree_sdc.tcl flow/corners.tcl))
 GROUTE_HASH := $(call hash_text,$(CTS_HASH) $(call hash_files,flow/route.mk flow/route_layers.tcl flow/route_repair.tcl))
 ROUTE_HASH := $(call hash_text,$(GROUTE_HASH))
-FINAL_HASH := $(call hash_text,$(ROUTE_HASH) $(call hash_files,flow/final_timing.tcl))
+ECO_HASH := $(call hash_text,$(ROUTE_HASH) $(PLOVER_ECO) \
+	$(call hash_files,flow/eco.tcl flow/route_layers.tcl flow/tree_sdc.tcl flow/corners.tcl))
+FINAL_HASH := $(call hash_text,$(ECO_HASH) $(call hash_files,flow/final_timing.tcl))
 
 CTS_STAMP := $(STAMPS)/cts.$(CTS_HASH)
 GROUTE_STAMP := $(STAMPS)/groute.$(GROUTE_HASH)
 ROUTE_STAMP := $(STAMPS)/route.$(ROUTE_HASH)
+ECO_STAMP := $(STAMPS)/eco.$(ECO_HASH)
 FINAL_STAMP := $(STAMPS)/final.$(FINAL_HASH)
 
 $(if $(wildcard $(RESULTS)/4_cts.odb),,$(shell rm -f $(STAMPS)/cts.*))
 $(if $(wildcard $(RESULTS)/5_1_grt.odb),,$(shell rm -f $(STAMPS)/groute.*))
-$(if $(wildcard $(RESULTS)/5_route.odb),,$(shell rm -f $(STAMPS)/route.*))
+$(if $(wildcard $(RESULTS)/5_3_fillcell.odb),,$(shell rm -f $(STAMPS)/route.*))
+$(if $(wildcard $(RESULTS)/5_4_eco.odb),,$(shell rm -f $(STAMPS)/eco.*))
 $(if $(wildcard $(RESULTS)/6_final.odb),$(if $(wildcard $(RESULTS)/6_final.gds),,$(shell rm -f $(STAMPS)/final.*)),$(shell rm -f $(STAMPS)/final.*))
 
-.PHONY: cts global-route route final signoff
+.PHONY: cts global-route route eco final signoff
+
+# post-route timing ECO (flow/eco.tcl); PLOVER_ECO=0 passes the routed database through
+PLOVER_ECO ?= 1
 
 cts: $(CTS_STAMP)
 global-route: $(GROUTE_STAMP)
 route: $(ROUTE_STAMP)
+eco: $(ECO_STAMP)
 final: $(FINAL_STAMP)
 
 # The SDC that the flow writes after the tree names, for each port budget, the register that
@@ -147,10 +155,18 @@ $(ROUTE_STAMP): | $(GROUTE_STAMP)
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	mkdir -p $(STAMPS) && touch $@
 
+# timing repair on the extracted routed database, written over 5_route.odb for the final stage
+$(ECO_STAMP): | $(ROUTE_STAMP)
+	rm -f $(STAMPS)/eco.* $(RESULTS)/5_4_* $(RESULTS)/6_*
+	PLOVER_ECO=$(PLOVER_ECO) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+		CORNERS="slow fast"
+	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
+	mkdir -p $(STAMPS) && touch $@
+
 # final netlist, extraction and report, and the GDS
 # The ORFS target writes the KLayout technology with its LEF paths relative to the results
 # folder and streams the DEF from there, so the vias keep their layers.
-$(FINAL_STAMP): | $(ROUTE_STAMP)
+$(FINAL_STAMP): | $(ECO_STAMP)
 	rm -f $(STAMPS)/final.* $(RESULTS)/6_*
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(ORFS) do-gds
