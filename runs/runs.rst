@@ -332,6 +332,36 @@ cell area is the synthesized standard-cell area (Yosys, Liberty areas without th
      - not run
      - 116,694
      - 15,497
+   * - place 22
+     - element input fix (``b71b2e9``), set-up without V7
+     - detailed placement
+     - -47.2
+     - -0.05
+     - not run
+     - not run
+     - not run
+     - 113,263
+     - 15,086
+   * - cts 22
+     - as place 22
+     - clock tree, setup and hold repair
+     - -429.3
+     - -1.8
+     - -122.4
+     - not run
+     - not run
+     - 113,263
+     - 15,086
+   * - grt 22
+     - as place 22
+     - global routing and slew repair done
+     - -423.3
+     - -252.9
+     - -240.4
+     - 27
+     - not run
+     - 113,263
+     - 15,086
 
 Place 1 to 3 used RTL with the two write constructs that Yosys read
 differently from the simulator (runs/mutants.rst), so their netlists were not
@@ -779,6 +809,56 @@ V7 and the pad layer with M8, M9, V8 and V9 (``scripts/make_platform.tcl``,
 commit ``d0a14f8``). This changes the technology of every database, so the
 next pass starts again from synthesis.
 
+Post-route ECO stage
+--------------------
+
+Timing repair after detailed routing is a stage of its own (``make eco``,
+``flow/eco.tcl``). It reads the routed database with its filler cells,
+extracts it with the kit's rules, repairs setup and then hold at both
+corners, legalises the new and resized cells with the others locked, and
+routes again. The stage was tried on the flow's ``gcd`` example (routed with
+the kit's platform, four threads) before the block's first routed database
+existed. Two ways of routing only the changed nets failed there:
+
+.. code-block:: text
+
+   global_route -start_incremental, then repair_timing:
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin '_496_/CON'
+   and net '_075_' at grid (2565, 5985): found route to 1 pins, expected 2
+
+   wires taken off the 80 changed nets only, new global routing, detailed_route:
+   Completing 100% with 4631 violations.   (45 in the routing stage)
+   Error: _163_ 19 pin not visited #guides = 139
+   [ERROR DRT-0206] checkConnectivity error.
+
+On a routed block ``repair_timing`` takes the parasitics of every net it
+changes from routes rebuilt out of the database, and those miss pins. The
+script holds off the routed test while it repairs, so that changed nets are
+estimated from placement and the others keep the extracted values. The
+detailed router, started on a database that keeps the wires of the nets
+left alone, routed every net again over them. The stage therefore takes
+every signal wire off and routes the block again from a new global routing,
+which costs about as much as the routing stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gcd, extracted
+     - setup (ps)
+     - hold (ps)
+     - routing markers
+   * - routed, before the ECO
+     - -785.6
+     - -11.6
+     - 0
+   * - after the ECO (30 cells added, 5 resized)
+     - -795.5
+     - +8.6
+     - 0
+
+The example's clock is out of its reach, so only hold shows the repair.
+``PLOVER_ECO=0`` passes the routed database through unchanged.
+
 Sign-off run of the unrouted state
 ----------------------------------
 
@@ -940,6 +1020,100 @@ first), because the kit's M4 supply bars start 0.024 um from those pins,
 which a lying macro puts across the M5 access. Upright, every pin has an
 access point. A change of the macro's abstract is not an option, so the
 next pass needs another way to open the band at the count macros.
+
+Probe 23 looked for the cause of the overflow over the upright count
+macros on the netlist of place 22, with global routings of the globally
+placed and the placed databases and no clock tree. Only M6 crosses a
+count macro from west to east, since M1 to M4 are its obstruction, so a
+macro in the middle band takes M2 and M4 out of a third of the band's
+height at its x. The band's east-west nets mostly cross between x 95 and
+245 um, where lanes 1, 2 and 3 stood:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cut at x (um)
+     - macro there
+     - north third
+     - middle third
+     - south third
+     - nets crossing
+   * - 85
+     - lane 0
+     - 189
+     - 1,086
+     - 955
+     - 2,230
+   * - 130
+     - lane 2
+     - 1,203
+     - 1,311
+     - 238
+     - 2,752
+   * - 150
+     - none
+     - 1,038
+     - 1,088
+     - 1,144
+     - 3,270
+   * - 175
+     - lane 1
+     - 223
+     - 1,336
+     - 1,326
+     - 2,885
+   * - 220
+     - lane 3
+     - 1,175
+     - 1,351
+     - 218
+     - 2,744
+
+The overflow lay over the macro bodies and their back edges (205 of 260
+tracks in the stress probe), not at the pin edges, where cell density was
+0.29 to 0.38 against 0.52 in the band, so blockages at the pin edge would
+add no track. The pins of lanes 1 and 3 faced away from most of their
+logic (lane 3: 266 of 418 connected cells on the back side, its nets routed
+1.55 times their bounding length). On this netlist the flow's adjustments
+leave only a track or two, so a stress probe with M4 to M7 at 0.2 was used
+as well:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Probe 23, overflow (tracks)
+     - flow adjustments
+     - stress (M4 to M7 at 0.2)
+     - routed length (um)
+   * - upright, as the flow (globally placed)
+     - 1
+     - 260 (M6 152, M4 92)
+     - 1,603,744
+   * - lanes 1 and 3 turned to face their logic
+     - 2
+     - 610
+     - 1,590,432
+   * - lanes 1 and 3 at the east end of the band, lane 2 beside the
+       stack macro at x 63, each pin edge towards its logic
+     - 2
+     - 2 (x 20 to 40, y 0 to 20)
+     - 1,473,326
+   * - as the flow, placed (``3_place.odb``)
+     - 0
+     - 467
+     - 1,621,990
+   * - the new arrangement, placed
+     - 0
+     - 0
+     - 1,482,980
+
+In the new arrangement every count-macro pin has an access point
+(``pin_access`` on the whole placed database: no DRT-0073), the macros stay
+upright, and placed WNS is -42.0 ps against -47.2 ps. The power grid drops
+62 M2 to M5 via stacks beside lane 2's pin edge (PDN-0195), where straps
+5.4 um away still join the rails. The arrangement and a floorplan check for
+it are not in the flow yet; they have had no clock tree or clocked global
+routing.
 
 Own checks on the clocked database
 ----------------------------------
