@@ -131,6 +131,21 @@ ports = ["scan_in*", "scan_out*", "scan_en"]
 stage = "layout"
 reason = "scan flops, their chains and their enable are added after global placement"
 
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp", "s_axil_rresp"]
+reason = "the control port answers every access with OKAY (interface, Ports)"
+
+[[allow]]
+what = "constant_output"
+names = ["wr_addr[0]", "wr_addr[1]", "wr_addr[2]", "wr_addr[3]", "wr_addr[4]"]
+reason = "writes are whole 32-byte lines, so address bits 4:0 are zero (interface, Write port)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "registers are 32-bit words, and address bits 1:0 are ignored (interface, Registers)"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_cfg_n"]
