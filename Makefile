@@ -182,7 +182,7 @@ signoff: final
 	@[ "$(FLOW_WORK)" = build/flow ] || { echo "signoff: $(SIGNOFF_CONFIG) reads build/flow, not $(FLOW_WORK)" >&2; exit 1; }
 	@signoff_status=0; checks_status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out build/signoff/full $(SIGNOFF_ARGS) || signoff_status=$$?; \
-	if $(SIGNOFF_MAKE) -pRrq -f $(firstword $(MAKEFILE_LIST)) : 2>/dev/null | grep -q '^checks:'; then \
+	if grep -q '^checks:' flow/checks.mk 2>/dev/null; then \
 		$(SIGNOFF_MAKE) checks || checks_status=$$?; \
 	else \
 		echo "signoff: no checks target, flow/checks.mk is missing or defines none" >&2; checks_status=1; \

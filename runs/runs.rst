@@ -362,6 +362,36 @@ cell area is the synthesized standard-cell area (Yosys, Liberty areas without th
      - not run
      - 113,263
      - 15,086
+   * - route 22
+     - as place 22
+     - detailed routing, 12 iterations
+     - 
+     - 
+     - 
+     - 27
+     - 89
+     - 113,263
+     - 15,086
+   * - final 22
+     - as place 22, ECO stage off
+     - GDS, whole sign-off run
+     - -415.2
+     - -513
+     - -190.9
+     - 27
+     - 89
+     - 113,263
+     - 15,086
+   * - trial 23
+     - as place 22; write port held at the port, reset copies, chains by clock, count macros of probe 23
+     - global routing
+     - -429.1
+     - 
+     - -90.4
+     - 9,633
+     - not run
+     - 113,263
+     - 15,086
 
 Place 1 to 3 used RTL with the two write constructs that Yosys read
 differently from the simulator (runs/mutants.rst), so their netlists were not
@@ -858,6 +888,51 @@ which costs about as much as the routing stage.
 
 The example's clock is out of its reach, so only hold shows the repair.
 ``PLOVER_ECO=0`` passes the routed database through unchanged.
+
+First routed block
+------------------
+
+Pass 22 ran the flow from synthesis on the new set-up (11 threads). Global
+routing (grt 22, 46 minutes) ended its rounds with 27 tracks of overflow
+(M4 18, M6 7, M2 1, M5 1), still over the count macros of lanes 1 and 3.
+Detailed routing (route 22, 2 h 9 min) passed track assignment and ended
+after its 12 iterations with 89 markers:
+
+.. code-block:: text
+
+   markers by iteration: 81088 24289 23254 3671 1366 705 409 254 221 185 139 104 89
+   Viol/Layer       M2   V2   M3   V3   M4
+   Corner Spacing   10    0    6    0    0
+   EOL               7    0    1    0    0
+   Metal Spacing     3    0    4    0    4
+   Short            20    1    1    0    1
+   eolKeepOut       27    0    3    0    0
+
+The final stage (ECO stage off) wrote the GDS, and ``make signoff`` ran
+``signoff run`` whole on it. Every check that failed is listed in
+``signoff/pending`` with its figure:
+
+.. code-block:: text
+
+   FAIL  slack   setup/func/SS: -0.4152 ns, wr_ready to _197522_/ENA; 7009 of 48444 endpoints miss
+   FAIL  slack   hold/func/FF: -0.19087 ns, u_beat_queue.spill_meta[0][246]/QN to u_beat_queue.wr_data[52]/SI
+   FAIL  routing 89 markers in 16 rules, 20 shorts
+   FAIL  lvs     13 shorts
+   FAIL  ir      drop/VDD 3.0416 %, drop/VSS 3.0886 % (at most 3)
+   FAIL  clocks  port_skew/func/SS/clk_core 0.18964 ns (at most 0.046875); slew/func/TT 327.01 ps (at most 60)
+   FAIL  crossings reset/rst_core_n: stage 1 of 2 must feed one flip-flop of its own clock
+   PASS  gatesim (final netlist, every run from four starts), bench, coverage, mutants, goals
+
+The flow's own extraction gave setup -422.9 ps and hold -203.7 ps. The
+setup misses start at ``wr_ready`` and end at the write port's clock gate,
+as after the tree; the hold misses are scan shift paths between gated trees
+whose skew grew with the routed clock wires. Trial 23 (the write-port,
+reset-copy and scan-chain changes of cts 17 and 19 with the count macros of
+probe 23, four threads) reached setup -183.5 ps and hold +6.2 ps after the
+tree with 9,435 hold cells, but its global routing ended with 9,633 tracks
+of overflow at 54.7% usage against 40.2%, so those changes need their wire
+demand read before they join the flow. The ``make checks`` step of
+``make signoff`` did not run (its target test failed under pipefail).
 
 Sign-off run of the unrouted state
 ----------------------------------

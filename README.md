@@ -9,14 +9,13 @@ sorters finish groups of up to `DEPTH` elements. The block is `plover_rsu`,
 one flat level in ASAP7 at 1.066 GHz, with signals and the power grid on M1
 to M7 only.
 
-![placed layout](runs/placed.png)
+![routed layout](runs/routed.png)
 
-The picture is the placed database of run place 14 (`runs/runs.rst`,
-commit `a82eeff`): macros grey, scan flops green, other cells blue, pins red.
-The count macros of the north lanes hang under the north row at their first
-channel, those of the south lanes over the south row at their second. The
-design is **not signed off**: it has been routed globally, detailed routing
-has not yet run to its end, and no whole sign-off run has been made.
+The picture is the GDS of runs route 22 and final 22 (`runs/runs.rst`, commit `3eda3eb`),
+every layer in KLayout's default colours. The design is **not signed off**:
+the first whole sign-off run of a routed database fails on timing, routing
+markers, clock skew and other checks that `signoff/pending` lists with their
+figures.
 
 ## RTL freeze
 
@@ -49,35 +48,42 @@ design review row 15).
 
 ## Targets and results
 
-Figures come from the runs named in the last column, which `runs/runs.rst`
-records with their commits.
+Figures come from the whole sign-off run of final 22 (`make signoff PLOVER_ECO=0
+SIGNOFF_ARGS=--record`, flow scripts of commit `3eda3eb`, `runs/signoff.csv`) unless the last
+column names another run of `runs/runs.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock `clk_core` | 937.5 ps at SS, 0.63 V, 100 C, 5% OCV | placed, ideal clocks: WNS +8.2 ps (target at placement -47 ps); after the tree and repair: WNS -375.8 ps at the write port's clock gate, TNS -2.0 ns; with global-route parasitics: WNS -439.1 ps, TNS -79.3 ns | place 14, cts 14 (`a82eeff`), grt 20 (`f281a5c`) |
-| Hold | met at SS and FF | -135.3 ps after the tree and repair (scan shift paths), TNS -51.8 ns, 17,278 hold buffers; with global-route parasitics -281.4 ps, TNS -192.3 ns | cts 14, grt 20 |
-| Pass rate | 34,100 MB/s | 34,128 MB/s (`bench_pass_mbps`, RTL) | bench workload run |
-| Cells | about 50,000 (estimate); 100,000 planned in the limits | 116,694 after synthesis, `DEPTH` = 12, 112 clock gates (place 14); 113,263 after synthesis with the element input fix | place 14; synthesis on `b71b2e9` |
-| Utilization | 56% at the floorplan, outline fixed at freeze | 60.8% on the fixed outline (the netlist grew after the freeze), 69.3% after the tree; `scripts/check_utilization.tcl` fails | cts 14 |
-| Outline | 1.5 : 1 | die 279.612 x 187.650 um, fixed | place 14 |
-| M6 and M7 grid share | at most 40% (35% planned) | M6 34.1%, M7 34.5% (`scripts/check_floorplan.tcl`) | place 14 |
-| Routing | no overflow at global routing | 354 tracks of overflow at the end of global routing (M6 215, M4 115), over the count macros; detailed routing not yet run to its end | grt 20 (`f281a5c`) |
-| Static IR drop | at most 3% | not measured (needs a routed database) | |
-| SLVT share | at most 35% of cells | 10.4% of 142,391 cells after the tree (`scripts/check_vt_mix.tcl`) | cts 14 |
-| Clock slew | the SDC's and Liberty's limits | worst 202.6 ps (Liberty 320 ps), none over, both corners and modes (`scripts/check_clock_slew.tcl`) | cts 14 |
-| Skew at the registers | none given | `clk_core` 279.5 ps at SS, 257.1 ps at FF (`scripts/check_skew.tcl`) | cts 14 |
-| No shape above M7 | none | not measured on a routed GDS | |
-| Coverage | 90% of lines and branches | 99.8% of lines, 99.6% of branches | `signoff --only coverage` on `b71b2e9` (CI rehearsal) |
-| Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 19 of 20 (90%, 95%) | `signoff --only mutants` on `b71b2e9` (CI rehearsal) |
+| Clock `clk_core` | 937.5 ps at SS, 0.63 V, 100 C, 5% OCV | setup -415.2 ps at SS (wr_ready to the write port's clock gate), 7,009 endpoints, TNS -513 ns; -241.2 ps at TT, -144.2 ps at FF; placed, ideal clocks: -47.2 ps | final 22 sign-off; place 22 |
+| Hold | met at every corner | -177.1 ps at SS, -190.9 ps at FF (scan shift paths), 7,420 endpoints at FF; 17,113 hold cells after the tree | final 22 sign-off; cts 22 |
+| Pass rate | 34,100 MB/s | 34,128 MB/s (`bench_pass_mbps`) | final 22 sign-off |
+| Gate-level simulation | every bench run on the final netlist | passes from all four starts | final 22 sign-off |
+| Cells | about 50,000 (estimate); 100,000 planned in the limits | 113,240 after synthesis (`synth_cells`) | final 22 sign-off |
+| Utilization | 56% at the floorplan, outline fixed at freeze | 59.9% on the fixed outline; `scripts/check_utilization.tcl` fails | place 22 |
+| Outline | 1.5 : 1 | die 279.612 x 187.650 um (52,469 um2), fixed | final 22 sign-off |
+| Routing | no overflow at global routing, no marker | 27 tracks of overflow at global routing (M4 18, M6 7); 89 router markers after 12 iterations, 20 shorts | grt 22, route 22, final 22 sign-off |
+| Static IR drop | at most 3% | VDD 3.04%, VSS 3.09% (at the count macros of lanes 2 and 1) | final 22 sign-off |
+| Power | none given | 189.3 mW in the workload | final 22 sign-off |
+| SLVT share | at most 35% of cells | not yet run on the final database (10.4% after the tree of cts 14) | cts 14 |
+| Clock slew and skew | the SDC's limits | clock slew 327.0 ps at TT against 60 ps (124 pins); port register skew 189.6 ps at SS against 46.9 ps | final 22 sign-off |
+| No shape above M7 | none | `make checks` on the final GDS not yet recorded | |
+| Coverage | 90% of lines and branches | 99.8% of lines, 99.6% of branches | final 22 sign-off |
+| Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 19 of 20 | final 22 sign-off |
 
 ## Status
 
 Figures below come from the runs named with them, on the commits that
-`runs/runs.rst` gives. The latest runs are grt 20 (commit `f281a5c`),
-the three starts of route 20 (`f281a5c` to `4a12330`) and a sign-off run of
-the unrouted state on `4a12330`.
+`runs/runs.rst` gives. The latest runs are place 22 to final 22 on the flow
+scripts of commit `3eda3eb` and the whole sign-off run of the routed block.
 
 Closed:
+- A routed block and its GDS from `make signoff` (final 22), and the first
+  whole sign-off run of it in `func` and `shift`, recorded in
+  `runs/signoff.csv`. Gate-level simulation of the final netlist passes
+  every bench run from all four starts; the bench, coverage, mutants, size,
+  lock and goals checks pass.
+- The technology set-up without V7 and the pad layer: track assignment,
+  which stopped on a segmentation fault in route 20, passes (route 22).
 - The specification, interface, integration notes, review table and the
   reference model with its queue model (`doc/`, `model/`).
 - The RTL of every unit at full size with all 24 macros, `DEPTH` = 12, and
@@ -105,32 +111,34 @@ Closed:
   fails (60.8% against 56%).
 
 Open:
-- No routed database, GDS or whole sign-off run yet. Detailed routing
-  (route 20) stopped at the start of track assignment on a segmentation
-  fault in the router. The cause was found on a small example: the
-  generated set-up kept V7, the cut under M8, with no via, and the router
-  looks up that via for every shape on M7. The set-up now drops V7 and the
-  pad layer with M8 and M9 (commit `d0a14f8`), which changes every
-  database, so the next pass runs again from synthesis.
-- Global routing overflows by 354 tracks (grt 20), over and beside the
-  count macros of lanes 1 and 3, which stand upright in the middle band and
-  block M2 to M4 over 33.6 um of its height. Lying macros removed the
-  overflow in a probe (probe 21), but 52 of each macro's pins then have no
-  access point, so the next pass needs another arrangement.
-- Timing with global-route parasitics (grt 20): setup -439.1 ps (TNS
-  -79.3 ns), hold -281.4 ps (TNS -192.3 ns). Timing repair moves to a
-  scripted ECO stage after detailed routing, which is not written yet.
-- Trials for the next pass (cts 17 and cts 19, records in `runs/runs.rst`)
-  brought setup after the tree from -375.8 ps to -104.9 ps, met hold with
-  7,479 hold buffers against 17,278, and cut the tree's mean insertion from
-  753 to 613 ps: the write port's control held at the port, the reset
-  copies clocked with their gates, and scan chains ordered by clock net.
-  They are not in the flow yet. Their global routing overflowed more
-  (1,170 and 1,522 tracks), and the lane gates' enables still miss (cts 19:
-  -137.4 ps).
-- `signoff/pending` lists what a sign-off run of the unrouted state fails,
-  with figures; the whole run of a routed database is still to come.
-- The utilization check fails: 60.8% at the floorplan on the outline fixed
+- The first whole sign-off run of a routed database (final 22) fails; every
+  miss stands in `signoff/pending` with its figure. Setup misses by 415.2 ps
+  at SS at the write port's clock gate, and hold by 190.9 ps on scan shift
+  paths; the post-route ECO stage (`make eco`, `flow/eco.tcl`) is written and
+  was tried on the flow's gcd example only, since it routes the block again
+  (about 2.5 hours). The run was made with `PLOVER_ECO=0`.
+- Detailed routing (route 22, 2 h 9 min at 11 threads) ended with 89 markers
+  after 12 iterations (81,088 after the first), 20 of them shorts, mostly on
+  M2 at x 207 to 236 um and y 82 to 121 um; the LVS trace finds 13 shorts
+  there.
+- The reset synchronizers' first stages also feed the clock-gate reset
+  copies, which the crossings check fails; the copy must come from the
+  second stage, an RTL change for the next pass.
+- Static IR drop is 3.04% (VDD) and 3.09% (VSS) against 3%, at the count
+  macros; clock slew at TT (327 ps against 60 ps) and the write port
+  registers' skew (190 ps against 46.9 ps) fail; 1,254 pins break the slew
+  limit at SS, worst at the write port gate's enable.
+- The `[[allow]]` entries for the interface's constant outputs and ignored
+  address bits were added after the run and have not been run yet.
+- `make checks` did not run inside `make signoff`: the test for its target
+  ran `make -q` under pipefail and always failed; it now reads
+  `flow/checks.mk`, and the checks on the final database are not yet recorded.
+- Probe 23 found why the upright count macros block the middle band (only M6
+  crosses them) and an arrangement with no overflow in an unclocked probe;
+  a trial with it and the write-port and reset-copy changes (cts 17 and 19)
+  gave setup -183.5 ps and hold +6.2 ps after the tree with 9,435 hold cells,
+  but 9,633 tracks of overflow at global routing (trial 23, not in the flow).
+- The utilization check fails: 59.9% at the floorplan (place 22) on the outline fixed
   at the freeze, against the 56% of the plan, since the netlist grew after
   the freeze (the ungated spill store and ABC's mapping).
 - The cell count is 2.3 times the estimate, with `DEPTH` at its smallest
