@@ -54,7 +54,7 @@ column names another run of `runs/runs.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock `clk_core` | 937.5 ps at SS, 0.63 V, 100 C, 5% OCV | setup -415.2 ps at SS (wr_ready to the write port's clock gate), 7,009 endpoints, TNS -513 ns; -241.2 ps at TT, -144.2 ps at FF; placed, ideal clocks: -47.2 ps | final 22 sign-off; place 22 |
+| Clock `clk_core` | 937.5 ps at SS, 0.63 V, 100 C, 5% OCV | setup -415.2 ps at SS (wr_ready to the write port's clock gate; worst paths of each mode and corner in `runs/final22_timing.txt`), 7,009 endpoints, TNS -513 ns; -241.2 ps at TT, -144.2 ps at FF; placed, ideal clocks: -47.2 ps | final 22 sign-off; place 22 |
 | Hold | met at every corner | -177.1 ps at SS, -190.9 ps at FF (scan shift paths), 7,420 endpoints at FF; 17,113 hold cells after the tree | final 22 sign-off; cts 22 |
 | Pass rate | 34,100 MB/s | 34,128 MB/s (`bench_pass_mbps`) | final 22 sign-off |
 | Gate-level simulation | every bench run on the final netlist | passes from all four starts | final 22 sign-off |
@@ -182,7 +182,7 @@ points for the drop analysis, which `signoff/plover_rsu.toml` carries).
 
 Build results go to `build/`, which is not committed. A stage is rebuilt when
 the content of its inputs changes. On a clean checkout `make ci` took 26
-minutes with eight threads (commit `b71b2e9`).
+minutes with six threads (commit `3eda3eb`).
 
 ## Tools
 
