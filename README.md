@@ -129,7 +129,9 @@ Open:
   registers' skew (190 ps against 46.9 ps) fail; 1,254 pins break the slew
   limit at SS, worst at the write port gate's enable.
 - The `[[allow]]` entries for the interface's constant outputs and ignored
-  address bits were added after the run and have not been run yet.
+  address bits were added after the whole run; `signoff run --only
+  structure` on final 22 then passes (9 constant outputs and 4 unread
+  inputs listed), and the other checks have not been run again.
 - `make checks` did not run inside `make signoff`: the test for its target
   ran `make -q` under pipefail and always failed; it now reads
   `flow/checks.mk`, and the checks on the final database are not yet recorded.
