@@ -59,14 +59,15 @@ column names another run of `runs/runs.rst`.
 | Pass rate | 34,100 MB/s | 34,128 MB/s (`bench_pass_mbps`) | final 22 sign-off |
 | Gate-level simulation | every bench run on the final netlist | passes from all four starts | final 22 sign-off |
 | Cells | about 50,000 (estimate); 100,000 planned in the limits | 113,240 after synthesis (`synth_cells`) | final 22 sign-off |
-| Utilization | 56% at the floorplan, outline fixed at freeze | 59.9% on the fixed outline; `scripts/check_utilization.tcl` fails | place 22 |
+| Utilization | 56% at the floorplan, outline fixed at freeze | 59.9% on the fixed outline, 68.7% routed; `make check-util` fails | place 22, final 22 |
 | Outline | 1.5 : 1 | die 279.612 x 187.650 um (52,469 um2), fixed | final 22 sign-off |
 | Routing | no overflow at global routing, no marker | 27 tracks of overflow at global routing (M4 18, M6 7); 89 router markers after 12 iterations, 20 shorts | grt 22, route 22, final 22 sign-off |
 | Static IR drop | at most 3% | VDD 3.04%, VSS 3.09% (at the count macros of lanes 2 and 1) | final 22 sign-off |
 | Power | none given | 189.3 mW in the workload | final 22 sign-off |
-| SLVT share | at most 35% of cells | not yet run on the final database (10.4% after the tree of cts 14) | cts 14 |
+| SLVT share | at most 35% of cells | 8.7% of 139,230 cells (`make check-vt`) | final 22 |
 | Clock slew and skew | the SDC's limits | clock slew 327.0 ps at TT against 60 ps (124 pins); port register skew 189.6 ps at SS against 46.9 ps | final 22 sign-off |
-| No shape above M7 | none | `make checks` on the final GDS not yet recorded | |
+| No shape above M7 | none | none in the final GDS (`make check-gds-layers`) | final 22 |
+| M6 and M7 grid share | at most 40% | M6 34.1%, M7 34.5% (`make check-grid-share`) | final 22 |
 | Coverage | 90% of lines and branches | 99.8% of lines, 99.6% of branches | final 22 sign-off |
 | Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 19 of 20 | final 22 sign-off |
 
@@ -134,7 +135,10 @@ Open:
   inputs listed), and the other checks have not been run again.
 - `make checks` did not run inside `make signoff`: the test for its target
   ran `make -q` under pipefail and always failed; it now reads
-  `flow/checks.mk`, and the checks on the final database are not yet recorded.
+  `flow/checks.mk`. Run by hand on final 22: the reset check, Vt mix, grid
+  share and GDS layers pass, utilization fails; the scan shift simulation,
+  clock slew and skew checks of the final database had not ended and are
+  not recorded.
 - Probe 23 found why the upright count macros block the middle band (only M6
   crosses them) and an arrangement with no overflow in an unclocked probe;
   a trial with it and the write-port and reset-copy changes (cts 17 and 19)
