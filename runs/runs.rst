@@ -932,7 +932,13 @@ probe 23, four threads) reached setup -183.5 ps and hold +6.2 ps after the
 tree with 9,435 hold cells, but its global routing ended with 9,633 tracks
 of overflow at 54.7% usage against 40.2%, so those changes need their wire
 demand read before they join the flow. The ``make checks`` step of
-``make signoff`` did not run (its target test failed under pipefail).
+``make signoff`` did not run (its target test failed under pipefail). Run
+by hand on the final database, the reset check, Vt mix (SLVT 8.7% of
+139,230 cells), grid share (M6 34.1%, M7 34.5%) and the GDS layer check (no
+shape above M7) pass, and utilization fails (59.9% at the floorplan, 68.7%
+routed). The scan shift simulation of the final netlist, the clock slew and
+the skew checks had not ended when the session's runs stopped, and are not
+recorded.
 
 Sign-off run of the unrouted state
 ----------------------------------
