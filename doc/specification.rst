@@ -445,9 +445,10 @@ synchronous active-high reset and is forced inactive while ``scan_mode`` is 1,
 because no ASAP7 scan flop has an asynchronous reset. Every ``clock_gate``
 is open while its domain's synchronized reset is active, so every flop sees
 the reset edges. The gates and the scheduler's command and wake-up logic take
-the reset from a copy of the second flop, a cell of its own with the same
-input, so that the reset's buffer tree to every flop is not in their enable
-paths. The gates sit near the root of the clock tree and their enables have
+the reset from a gate of their own on the second flop's output, a library
+cell apart from the reset's own gate, so that the reset's buffer tree to
+every flop is not in their enable paths. The first flop feeds the second
+alone, and the copy is active in exactly the cycles of the reset. The gates sit near the root of the clock tree and their enables have
 the period less the tree's insertion delay. Interface, Resets, gives what each reset clears, what it
 leaves and when the port outputs fall and rise. The following rules hold
 inside.

@@ -8,8 +8,8 @@ module reset_sync (
 
   logic first_stage;
   logic second_stage;
-  logic gate_stage_n;
 
+  // Two-flop synchronizer: the first stage feeds the second stage and nothing else.
   always_ff @(posedge clock) begin
     first_stage <= !reset_n_async;
     second_stage <= first_stage;
@@ -17,16 +17,15 @@ module reset_sync (
 
   assign reset = second_stage && !scan_mode;
 
-  // copy of the second stage for the clock gate enables
+  // copy of the synchronized reset for the clock gate enables
   // The clock gates sit near the root of the tree, so their enables must not pass the reset's
-  // buffer tree to thousands of flops. The copy is a cell of its own because synthesis merges
-  // equal registers.
-  DFFHQNx1_ASAP7_75t_L gate_stage (
-    .CLK (clock),
-    .D   (first_stage),
-    .QN  (gate_stage_n)
+  // buffer tree to thousands of flops. The copy is a gate of its own on the second stage's
+  // output, a library cell because synthesis merges equal logic. It is active in the same cycles
+  // as the reset, so no gate is forced open after the reset has ended.
+  AND2x2_ASAP7_75t_L gate_copy (
+    .A (second_stage),
+    .B (!scan_mode),
+    .Y (gate_reset)
   );
-
-  assign gate_reset = !gate_stage_n && !scan_mode;
 
 endmodule

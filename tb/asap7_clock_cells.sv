@@ -42,14 +42,12 @@ module AO22x2_ASAP7_75t_L (
 
 endmodule
 
-module DFFHQNx1_ASAP7_75t_L (
-  input  logic CLK,
-  input  logic D,
-  output logic QN
+module AND2x2_ASAP7_75t_L (
+  input  logic A,
+  input  logic B,
+  output logic Y
 );
 
-  always @(posedge CLK) begin
-    QN <= ~D;
-  end
+  assign Y = A & B;
 
 endmodule
