@@ -222,3 +222,26 @@ check that covers it. Where that run does not exist yet, the column says so.
      - Open: no region holds them; the specification or a region is to
        follow.
      - the placement picture (``runs/placed.png``)
+   * - 18
+     - Every clocked global routing from grt 14 to grt 22 overflowed over
+       the count macros of lanes 1 to 3 (grt 22: 27 tracks, M4 18, M6 7).
+       Only M6 crosses an upright 128x64 macro from west to east, and the
+       band's east-west nets mostly cross between x 95 and 245 um, where
+       those macros stood; the pins of lanes 1 and 3 faced away from most
+       of their logic. The change puts lanes 0 and 2 at the west end of
+       their staging macros and lanes 1 and 3 at the east end, upright,
+       each pin edge towards its logic. Worked through it: pin access on
+       every count-macro pin (no DRT-0073 on the placed database), the
+       grid's via stacks beside lane 2 (62 M2 to M5 stacks dropped,
+       PDN-0195, straps 5.4 um away still join the rails), the count loop
+       at placement (placed WNS -42.0 ps against -47.2 ps): no fault
+       shown beyond the dropped via stacks, which the IR check of the
+       routed database must show.
+     - medium
+     - The count macros stand at the ends of their staging macros
+       (specification, Floorplan); ``scripts/check_floorplan.tcl`` holds
+       the arrangement.
+     - probe 23 (global routing of the globally placed and placed
+       databases: 0 tracks of overflow with the flow's adjustments and
+       under the stress setting, routed length 1.48 against 1.62 m); the
+       clocked global routing and the IR check of the next routed database

@@ -730,10 +730,12 @@ neighbouring pairs abut back to back. The north row holds stack macros 0 and
 2 and 3 the next.
 
 The middle band holds ``element_input`` and ``scheduler`` at the west beside
-their pins, each lane's 128x64 macro at the mouth of one of its channels
-(lanes 0 and 1 under the north row at their first channel, lanes 2 and 3 over
-the south row at their second channel, so that no north and south 128x64
-macros stand at the same x and narrow the band from both sides), the four
+their pins, each lane's 128x64 macro upright against its row at one end of
+the lane's staging macros (lanes 0 and 2 at the west end, lanes 1 and 3 at
+the east end, lane 3 one step east of it, so that no north and south 128x64
+macros stand at the same x and narrow the band from both sides, and the
+macros leave the band's busiest stretch, x 95 to 245 um, free), each with
+its pin edge towards its lane's logic, the four
 sorters in the centre, and ``beat_queue`` with the write-port registers at
 the east. ``config_regs`` sits at the south-west, where the south-edge pins
 are grouped in the 14 um gap beside the stack channel's mouth. Macros have a

@@ -44,22 +44,20 @@ foreach {columns y} [list $::rows::north_columns $::rows::north_y $::rows::south
 }
 
 # count macros
-# Each lane's 128x64 macro sits against one of its staging macros, between the row and the middle
-# band, with its pin edge in line with the mouth of that channel: the slot 0 and 1 channel for
-# lanes 0 and 1 in the north row, the slot 2 and 3 channel for lanes 2 and 3 in the south row.
-# With all four at the first channel, the north and south macros stood at the same x and left
-# 32 um of the 99 um band between them, and global routing overflowed across them (Runs,
-# grt 10); staggered, each takes a third of the band's height at its x.
-foreach lane {0 1 2 3} {
-    set column [expr {($lane < 2 ? 2 : 4) + 4 * ($lane % 2)}]
-    set x [expr {[::rows::column_x $column] + $::rows::macro_width - $::rows::counts_width}]
-    if {$lane < 2} {
-        set y [expr {$::rows::north_y - $::rows::counts_height}]
-    } else {
-        set y [expr {$::rows::south_y + $::rows::macro_height}]
-    }
-    ::rows::place $roles [list counts $lane] $x $y MY
-}
+# Only M6 crosses a 128x64 macro from west to east, so a macro in the middle band takes M2 and
+# M4 out of a third of the band's height at its x. Most of the band's east-west nets cross it
+# between x 95 and 245 um, and clocked global routing overflowed over the macros that stood there
+# (Runs, grt 14 to grt 20). Lanes 0 and 2 therefore stand at the west end of their staging block
+# and lanes 1 and 3 at its east end, lanes 2 and 3 one step further out so that no north and
+# south macro share an x (Runs, grt 10). Every pin edge faces its lane's logic.
+set north_y [expr {$::rows::north_y - $::rows::counts_height}]
+set south_y [expr {$::rows::south_y + $::rows::macro_height}]
+set east_half [expr {$::rows::macro_width - $::rows::counts_width}]
+set gap [expr {round(2.0 * $::rows::dbu / $::rows::track_step) * $::rows::track_step}]
+::rows::place $roles {counts 0} [expr {[::rows::column_x 2] + $east_half}] $north_y MY
+::rows::place $roles {counts 2} [expr {[::rows::column_x 1] + $east_half}] $south_y MY
+::rows::place $roles {counts 1} [expr {[::rows::column_x 9] + $east_half}] $north_y R0
+::rows::place $roles {counts 3} [expr {[::rows::column_x 9] + $::rows::macro_width + $gap}] $south_y R0
 
 if {[dict size $roles] != 24} {
     utl::error FLW 925 "found [dict size $roles] macros, expected 24"

@@ -102,18 +102,28 @@ dict for {row columns} $rows {
         fail "$row row leaves [um $west] um at the west and [um $east] um at the east"
     }
 }
-# Lanes 0 and 1 have their count macro against slot 0, lanes 2 and 3 against slot 2, so that
-# the north and south count macros do not stand at the same x.
+# Lanes 0 and 2 have their count macro at the west end of their staging block and lanes 1 and 3
+# at its east end, upright against their row with the pins toward the lane, and no two at one x.
+set count_spans {}
 foreach lane {0 1 2 3} {
-    set slot_number [expr {$lane < 2 ? 0 : 2}]
-    if {![dict exists $roles [list counts $lane]] || ![dict exists $roles [list staging $lane $slot_number]]} continue
+    if {![dict exists $roles [list counts $lane]] || ![dict exists $roles [list staging $lane 0]] ||
+        ![dict exists $roles [list staging $lane 3]]} continue
     set counts [dict get $roles [list counts $lane]]
+    set name [$counts getName]
     set box [$counts getBBox]
-    set slot [[dict get $roles [list staging $lane $slot_number]] getBBox]
-    if {[$counts getOrient] ne "MY"} { fail "[$counts getName] is [$counts getOrient], MY expected" }
-    if {[$box xMax] != [$slot xMax] || ([$box yMax] != [$slot yMin] && [$box yMin] != [$slot yMax])} {
-        fail "[$counts getName] is not against lane $lane slot $slot_number at its channel"
+    set first [[dict get $roles [list staging $lane 0]] getBBox]
+    set last [[dict get $roles [list staging $lane 3]] getBBox]
+    set orientation [expr {$lane % 2 ? "R0" : "MY"}]
+    if {[$counts getOrient] ne $orientation} { fail "$name is [$counts getOrient], $orientation expected" }
+    if {[$box yMax] != [$first yMin] && [$box yMin] != [$first yMax]} { fail "$name is not against its row" }
+    if {$lane % 2 == 0 && [$box xMax] > [$first xMax]} { fail "$name is east of lane $lane slot 0" }
+    if {$lane % 2 == 1 && [$box xMin] < [$last xMin]} { fail "$name is west of lane $lane slot 3" }
+    foreach {other span} $count_spans {
+        if {[$box xMin] - $dbu < [lindex $span 1] && [lindex $span 0] < [$box xMax] + $dbu} {
+            fail "$name and $other stand at the same x"
+        }
     }
+    lappend count_spans $name [list [expr {[$box xMin] - $dbu}] [expr {[$box xMax] + $dbu}]]
 }
 
 # halos
