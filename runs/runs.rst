@@ -936,9 +936,42 @@ demand read before they join the flow. The ``make checks`` step of
 by hand on the final database, the reset check, Vt mix (SLVT 8.7% of
 139,230 cells), grid share (M6 34.1%, M7 34.5%) and the GDS layer check (no
 shape above M7) pass, and utilization fails (59.9% at the floorplan, 68.7%
-routed). The scan shift simulation of the final netlist, the clock slew and
-the skew checks had not ended when the session's runs stopped, and are not
-recorded.
+routed). The scan shift simulation of the final netlist passes on all eight
+chains, the clock slew check fails at both corners in both modes, and the
+skew check reports its figures:
+
+.. code-block:: text
+
+   scan_shift: chain 6, 3280 flops, pattern intact, walking one after 3280 shifts
+   check_scan_shift: PASS
+   check_clock_slew: slow func: worst slew 462.4 ps at clkbuf_leaf_29__107460_/A, 61 pins over their limit
+   check_clock_slew: fast func: worst slew 469.5 ps at clkbuf_leaf_29__107460_/A, 66 pins over their limit
+   check_skew: slow func: clk_core skew 336.6 ps over 22960 flops (late arrivals 677.0 to 1013.6 ps)
+   check_skew: slow func: clk_cfg skew 19.8 ps over 181 flops
+
+The SDC sets no clock-path slew limit, so the clock slew check applies
+Liberty's 320 ps at cells and 227 ps at macros. The shift results equal the
+func ones at each corner.
+
+The crossings check's reason was taken into the RTL (commit ``c6a9910``):
+the clock-gate reset copy is now a library AND gate on the second stage's
+output, active in exactly the reset's cycles, so the first stage feeds the
+second alone and the gates' enables still avoid the reset's buffer tree. The
+RTL bench (17 of 17), coverage and the reset check pass on it. The mutants
+check passes, with one new survivor, the copy's ``scan_mode`` input stuck
+at 1, which no bench run could see. Final 22 predates the change, so the
+crossings row stays pending until the next final database is checked.
+
+The count macros of probe 23 joined the flow (commit ``266f9d1``, review
+row 18). The floorplan check's new rules fail on the floorplan of place 22,
+as they must:
+
+.. code-block:: text
+
+   u_lane1_count.macro is MY, R0 expected
+   u_lane1_count.macro is west of lane 1 slot 3
+   u_lane2_count.macro is east of lane 2 slot 0
+   u_lane3_count.macro is MY, R0 expected
 
 Sign-off run of the unrouted state
 ----------------------------------

@@ -38,13 +38,21 @@ Changes since the freeze, each with its report (`runs/runs.rst`):
   same figures, and `signoff --only gatesim` passes every run on the new
   synthesized netlist from all four starts (113,263 cells); the final
   netlist is still to come.
+- `c6a9910`: the clock-gate reset copy of each reset synchronizer is a
+  library AND gate on the second stage's output, in place of a flop fed by
+  the first stage, which the sign-off crossings check of final 22 failed
+  (stage 1 fed two flops). The copy is active in exactly the reset's
+  cycles. The RTL bench (17 of 17), coverage and the reset check pass;
+  final 22 predates the change.
 
 Implementation changes since the freeze that move the figures of the frozen
 netlist: the spill address store is left out of the clock gating (its 176
 gated rows gave 176 clock trees from one spot and overflowed global routing,
 grt 8), which raises the floorplan utilization on the fixed outline to 60.8%;
-and the south lanes' count macros stand at their second channel (grt 10,
-design review row 15).
+and the count macros of lanes 0 and 2 stand at the west end of their
+staging macros and those of lanes 1 and 3 at the east end, each pin edge
+towards its logic (probe 23, design review row 18, commit `266f9d1`; the
+earlier move of grt 10, review row 15, is replaced).
 
 ## Targets and results
 
@@ -65,7 +73,7 @@ column names another run of `runs/runs.rst`.
 | Static IR drop | at most 3% | VDD 3.04%, VSS 3.09% (at the count macros of lanes 2 and 1) | final 22 sign-off |
 | Power | none given | 189.3 mW in the workload | final 22 sign-off |
 | SLVT share | at most 35% of cells | 8.7% of 139,230 cells (`make check-vt`) | final 22 |
-| Clock slew and skew | the SDC's limits | clock slew 327.0 ps at TT against 60 ps (124 pins); port register skew 189.6 ps at SS against 46.9 ps | final 22 sign-off |
+| Clock slew and skew | the SDC's limits | clock slew 327.0 ps at TT against 60 ps (124 pins); port register skew 189.6 ps at SS against 46.9 ps; `make check-clock-slew` fails (61 pins over Liberty's 320 ps at SS, 66 at FF, worst 469.5 ps); `make check-skew`: `clk_core` 336.6 ps over 22,960 flops at SS | final 22 sign-off; final 22 |
 | No shape above M7 | none | none in the final GDS (`make check-gds-layers`) | final 22 |
 | M6 and M7 grid share | at most 40% | M6 34.1%, M7 34.5% (`make check-grid-share`) | final 22 |
 | Coverage | 90% of lines and branches | 99.8% of lines, 99.6% of branches | final 22 sign-off |
@@ -122,9 +130,10 @@ Open:
   after 12 iterations (81,088 after the first), 20 of them shorts, mostly on
   M2 at x 207 to 236 um and y 82 to 121 um; the LVS trace finds 13 shorts
   there.
-- The reset synchronizers' first stages also feed the clock-gate reset
-  copies, which the crossings check fails; the copy must come from the
-  second stage, an RTL change for the next pass.
+- The crossings check of final 22 fails: the reset synchronizers' first
+  stages also fed the clock-gate reset copies. The RTL is changed
+  (`c6a9910`); the check stays pending until a final database of the new
+  RTL is signed off.
 - Static IR drop is 3.04% (VDD) and 3.09% (VSS) against 3%, at the count
   macros; clock slew at TT (327 ps against 60 ps) and the write port
   registers' skew (190 ps against 46.9 ps) fail; 1,254 pins break the slew
@@ -135,15 +144,19 @@ Open:
   inputs listed), and the other checks have not been run again.
 - `make checks` did not run inside `make signoff`: the test for its target
   ran `make -q` under pipefail and always failed; it now reads
-  `flow/checks.mk`. Run by hand on final 22: the reset check, Vt mix, grid
-  share and GDS layers pass, utilization fails; the scan shift simulation,
-  clock slew and skew checks of the final database had not ended and are
-  not recorded.
+  `flow/checks.mk`. Run by hand on final 22: the reset check, the scan
+  shift simulation of all eight chains, Vt mix, grid share and GDS layers
+  pass, the skew check reports 336.6 ps over the `clk_core` flops, and
+  utilization (59.9%) and clock slew (61 pins over Liberty's 320 ps at SS,
+  66 at FF) fail.
 - Probe 23 found why the upright count macros block the middle band (only M6
-  crosses them) and an arrangement with no overflow in an unclocked probe;
-  a trial with it and the write-port and reset-copy changes (cts 17 and 19)
-  gave setup -183.5 ps and hold +6.2 ps after the tree with 9,435 hold cells,
-  but 9,633 tracks of overflow at global routing (trial 23, not in the flow).
+  crosses them) and an arrangement with no overflow in an unclocked probe,
+  now in the flow and not yet routed. A trial with it and the write-port,
+  reset-copy and chain-order changes (cts 17 and 19) gave setup -183.5 ps
+  and hold +6.2 ps after the tree with 9,435 hold cells, but 9,633 tracks
+  of overflow at global routing (trial 23). Its placed database has 174 mm
+  more scan wire (chains by clock) and 321 mm more other wire than place 22
+  (half-perimeter); those changes are not in the flow.
 - The utilization check fails: 59.9% at the floorplan (place 22) on the outline fixed
   at the freeze, against the 56% of the plan, since the netlist grew after
   the freeze (the ungated spill store and ABC's mapping).
