@@ -65,6 +65,17 @@ Cases added
   two after it. It must be taken after the reset and start a job that is
   checked in full. It does not catch survivor 14, for the reason given below.
 
+- ``+test=axil``: a START written in capture with ``rst_core_n`` low, then
+  with both reset pins low, must start the job on ``scan_clk`` (a
+  descriptor within 8 ``scan_clk`` edges of the write response, due at the
+  second), since the synchronized resets are inactive while ``scan_mode``
+  is 1. This catches survivor 9 of the run on the RTL of ``c6a9910``, the
+  core reset copy's ``scan_mode`` input stuck at 1, which fails both steps
+  (``START in scan capture with rst_core_n low: desc_valid 0 ... after 8
+  scan_clk cycles``); the same fault on the control copy fails the second
+  step only. With the case, the mutant check on that RTL catches 27 of 30
+  in the group of all runs, and survivors 10, 14, 16 and 96 remain.
+
 The two cases add about 180 us of simulated time to the bench (directed from
 99 to 172 us, reset_sweep from 149 to 253 us), under 2 s at the bench's speed.
 

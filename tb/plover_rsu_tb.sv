@@ -2305,17 +2305,12 @@ module plover_rsu_tb;
       -> drive_inputs;
     endtask
 
-    // one AXI4-Lite write in capture (scan_mode 1, scan_en 0), first with scan_clk stopped, when nothing may move,
-    // then with scan_clk running, which alone clocks the control registers
-    static task automatic scan_capture_write(input logic [11:0] address, input logic [31:0] data);
-      int saved_writes;
-      int saved_reads;
+    // one AXI4-Lite write in capture (scan_mode 1, scan_en 0), first for stopped_cycles clk_cfg cycles with scan_clk
+    // stopped, when nothing may move, then with scan_clk running, which alone clocks the control registers and is left
+    // running
+    static task automatic scan_clock_write(input logic [11:0] address, input logic [31:0] data, input int stopped_cycles);
       bit accepted;
       bit responded;
-      saved_writes = writes_in_flight;
-      saved_reads = reads_in_flight;
-      scan_active = 1;
-      switch_scan_mode(1);
       master_awaddr = address;
       master_wdata = data;
       master_wstrb = 4'hF;
@@ -2323,7 +2318,7 @@ module plover_rsu_tb;
       master_wvalid = 1;
       master_bready = 1;
       -> drive_inputs;
-      for (int c = 0; c < 8; c++) begin
+      for (int c = 0; c < stopped_cycles; c++) begin
         cfg_step();
         if (s_axil_awready || s_axil_wready || s_axil_bvalid)
           fail($sformatf("AXI4-Lite write handshake in scan capture with scan_clk stopped (awready %b wready %b bvalid %b)",
@@ -2353,17 +2348,82 @@ module plover_rsu_tb;
       master_awvalid = 0;
       master_wvalid = 0;
       master_bready = 0;
-      master_scan_clock_on = 0;
       -> drive_inputs;
       if (!responded)
         fail($sformatf("write of %h to %h in scan capture: accepted %b, no response in 12 scan_clk cycles", data, address,
                        accepted));
+    endtask
+
+    static task automatic scan_capture_write(input logic [11:0] address, input logic [31:0] data);
+      int saved_writes;
+      int saved_reads;
+      saved_writes = writes_in_flight;
+      saved_reads = reads_in_flight;
+      scan_active = 1;
+      switch_scan_mode(1);
+      scan_clock_write(address, data, 8);
+      master_scan_clock_on = 0;
+      -> drive_inputs;
       #10;
       switch_scan_mode(0);
       cfg_step(2);
       writes_in_flight = saved_writes;
       reads_in_flight = saved_reads;
       scan_active = 0;
+    endtask
+
+    // The synchronized resets are inactive while scan_mode is 1, so a START written in capture with the reset pins low
+    // starts a job on scan_clk. The job is one sorter group, whose descriptor waits with desc_ready held low by the
+    // reader's own reset. The pins stay low after capture, so the job ends in a normal reset.
+    static task automatic scan_capture_start_in_reset(input bit control);
+      int saved_writes;
+      int saved_reads;
+      int cycles;
+      logic [63:0] expected;
+      string pins;
+      configure_job(DEPTH, 1);
+      expected = 64'(DEPTH - 1) << 28;
+      pins = control ? "rst_core_n and rst_cfg_n" : "rst_core_n";
+      saved_writes = writes_in_flight;
+      saved_reads = reads_in_flight;
+      scan_active = 1;
+      switch_scan_mode(1);
+      master_rst_core_n = 0;
+      master_rst_cfg_n = !control;
+      master_scan_clock_on = 1;
+      -> drive_inputs;
+
+      // the write follows four scan_clk edges, so both synchronizer stages hold the low pins
+      repeat (4) @(negedge scan_clk);
+      scan_clock_write(REG_CTRL, 32'h1, 0);
+
+      // the group is pushed at the response edge, settles on the stack at the next and is issued at the one after,
+      // so the descriptor is due two edges after the response
+      cycles = 0;
+      while (!desc_valid && cycles < 8) begin
+        @(posedge scan_clk);
+        #1;
+        cycles++;
+      end
+      if (!desc_valid || desc_data !== expected)
+        fail({$sformatf("START in scan capture with %s low: desc_valid %b desc_data %h after %0d scan_clk cycles, ", pins,
+                        desc_valid, desc_data, cycles),
+              $sformatf("expected descriptor %h within 8 of the write response", expected)});
+
+      master_scan_clock_on = 0;
+      -> drive_inputs;
+      #10;
+      switch_scan_mode(0);
+      cfg_step(2);
+      writes_in_flight = saved_writes;
+      reads_in_flight = saved_reads;
+      scan_active = 0;
+      core_step(16);
+      master_rst_core_n = 1;
+      master_rst_cfg_n = 1;
+      -> drive_inputs;
+      cfg_step(4);
+      check_reset_values($sformatf("after a START in scan capture with %s low", pins), control);
     endtask
 
     // a running job's CYCLES stands still in capture while scan_clk is stopped and clk_core runs
@@ -2523,6 +2583,10 @@ module plover_rsu_tb;
       reg_check(REG_ROWS, shadow_read(REG_ROWS), "ROWS after a write in scan capture");
       if (shadow_read(REG_ROWS) != 32'h0765_4321)
         fail("write in scan capture not completed by scan_clk");
+
+      // capture with the reset pins low, first the core reset alone, then both
+      scan_capture_start_in_reset(0);
+      scan_capture_start_in_reset(1);
 
       // scan mode on every clock tree with the reader and writer held in reset, then both resets bring back the slice
       scan_active = 1;
