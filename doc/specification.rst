@@ -419,7 +419,7 @@ Clocks
        edges aligned
    * - ``scan_clk``
      - 5 ns
-     - tester, asynchronous, used only in shift
+     - tester, asynchronous, used only while ``scan_mode`` is 1 (shift and capture)
 
 A ``clock_mux`` at the root of each tree selects ``scan_clk`` when
 ``scan_mode`` is 1. Every unit is clocked through a ``clock_gate`` (an ICG
@@ -523,6 +523,11 @@ divided between the ``clk_core`` and ``clk_cfg`` trees by flop count. Chains
 are ordered by placement after global placement, and a chain never ends on a
 synchronizer's first stage. In ``shift`` the synchronized resets are held
 inactive and ``scan_en`` opens every clock gate.
+
+Capture (``scan_mode`` 1, ``scan_en`` 0) runs the slice's own logic on
+``scan_clk``, with the synchronized resets held inactive whatever the reset
+pins do and the clock gates under their functional enables. It is not a
+timed mode. The bench checks it in RTL simulation (``+test=axil``).
 
 Timing budgets
 --------------
