@@ -69,7 +69,7 @@ column names another run of `runs/runs.rst`.
 | Cells | about 50,000 (estimate); 100,000 planned in the limits | 113,240 after synthesis (`synth_cells`) | final 22 sign-off |
 | Utilization | 56% at the floorplan, outline fixed at freeze | 59.9% on the fixed outline, 68.7% routed; `make check-util` fails | place 22, final 22 |
 | Outline | 1.5 : 1 | die 279.612 x 187.650 um (52,469 um2), fixed | final 22 sign-off |
-| Routing | no overflow at global routing, no marker | 27 tracks of overflow at global routing (M4 18, M6 7); 89 router markers after 12 iterations, 20 shorts | grt 22, route 22, final 22 sign-off |
+| Routing | no overflow at global routing, no marker | no overflow at global routing (grt 24, 1.50 m, 34.6% usage); final 22: 89 router markers after 12 iterations, 20 shorts | grt 24; route 22, final 22 sign-off |
 | Static IR drop | at most 3% | VDD 3.04%, VSS 3.09% (at the count macros of lanes 2 and 1) | final 22 sign-off |
 | Power | none given | 189.3 mW in the workload | final 22 sign-off |
 | SLVT share | at most 35% of cells | 8.7% of 139,230 cells (`make check-vt`) | final 22 |
@@ -149,14 +149,20 @@ Open:
   pass, the skew check reports 336.6 ps over the `clk_core` flops, and
   utilization (59.9%) and clock slew (61 pins over Liberty's 320 ps at SS,
   66 at FF) fail.
-- Probe 23 found why the upright count macros block the middle band (only M6
-  crosses them) and an arrangement with no overflow in an unclocked probe,
-  now in the flow and not yet routed. A trial with it and the write-port,
-  reset-copy and chain-order changes (cts 17 and 19) gave setup -183.5 ps
-  and hold +6.2 ps after the tree with 9,435 hold cells, but 9,633 tracks
-  of overflow at global routing (trial 23). Its placed database has 174 mm
-  more scan wire (chains by clock) and 321 mm more other wire than place 22
-  (half-perimeter); those changes are not in the flow.
+- Pass 24 (the RTL of `c6a9910`, the count macros of probe 23 and a
+  placement density of 0.65, flow scripts of `e72c88c`) reached global
+  routing with no overflow, the first clocked global routing to do so
+  (grt 24: setup -397.2 ps, hold -158.0 ps after the stage's repair).
+  Its detailed routing and sign-off run are not recorded yet; the
+  figures of the targets table are still those of final 22.
+- The placement density of 0.58 left global placement two points over the
+  cells' average density, so it spread the cells (30% more wire in pass 24
+  at 0.58) or diverged (place 22). At 0.65 the placed wire is 1.01 m.
+- The write port's gate and control are held in the east column for global
+  placement (`956ccf7`). Trial 25 on pass 24's netlist gave setup -11.7 ps
+  and hold -109.5 ps after the tree, against -419.0 ps and -136.6 ps; it
+  has not been globally routed. The chain order by clock and the reset
+  copies on the tree of trial 23 are not in the flow.
 - The utilization check fails: 59.9% at the floorplan (place 22) on the outline fixed
   at the freeze, against the 56% of the plan, since the netlist grew after
   the freeze (the ungated spill store and ABC's mapping).
