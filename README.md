@@ -206,8 +206,8 @@ flow through global placement with its own checks (`make ci-flow`), and
 points for the drop analysis, which `signoff/plover_rsu.toml` carries).
 
 Build results go to `build/`, which is not committed. A stage is rebuilt when
-the content of its inputs changes. On a clean checkout `.ci/run` took 32
-minutes with six threads, beside flow runs of other work (commit `e72c88c`).
+the content of its inputs changes. On a clean checkout `.ci/run` took 33
+minutes with four threads, beside a detailed routing run (commit `956ccf7`).
 
 ## Tools
 
