@@ -2354,14 +2354,8 @@ module plover_rsu_tb;
                        accepted));
     endtask
 
-    static task automatic scan_capture_write(input logic [11:0] address, input logic [31:0] data);
-      int saved_writes;
-      int saved_reads;
-      saved_writes = writes_in_flight;
-      saved_reads = reads_in_flight;
-      scan_active = 1;
-      switch_scan_mode(1);
-      scan_clock_write(address, data, 8);
+    // scan_clk stopped and back in func mode, with the transfer counts of before capture
+    static task automatic leave_scan_capture(input int saved_writes, input int saved_reads);
       master_scan_clock_on = 0;
       -> drive_inputs;
       #10;
@@ -2370,6 +2364,17 @@ module plover_rsu_tb;
       writes_in_flight = saved_writes;
       reads_in_flight = saved_reads;
       scan_active = 0;
+    endtask
+
+    static task automatic scan_capture_write(input logic [11:0] address, input logic [31:0] data);
+      int saved_writes;
+      int saved_reads;
+      saved_writes = writes_in_flight;
+      saved_reads = reads_in_flight;
+      scan_active = 1;
+      switch_scan_mode(1);
+      scan_clock_write(address, data, 8);
+      leave_scan_capture(saved_writes, saved_reads);
     endtask
 
     // The synchronized resets are inactive while scan_mode is 1, so a START written in capture with the reset pins low
@@ -2410,14 +2415,7 @@ module plover_rsu_tb;
                         desc_valid, desc_data, cycles),
               $sformatf("expected descriptor %h within 8 of the write response", expected)});
 
-      master_scan_clock_on = 0;
-      -> drive_inputs;
-      #10;
-      switch_scan_mode(0);
-      cfg_step(2);
-      writes_in_flight = saved_writes;
-      reads_in_flight = saved_reads;
-      scan_active = 0;
+      leave_scan_capture(saved_writes, saved_reads);
       core_step(16);
       master_rst_core_n = 1;
       master_rst_cfg_n = 1;
