@@ -11,7 +11,7 @@ to M7 only.
 
 ![routed layout](runs/routed.png)
 
-The picture is the GDS of runs route 22 and final 22 (`runs/runs.rst`, commit `3eda3eb`),
+The picture is the GDS of runs route 24 and final 24 (`runs/runs.rst`, flow scripts of commit `e72c88c`),
 every layer in KLayout's default colours. The design is **not signed off**:
 the first whole sign-off run of a routed database fails on timing, routing
 markers, clock skew and other checks that `signoff/pending` lists with their
