@@ -56,26 +56,30 @@ earlier move of grt 10, review row 15, is replaced).
 
 ## Targets and results
 
-Figures come from the whole sign-off run of final 22 (`make signoff PLOVER_ECO=0
-SIGNOFF_ARGS=--record`, flow scripts of commit `3eda3eb`, `runs/signoff.csv`) unless the last
-column names another run of `runs/runs.rst`.
+Figures name their run of `runs/runs.rst` in the last column. Final 24 (RTL
+of `c6a9910`, flow scripts of commit `e72c88c`, `make final PLOVER_ECO=0`)
+had a sign-off run of selected checks (`signoff run --only
+crossings,structure,placement,macros,grid,routing,antenna,lvs,power,ir,slack,clocks,electrical,equiv`);
+final 22 (flow scripts of `3eda3eb`) had the whole sign-off run
+(`make signoff PLOVER_ECO=0 SIGNOFF_ARGS=--record`, `runs/signoff.csv`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock `clk_core` | 937.5 ps at SS, 0.63 V, 100 C, 5% OCV | setup -415.2 ps at SS (wr_ready to the write port's clock gate; worst paths of each mode and corner in `runs/final22_timing.txt`), 7,009 endpoints, TNS -513 ns; -241.2 ps at TT, -144.2 ps at FF; placed, ideal clocks: -47.2 ps | final 22 sign-off; place 22 |
-| Hold | met at every corner | -177.1 ps at SS, -190.9 ps at FF (scan shift paths), 7,420 endpoints at FF; 17,113 hold cells after the tree | final 22 sign-off; cts 22 |
+| Clock `clk_core` | 937.5 ps at SS, 0.63 V, 100 C, 5% OCV | setup -390.6 ps at SS (wr_ready to the write port's clock gate; worst paths of each mode and corner in `runs/final24_timing.txt`), 1,841 endpoints, TNS -63.3 ns; -214.0 ps at TT, -115.4 ps at FF (one endpoint each); placed, ideal clocks: -28.3 ps | final 24 sign-off; place 24 |
+| Hold | met at every corner | -128.6 ps at SS in `shift`, -119.6 ps at SS in `func` (scan_in[0] into the core reset synchronizer's first stage), -82.5 ps at FF; 3,187 endpoints at FF; 17,308 hold cells after the tree | final 24 sign-off; cts 24 |
 | Pass rate | 34,100 MB/s | 34,128 MB/s (`bench_pass_mbps`) | final 22 sign-off |
-| Gate-level simulation | every bench run on the final netlist | passes from all four starts | final 22 sign-off |
-| Cells | about 50,000 (estimate); 100,000 planned in the limits | 113,240 after synthesis (`synth_cells`) | final 22 sign-off |
-| Utilization | 56% at the floorplan, outline fixed at freeze | 59.9% on the fixed outline, 68.7% routed; `make check-util` fails | place 22, final 22 |
+| Gate-level simulation | every bench run on the final netlist | passes from all four starts on final 22; not run on final 24 | final 22 sign-off |
+| Cells | about 50,000 (estimate); 100,000 planned in the limits | 113,240 after synthesis (`synth_cells`, final 22); 111,525 in pass 24's synthesis report | final 22 sign-off; place 24 |
+| Utilization | 56% at the floorplan, outline fixed at freeze | 59.6% on the fixed outline, 68.0% routed; `make check-util` fails | final 24 |
 | Outline | 1.5 : 1 | die 279.612 x 187.650 um (52,469 um2), fixed | final 22 sign-off |
-| Routing | no overflow at global routing, no marker | no overflow at global routing (grt 24, 1.50 m, 34.6% usage); final 22: 89 router markers after 12 iterations, 20 shorts | grt 24; route 22, final 22 sign-off |
+| Routing | no overflow at global routing, no marker | no overflow at global routing (1.50 m, 34.6% usage); 10 router markers after 11 iterations, no short | grt 24, route 24 |
+| LVS | clean | every item passes; the kit has no LVS deck, so the check traces the GDS's metal and vias to the cells' pins and extracts no device | final 24 sign-off |
 | Static IR drop | at most 3% | VDD 3.04%, VSS 3.09% (at the count macros of lanes 2 and 1) | final 22 sign-off |
 | Power | none given | 189.3 mW in the workload | final 22 sign-off |
-| SLVT share | at most 35% of cells | 8.7% of 139,230 cells (`make check-vt`) | final 22 |
+| SLVT share | at most 35% of cells | 8.3% of 136,601 cells (`make check-vt`) | final 24 |
 | Clock slew and skew | the SDC's limits | clock slew 327.0 ps at TT against 60 ps (124 pins); port register skew 189.6 ps at SS against 46.9 ps; `make check-clock-slew` fails (61 pins over Liberty's 320 ps at SS, 66 at FF, worst 469.5 ps); `make check-skew`: `clk_core` 336.6 ps over 22,960 flops at SS | final 22 sign-off; final 22 |
-| No shape above M7 | none | none in the final GDS (`make check-gds-layers`) | final 22 |
-| M6 and M7 grid share | at most 40% | M6 34.1%, M7 34.5% (`make check-grid-share`) | final 22 |
+| No shape above M7 | none | none in the final GDS (`make check-gds-layers`) | final 24 |
+| M6 and M7 grid share | at most 40% | M6 34.1%, M7 34.5% (`make check-grid-share`) | final 24 |
 | Coverage | 90% of lines and branches | 99.8% of lines, 99.6% of branches | final 22 sign-off |
 | Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 19 of 20 | final 22 sign-off |
 
