@@ -86,8 +86,10 @@ final 22 (flow scripts of `3eda3eb`) had the whole sign-off run
 ## Status
 
 Figures below come from the runs named with them, on the commits that
-`runs/runs.rst` gives. The latest runs are place 22 to final 22 on the flow
-scripts of commit `3eda3eb` and the whole sign-off run of the routed block.
+`runs/runs.rst` gives. The latest runs are place 24 to final 24 on the RTL
+of `c6a9910` and the flow scripts of commit `e72c88c`, with a sign-off run
+of selected checks, and trial 25 (flow scripts of `956ccf7`) to global
+routing.
 
 Closed:
 - A routed block and its GDS from `make signoff` (final 22), and the first
@@ -97,10 +99,19 @@ Closed:
   lock and goals checks pass.
 - The technology set-up without V7 and the pad layer: track assignment,
   which stopped on a segmentation fault in route 20, passes (route 22).
+- The count macros stand at the ends of their staging macros (review row
+  18), and placement targets a density of 0.65, which together removed the
+  global routing overflow.
 - The specification, interface, integration notes, review table and the
   reference model with its queue model (`doc/`, `model/`).
 - The RTL of every unit at full size with all 24 macros, `DEPTH` = 12, and
-  its freeze with the outline; one change since, with its report.
+  its freeze with the outline; three changes since, each with its report.
+- Final 24: global routing with no overflow, detailed routing with 10
+  markers and no short, and in its sign-off run the crossings (with the
+  reset copy on the second stage), LVS, equiv, structure, placement,
+  macros and grid checks pass. The own checks on it: scan shift
+  simulation of all eight chains, Vt mix (SLVT 8.3%), grid share and GDS
+  layers pass.
 - The self-checking bench: 17 runs pass on the RTL in `signoff`, with
   99.8% line and 99.6% branch coverage. The review table
   (`doc/design_review.rst`) names the covering run of each finding.
@@ -124,50 +135,35 @@ Closed:
   fails (60.8% against 56%).
 
 Open:
-- The first whole sign-off run of a routed database (final 22) fails; every
-  miss stands in `signoff/pending` with its figure. Setup misses by 415.2 ps
-  at SS at the write port's clock gate, and hold by 190.9 ps on scan shift
-  paths; the post-route ECO stage (`make eco`, `flow/eco.tcl`) is written and
-  was tried on the flow's gcd example only, since it routes the block again
-  (about 2.5 hours). The run was made with `PLOVER_ECO=0`.
-- Detailed routing (route 22, 2 h 9 min at 11 threads) ended with 89 markers
-  after 12 iterations (81,088 after the first), 20 of them shorts, mostly on
-  M2 at x 207 to 236 um and y 82 to 121 um; the LVS trace finds 13 shorts
-  there.
-- The crossings check of final 22 fails: the reset synchronizers' first
-  stages also fed the clock-gate reset copies. The RTL is changed
-  (`c6a9910`); the check stays pending until a final database of the new
-  RTL is signed off.
-- Static IR drop is 3.04% (VDD) and 3.09% (VSS) against 3%, at the count
-  macros; clock slew at TT (327 ps against 60 ps) and the write port
-  registers' skew (190 ps against 46.9 ps) fail; 1,254 pins break the slew
-  limit at SS, worst at the write port gate's enable.
-- The `[[allow]]` entries for the interface's constant outputs and ignored
-  address bits were added after the whole run; `signoff run --only
-  structure` on final 22 then passes (9 constant outputs and 4 unread
-  inputs listed), and the other checks have not been run again.
-- `make checks` did not run inside `make signoff`: the test for its target
-  ran `make -q` under pipefail and always failed; it now reads
-  `flow/checks.mk`. Run by hand on final 22: the reset check, the scan
-  shift simulation of all eight chains, Vt mix, grid share and GDS layers
-  pass, the skew check reports 336.6 ps over the `clk_core` flops, and
-  utilization (59.9%) and clock slew (61 pins over Liberty's 320 ps at SS,
-  66 at FF) fail.
-- Pass 24 (the RTL of `c6a9910`, the count macros of probe 23 and a
-  placement density of 0.65, flow scripts of `e72c88c`) reached global
-  routing with no overflow, the first clocked global routing to do so
-  (grt 24: setup -397.2 ps, hold -158.0 ps after the stage's repair).
-  Its detailed routing and sign-off run are not recorded yet; the
-  figures of the targets table are still those of final 22.
-- The placement density of 0.58 left global placement two points over the
-  cells' average density, so it spread the cells (30% more wire in pass 24
-  at 0.58) or diverged (place 22). At 0.65 the placed wire is 1.01 m.
+- The design is not signed off. Final 24's sign-off run of selected checks
+  fails on setup (-390.6 ps at SS, wr_ready to the write port's clock gate,
+  1,841 endpoints), hold (-128.6 ps, scan shift paths, the worst into the
+  core reset synchronizer's first stage) and slew (141 pins over 320 ps at
+  SS); every miss stands in `signoff/pending`. Its routing, power, IR and
+  clocks checks had not ended at this commit and are not recorded; their
+  rows still give final 22's figures (IR 3.04% and
+  3.09%, clock slew 327 ps at TT against 60 ps, port register skew 190 ps
+  against 46.9 ps). Final 24 had no whole sign-off run, no gate-level
+  simulation, no DRC run and no `make signoff`; final 22's whole run is the
+  last complete one.
+- The post-route ECO stage (`make eco`, `flow/eco.tcl`) is written and was
+  tried on the flow's gcd example only, since it routes the block again
+  (about 2.5 hours). Final 22 and final 24 were made with `PLOVER_ECO=0`.
 - The write port's gate and control are held in the east column for global
   placement (`956ccf7`). Trial 25 on pass 24's netlist gave setup -11.7 ps
-  and hold -109.5 ps after the tree, against -419.0 ps and -136.6 ps; it
-  has not been globally routed. The chain order by clock and the reset
-  copies on the tree of trial 23 are not in the flow.
-- The utilization check fails: 59.9% at the floorplan (place 22) on the outline fixed
+  and hold -109.5 ps after the tree (cts 24: -419.0 ps and -136.6 ps), and
+  global routing with no overflow at -137.8 ps and -100.1 ps; it has not
+  been routed in detail. Before repair the lane gates' enables missed by
+  about 420 ps through a shared inverter pulled into the east column. The
+  chain order by clock and the reset copies on the tree of trial 23 are not
+  in the flow.
+- Clock slew (`make check-clock-slew`, final 22: 61 pins over Liberty's
+  320 ps at SS, 66 at FF) fails; the skew check reports 336.6 ps over the
+  `clk_core` flops (final 22). Both are still to run on final 24.
+- Scan stitching starts chain 0 at the core reset synchronizer's first
+  stage, which is the worst hold endpoint of final 24 (`scan_in[0]` to its
+  scan input).
+- The utilization check fails: 59.6% at the floorplan (final 24) on the outline fixed
   at the freeze, against the 56% of the plan, since the netlist grew after
   the freeze (the ungated spill store and ABC's mapping).
 - The cell count is 2.3 times the estimate, with `DEPTH` at its smallest
@@ -188,7 +184,8 @@ Open:
 - Four mutants survive (`runs/mutants.rst`), each argued unobservable at
   the ports, none proved. One, a reset term of the start command, is new
   with the frozen RTL and cannot be seen with resets of the specified
-  length.
+  length. A fifth, new with the reset copy of `c6a9910`, is caught by a
+  case added to `+test=axil`.
 - A core reset held over only one or two `clk_core` edges, shorter than the
   specified 16 cycles, can start a job from the START toggle that the reset
   clears. The design relies on the minimum length.
