@@ -243,5 +243,6 @@ check that covers it. Where that run does not exist yet, the column says so.
        the arrangement.
      - probe 23 (global routing of the globally placed and placed
        databases: 0 tracks of overflow with the flow's adjustments and
-       under the stress setting, routed length 1.48 against 1.62 m); the
-       clocked global routing and the IR check of the next routed database
+       under the stress setting, routed length 1.48 against 1.62 m); grt 24
+       (no overflow, clocked) and the IR check of final 24 (VDD 2.84%, VSS
+       2.90%)
