@@ -72,12 +72,12 @@ final 22 (flow scripts of `3eda3eb`) had the whole sign-off run
 | Cells | about 50,000 (estimate); 100,000 planned in the limits | 113,240 after synthesis (`synth_cells`, final 22); 111,525 in pass 24's synthesis report | final 22 sign-off; place 24 |
 | Utilization | 56% at the floorplan, outline fixed at freeze | 59.6% on the fixed outline, 68.0% routed; `make check-util` fails | final 24 |
 | Outline | 1.5 : 1 | die 279.612 x 187.650 um (52,469 um2), fixed | final 22 sign-off |
-| Routing | no overflow at global routing, no marker | no overflow at global routing (1.50 m, 34.6% usage); 10 router markers after 11 iterations, no short | grt 24, route 24 |
+| Routing | no overflow at global routing, no marker | no overflow at global routing (1.50 m, 34.6% usage); 10 markers after 11 router iterations, no short (sign-off routing check agrees) | grt 24, route 24, final 24 sign-off |
 | LVS | clean | every item passes; the kit has no LVS deck, so the check traces the GDS's metal and vias to the cells' pins and extracts no device | final 24 sign-off |
 | Static IR drop | at most 3% | VDD 2.84%, VSS 2.90% (final 22: 3.04% and 3.09%) | final 24 sign-off |
-| Power | none given | 189.3 mW in the workload | final 22 sign-off |
+| Power | none given | 188.4 mW in the workload | final 24 sign-off |
 | SLVT share | at most 35% of cells | 8.3% of 136,601 cells (`make check-vt`) | final 24 |
-| Clock slew and skew | the SDC's limits | sign-off: clock slew 327.0 ps at TT against 60 ps (124 pins), port register skew 189.6 ps at SS against 46.9 ps (final 22); `make check-clock-slew` passes on final 24 (worst 215.5 ps against Liberty's 320 ps; final 22 failed with 61 pins); `make check-skew`: `clk_core` 193.9 ps over 22,959 flops at SS, 116.3 ps at FF (final 22: 336.6 ps) | final 22 sign-off; final 24 |
+| Clock slew and skew | the SDC's limits | sign-off: clock slew 97.5 ps at TT against 60 ps (25 pins; final 22: 327.0 ps, 124 pins), port register skew 67.0 ps at SS against 46.9 ps (184 of 895 registers; final 22: 189.6 ps), met at TT and FF; `make check-clock-slew` passes on final 24 (worst 215.5 ps against Liberty's 320 ps; final 22 failed with 61 pins); `make check-skew`: `clk_core` 193.9 ps over 22,959 flops at SS, 116.3 ps at FF (final 22: 336.6 ps) | final 24 sign-off; final 24 |
 | No shape above M7 | none | none in the final GDS (`make check-gds-layers`) | final 24 |
 | M6 and M7 grid share | at most 40% | M6 34.1%, M7 34.5% (`make check-grid-share`) | final 24 |
 | Coverage | 90% of lines and branches | 99.8% of lines, 99.6% of branches | final 22 sign-off |
@@ -139,11 +139,10 @@ Open:
   fails on setup (-390.6 ps at SS, wr_ready to the write port's clock gate,
   1,841 endpoints), hold (-128.6 ps, scan shift paths, the worst into the
   core reset synchronizer's first stage) and slew (141 pins over 320 ps at
-  SS); every miss stands in `signoff/pending`. Power and IR pass (VDD
-  2.84%, VSS 2.90%). Its routing and clocks checks had not ended at this
-  commit and are not recorded; their rows still give route 24's own router
-  figures and final 22's clock figures (clock slew 327 ps at TT against
-  60 ps, port register skew 190 ps against 46.9 ps). Final 24 had no whole sign-off run, no gate-level
+  SS), 10 routing markers (no short), clock slew at TT (97.5 ps against
+  60 ps, 25 pins) and port register skew at SS (67.0 ps against 46.9 ps);
+  every miss stands in `signoff/pending`, and the verdict lines are in
+  `runs/final24_signoff.txt`. Power and IR pass (VDD 2.84%, VSS 2.90%). Final 24 had no whole sign-off run, no gate-level
   simulation, no DRC run and no `make signoff`; final 22's whole run is the
   last complete one.
 - The post-route ECO stage (`make eco`, `flow/eco.tcl`) is written and was
@@ -159,9 +158,7 @@ Open:
   in the flow.
 - The clock slew check failed on final 22 (61 pins over Liberty's 320 ps at
   SS) and passes on final 24 (worst 215.5 ps); the skew check reports
-  193.9 ps over the `clk_core` flops at SS (final 24). The sign-off clocks
-  check, with the SDC's 60 ps clock slew and 46.9 ps port skew, has no
-  result on final 24.
+  193.9 ps over the `clk_core` flops at SS (final 24).
 - Scan stitching starts chain 0 at the core reset synchronizer's first
   stage, which is the worst hold endpoint of final 24 (`scan_in[0]` to its
   scan input).
