@@ -43,7 +43,8 @@ Changes since the freeze, each with its report (`runs/runs.rst`):
   the first stage, which the sign-off crossings check of final 22 failed
   (stage 1 fed two flops). The copy is active in exactly the reset's
   cycles. The RTL bench (17 of 17), coverage and the reset check pass;
-  final 22 predates the change.
+  final 22 predates the change, and the crossings check passes on final
+  24.
 
 Implementation changes since the freeze that move the figures of the frozen
 netlist: the spill address store is left out of the clock gating (its 176
