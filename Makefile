@@ -291,9 +291,13 @@ ci-early: global-place
 model:
 	python3 model/run_all.py
 
-# Surviving mutants that no port shows are proved equivalent to the RTL, each beside a control
-# mutant that must fail (formal/mutants.tcl).
-MUTANT_PROOFS := scheduler_wake_without_tracking scheduler_wake_without_busy child_fields_load_inverted child_fields_load_late
+# Surviving mutants that no port shows are proved equivalent to the RTL, with the facts that their
+# proofs assume, each beside a control that must fail (formal/mutants.tcl).
+MUTANT_PROOFS := scheduler_wake_without_tracking scheduler_wake_without_busy input_radix_facts input_radix_facts_two_fetches \
+	child_fields_load_inverted_facts child_fields_load_inverted_facts_free_pending child_fields_load_inverted_ends \
+	child_fields_load_inverted child_fields_load_late \
+	lane3_gate_queue_facts lane3_gate_queue_facts_without_abort lane3_gate_pass_facts lane3_gate_pass_facts_without_drain \
+	lane3_gate_lane_facts lane3_gate_lane_facts_without_clear lane3_gate_first_stage_inverted lane3_gate_without_wake
 
 mutant-proofs:
 	tclsh formal/mutant_proof.tcl build/mutant_proofs $(MUTANT_PROOFS)

@@ -85,8 +85,8 @@ covers each finding. Where that run does not exist yet, the column says so.
        all-ones states. It passed from all four starts on the final netlist of
        final 22 and has not been run on final 24. A lane gate whose own
        synchronizer is inverted leaves stale lane state after a reset from a
-       random start, which drains with no effect at the ports (Mutant check,
-       Survivor 8)
+       random start, which drains with no effect at the ports, and is proved
+       equivalent from a start of zeros (Mutant check, Survivor 8)
    * - 6
      - An abort or a stack overflow during a 64K-element scatter with
        ``wr_ready`` low. Queued, spilled and open beats and sorter output

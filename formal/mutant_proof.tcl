@@ -234,8 +234,11 @@ endmodule
 
 # Every flop of both copies starts at zero. A survivor is proved by PDR for every depth, and
 # a control is searched by bounded model checking, which finds deep counterexamples sooner.
-proc run_sby {directory expect timeout_s depth} {
-    if {$expect eq "equivalent"} {
+# An entry with its own engine is proved by induction over depth steps instead.
+proc run_sby {directory expect timeout_s depth engine} {
+    if {$expect eq "equivalent" && $engine ne ""} {
+        set mode "prove\ndepth $depth"
+    } elseif {$expect eq "equivalent"} {
         set mode "prove"
         set engine "abc pdr"
     } else {
@@ -291,7 +294,11 @@ foreach name $names {
     if {[dict exists $entry depth]} {
         set depth [dict get $entry depth]
     }
-    set status [run_sby $directory [dict get $entry expect] $timeout_s $depth]
+    set engine ""
+    if {[dict exists $entry engine]} {
+        set engine [dict get $entry engine]
+    }
+    set status [run_sby $directory [dict get $entry expect] $timeout_s $depth $engine]
     set seconds [expr {[clock seconds] - $start}]
     set expect [dict get $entry expect]
     if {$expect eq "equivalent" && $status eq "PASS"} {

@@ -5,10 +5,12 @@
 #
 # method "signal" keeps one copy, with the changed assign beside the RTL's and an assertion that
 # both agree. method "check" keeps one copy with the edits, which add the mutant's registers and
-# assertions where the RTL uses them.
+# assertions where the RTL uses them, or assert facts of the RTL alone. A fact assumed by one
+# proof is asserted by another entry, under the same units or fewer.
 #
-# expect is "equivalent" for a survivor, which must be proved, and "different" for a control
-# mutant next to it, which must give a counterexample, so that the proof is seen to fail.
+# expect is "equivalent" for a survivor or a fact, which must be proved, and "different" for a
+# control next to it, which must give a counterexample, so that the proof is seen to fail. An
+# entry with engine and depth is proved by k-induction on that engine instead of PDR.
 
 # scheduler wake without the tracking term
 # tracking is set only by a scatter issue, which needs busy, and busy falls only once tracking
@@ -39,34 +41,121 @@ dict set mutants scheduler_wake_without_busy {
 }
 
 # child fields loaded in every cycle but those of the histogram drain
-# A check proof: copies of the fields take the mutant's load condition beside the RTL's, and must
-# equal the RTL's fields wherever the prefix sum uses them, the end at its start and the others
-# while it writes the lanes or pushes. Its other outputs do not depend on the fields, and a
-# lane reads prefix_write_data only while prefix_write is high. The element input stays in,
-# because keys_equal would otherwise be free in the prefix sum. A two-copy miter was still
-# undecided after 1,200 s, with the lanes kept and with them cut.
-proc child_fields_check {condition} {
-    return [list \
-        scheduler.sv "  // job control and status\n" "  logic \[28:0\] prefix_end_mutant;
-  logic \[1:0\] child_column_mutant;
-  logic \[1:0\] child_digit_mutant;
-  logic \[1:0\] child_buffer_mutant;
-  logic child_finished_mutant;
+# The fields and their copies under the mutant's load condition must agree where the prefix sum
+# uses them: the end at its start, and the others while it writes the lanes, which it does in
+# every cycle of a push. The copies differ from the fields only if keys_equal changes between
+# the drain and the writes, which needs a lane element or a pass start in between. Miters and
+# check proofs with the element input kept were undecided after 600 s to 1,200 s, so the proof
+# is split into a proof of the element input alone and three over the scheduler, the prefix sum
+# and the control registers.
+#
+# input_radix_facts proves four facts of the element input alone, with the scheduler cut:
+# keys_equal changes only after a lane element or a pass start, radix_pending rises only after
+# a radix fetch, the input is not idle while radix_pending is high, and a core reset clears
+# radix_pending. It assumes the scheduler's rule that a radix fetch is issued only while
+# radix_pending is low, which the next proof shows, and that a fetch is issued only while at
+# most four are outstanding. The sorters are cut, so the second is stated: each sorter leaves
+# IDLE in the cycle after its dispatch and returns only once it has loaded its group, so it
+# has at most one fetch outstanding, and the radix path has at most one.
+#
+# child_fields_load_inverted_facts assumes the input's facts and proves the scheduler's: the
+# fetch rule, the descriptor slice's copies, that a radix descriptor not yet shown waits only in
+# an issue state, that radix_pending is low outside the histogram and scatter passes unless a
+# job is failing, and the states in which a pass start, a failing job and the prefix sum can
+# be seen. It also proves that the 2-bit copies hold the group's values from the histogram pass
+# to the prefix sum, and the 2-bit fields in the prefix sum. child_fields_load_inverted_ends
+# proves the same of the end by k-induction, since PDR would have to learn its 29-bit sum bit by
+# bit. child_fields_load_inverted assumes all of these and proves the copy of the finished flag
+# and the checks where the fields are used. The fetch rule and the input's facts assume each
+# other, and each of them at a cycle rests only on the other's at earlier cycles.
 
-  always_ff @(posedge clock) begin
-    if ($condition) begin
-      prefix_end_mutant <= 29'(group_start) + 29'(group_count) + 29'd1;
-      child_column_mutant <= group_digit == 2'd3 ? group_column + 2'd1 : group_column;
-      child_digit_mutant <= group_digit + 2'd1;
-      child_buffer_mutant <= group_buffer == 2'd1 ? 2'd2 : 2'd1;
-      child_finished_mutant <= group_last_column && (group_digit == 2'd3 || keys_equal);
+# element input facts, asserted in its own proof and assumed in the scheduler's
+proc input_facts {kind} {
+    return [string map [list @KIND@ $kind] {
+    @KIND@ (keys_equal == previous_keys_equal || previous_radix_pending || previous_pass_start);
+    @KIND@ (!radix_pending || previous_radix_pending || previous_radix_fetch);
+    @KIND@ (!radix_pending || !input_idle);
+    @KIND@ (!previous_core_reset || !radix_pending);
+}]
+}
+
+proc scheduler_facts {kind} {
+    return [string map [list @KIND@ $kind] {
+    @KIND@ (!(fetch_valid && fetch_radix) || !radix_pending);
+    @KIND@ (hold_valid == desc_live[desc_head]);
+    @KIND@ (hold_radix == desc_entry_radix[desc_head]);
+    @KIND@ (later_valid == desc_live[desc_head ^ desc_shown]);
+    @KIND@ (later_radix == desc_entry_radix[desc_head ^ desc_shown]);
+    @KIND@ (!desc_shown || desc_live[desc_head]);
+    for (int entry = 0; entry < 2; entry++) begin
+      if (desc_live[entry] && desc_entry_radix[entry] && !(desc_shown && desc_head == 1'(entry))) begin
+        @KIND@ (radix_state == RADIX_HISTOGRAM_ISSUE || radix_state == RADIX_SCATTER_ISSUE);
+      end
     end
-  end
+    if (!failing && radix_state != RADIX_HISTOGRAM && radix_state != RADIX_SCATTER) begin
+      @KIND@ (!radix_pending);
+    end
+    if (failing) begin
+      @KIND@ (radix_state == RADIX_IDLE);
+    end
+    if (pass_start) begin
+      @KIND@ (radix_state != RADIX_HISTOGRAM && radix_state != RADIX_HISTOGRAM_DRAIN && radix_state != RADIX_PREFIX);
+    end
+    if (prefix_start) begin
+      @KIND@ (radix_state == RADIX_PREFIX);
+    end
+}]
+}
 
-  // job control and status\n" \
-        plover_rsu.sv "    .run_column        (run_column\[3\])\n  );\n\nendmodule" "    .run_column        (run_column\[3\])\n  );
+proc prefix_facts {kind} {
+    return [string map [list @KIND@ $kind] {
+    if (u_prefix_sum.walking || u_prefix_sum.count_valid || u_prefix_sum.sum_valid || u_prefix_sum.offset_valid ||
+        u_prefix_sum.base_valid || u_prefix_sum.pointer_valid) begin
+      @KIND@ (u_scheduler.radix_state == 4'd5 || abort);
+    end
+}]
+}
 
-  always_comb begin
+# the copies hold the group's values from the histogram pass on, and the fields in the prefix sum
+proc copy_facts {kind} {
+    return [string map [list @KIND@ $kind] {
+    if (radix_state == RADIX_HISTOGRAM || radix_state == RADIX_HISTOGRAM_DRAIN || radix_state == RADIX_PREFIX) begin
+      @KIND@ (child_column_mutant == (group_digit == 2'd3 ? group_column + 2'd1 : group_column));
+      @KIND@ (child_digit_mutant == group_digit + 2'd1);
+      @KIND@ (child_buffer_mutant == (group_buffer == 2'd1 ? 2'd2 : 2'd1));
+    end
+    if (radix_state == RADIX_PREFIX) begin
+      @KIND@ (child_column == (group_digit == 2'd3 ? group_column + 2'd1 : group_column));
+      @KIND@ (child_digit == group_digit + 2'd1);
+      @KIND@ (child_buffer == (group_buffer == 2'd1 ? 2'd2 : 2'd1));
+    end
+}]
+}
+
+# the same for the end, a 29-bit sum
+proc end_facts {kind} {
+    return [string map [list @KIND@ $kind] {
+    if (radix_state == RADIX_HISTOGRAM || radix_state == RADIX_HISTOGRAM_DRAIN || radix_state == RADIX_PREFIX) begin
+      @KIND@ (prefix_end_mutant == 29'(group_start) + 29'(group_count) + 29'd1);
+    end
+    if (radix_state == RADIX_PREFIX) begin
+      @KIND@ (prefix_end == 29'(group_start) + 29'(group_count) + 29'd1);
+    end
+}]
+}
+
+proc finished_facts {kind} {
+    return [string map [list @KIND@ $kind] {
+    if (radix_state == RADIX_HISTOGRAM_DRAIN || radix_state == RADIX_PREFIX) begin
+      @KIND@ (child_finished_mutant == (group_last_column && (group_digit == 2'd3 || keys_equal)));
+    end
+    if (radix_state == RADIX_PREFIX) begin
+      @KIND@ (child_finished == (group_last_column && (group_digit == 2'd3 || keys_equal)));
+    end
+}]
+}
+
+set use_checks {
     if (prefix_start) begin
       assert (u_scheduler.prefix_end_mutant == prefix_end);
     end
@@ -76,22 +165,292 @@ proc child_fields_check {condition} {
       assert (u_scheduler.child_buffer_mutant == child_buffer);
       assert (u_scheduler.child_finished_mutant == child_finished);
     end
+}
+
+# edits of scheduler.sv (the copies under a load condition, if one is given, and statements
+# inside the scheduler) and of plover_rsu.sv (the previous cycle's input values on clk_core and
+# statements at the top)
+proc child_edits {condition scheduler_body top_body} {
+    set copies ""
+    if {$condition ne ""} {
+        set copies [string map [list @CONDITION@ $condition] {  logic [28:0] prefix_end_mutant;
+  logic [1:0] child_column_mutant;
+  logic [1:0] child_digit_mutant;
+  logic [1:0] child_buffer_mutant;
+  logic child_finished_mutant;
+
+  always_ff @(posedge clock) begin
+    if (@CONDITION@) begin
+      prefix_end_mutant <= 29'(group_start) + 29'(group_count) + 29'd1;
+      child_column_mutant <= group_digit == 2'd3 ? group_column + 2'd1 : group_column;
+      child_digit_mutant <= group_digit + 2'd1;
+      child_buffer_mutant <= group_buffer == 2'd1 ? 2'd2 : 2'd1;
+      child_finished_mutant <= group_last_column && (group_digit == 2'd3 || keys_equal);
+    end
   end
+
+}]
+    }
+    set scheduler_text "$copies  always_comb begin$scheduler_body  end
+
+  // job control and status
+"
+    set top_text [string map [list @BODY@ $top_body] {    .run_column        (run_column[3])
+  );
+
+  logic previous_keys_equal;
+  logic previous_radix_pending;
+  logic previous_pass_start;
+  logic previous_radix_fetch;
+  logic previous_core_reset;
+
+  always_ff @(posedge core_clock) begin
+    previous_keys_equal <= keys_equal;
+    previous_radix_pending <= radix_pending;
+    previous_pass_start <= pass_start;
+    previous_radix_fetch <= fetch_valid && fetch_radix;
+    previous_core_reset <= core_reset;
+  end
+
+  always_comb begin@BODY@  end
+
+endmodule}]
+    set edits [list plover_rsu.sv "    .run_column        (run_column\[3\])\n  );\n\nendmodule" $top_text]
+    if {$condition eq "" && $scheduler_body eq ""} {
+        return $edits
+    }
+    return [concat [list scheduler.sv "  // job control and status\n" $scheduler_text] $edits]
+}
+
+dict set mutants input_radix_facts [dict create \
+    edits [child_edits "" "" "
+    assume (!(fetch_valid && fetch_radix) || !radix_pending);
+    assume (!fetch_valid || u_element_input.records <= 3'd4);
+[input_facts assert]"] \
+    keep {element_input} \
+    method check \
+    expect equivalent \
+    timeout 600]
+
+# without the fetch rule, a second radix fetch leaves a radix record behind the first
+dict set mutants input_radix_facts_two_fetches [dict create \
+    edits [child_edits "" "" "
+    assume (!fetch_valid || u_element_input.records <= 3'd4);
+[input_facts assert]"] \
+    keep {element_input} \
+    method check \
+    expect different \
+    timeout 600]
+
+dict set mutants child_fields_load_inverted_facts [dict create \
+    edits [child_edits "radix_state != RADIX_HISTOGRAM_DRAIN" "[scheduler_facts assert][copy_facts assert]" \
+        "[input_facts assume][prefix_facts assert]"] \
+    keep {scheduler prefix_sum config_regs} \
+    method check \
+    expect equivalent \
+    timeout 600]
+
+# with radix_pending free to rise, it can be high in the drain
+dict set mutants child_fields_load_inverted_facts_free_pending [dict create \
+    edits [child_edits "radix_state != RADIX_HISTOGRAM_DRAIN" "[scheduler_facts assert][copy_facts assert]" \
+        "[string map [list {assume (!radix_pending || previous_radix_pending || previous_radix_fetch);} {}] [input_facts assume]][prefix_facts assert]"] \
+    keep {scheduler prefix_sum config_regs} \
+    method check \
+    expect different \
+    timeout 600]
+
+dict set mutants child_fields_load_inverted_ends [dict create \
+    edits [child_edits "radix_state != RADIX_HISTOGRAM_DRAIN" "[scheduler_facts assume][end_facts assert]" \
+        "[input_facts assume][prefix_facts assume]"] \
+    keep {scheduler prefix_sum config_regs} \
+    method check \
+    expect equivalent \
+    engine "smtbmc z3" \
+    depth 8 \
+    timeout 600]
+
+dict set mutants child_fields_load_inverted [dict create \
+    edits [child_edits "radix_state != RADIX_HISTOGRAM_DRAIN" "[scheduler_facts assume][copy_facts assume][end_facts assume][finished_facts assert]" \
+        "[input_facts assume][prefix_facts assume]$use_checks"] \
+    keep {scheduler prefix_sum config_regs} \
+    method check \
+    expect equivalent \
+    timeout 600]
+
+# child fields loaded only in the prefix sum, a cycle after it has taken the group's end
+dict set mutants child_fields_load_late [dict create \
+    edits [child_edits "radix_state == RADIX_PREFIX" "[scheduler_facts assume]" \
+        "[input_facts assume][prefix_facts assume]$use_checks"] \
+    keep {scheduler prefix_sum config_regs} \
+    method check \
+    expect different \
+    timeout 600]
+
+# first stage of lane 3's own gate synchronizer inverted
+# The mutant's gate is open in every cycle outside a core reset and passes only the wake
+# register's edges in one. It gives lane 3 an edge that the RTL's gate does not, or takes one
+# away, only in cycles in which wake_seen is low. The proofs show that in every such cycle lane
+# 3 is quiet: its valid, sweep and walk flags are low, and no take, walk or clear start, prefix
+# sum access, flush read or slot-3 access is presented. An edge then changes only flops that are
+# loaded again with their valid flag before they are read (loop_forward, line_flush,
+# walk_read_word, and sweep_word at a reset), and no macro of the lane has an enable, so the
+# mutant's runs are the RTL's. The shadow synchronizer below is the mutant's, on the same pin and
+# clock as the gate's own.
+#
+# lane3_gate_queue_facts proves, with the lanes cut, that the beat queue reads a flush line or
+# slot 3 only in cycles that follow radix_active, that a flush read comes only while tracking or
+# in the abort cycle and never in the cycle of flush_done or the one after, and that advance is
+# low only in the cycle after a scatter cycle. lane3_gate_pass_facts proves the states in which
+# histogram and scatter are high. lane3_gate_lane_facts assumes both and proves the states in
+# which lane 3's flags and the prefix sum's pipeline can be set, and
+# lane3_gate_first_stage_inverted assumes all of these and proves that lane 3 is quiet wherever
+# the two enables differ.
+set lane3_shadow {
+  logic previous_flush_done;
+  logic previous_scatter;
+  logic previous_tracking;
+  logic lane3_mutant_first;
+  logic lane3_mutant_held;
+  logic lane3_rtl_enable;
+  logic lane3_mutant_enable;
+
+  always_ff @(posedge core_clock) begin
+    previous_flush_done <= flush_done;
+    previous_scatter <= scatter;
+    previous_tracking <= u_scheduler.tracking;
+    lane3_mutant_first <= rst_core_n;
+    lane3_mutant_held <= lane3_mutant_first;
+  end
+
+  assign lane3_rtl_enable = u_lane3_gate.wake_seen || u_lane3_gate.reset_held;
+  assign lane3_mutant_enable = u_lane3_gate.wake_seen || lane3_mutant_held;
+}
+
+proc queue_facts {kind {abort_term " || abort"}} {
+    return [string map [list @KIND@ $kind @ABORT@ $abort_term] {
+    if (!u_lane3_gate.wake_seen) begin
+      @KIND@ (flush_read == 4'd0);
+      @KIND@ (!slot3_enable);
+    end
+    if (flush_read != 4'd0) begin
+      @KIND@ (u_scheduler.tracking@ABORT@);
+    end
+    if (flush_done || previous_flush_done) begin
+      @KIND@ (flush_read == 4'd0);
+    end
+    if (!advance) begin
+      @KIND@ (previous_scatter);
+    end
+}]
+}
+
+proc pass_facts {kind {histogram_states "4'd2 || u_scheduler.radix_state == 4'd3 || u_scheduler.radix_state == 4'd4"}} {
+    return [string map [list @KIND@ $kind @STATES@ $histogram_states] {
+    if (histogram) begin
+      @KIND@ (u_scheduler.radix_state == @STATES@);
+    end
+    if (scatter) begin
+      @KIND@ (u_scheduler.radix_state == 4'd7 || u_scheduler.radix_state == 4'd8 || u_scheduler.radix_state == 4'd9);
+    end
+}]
+}
+
+# radix_state codes: 0 idle, 1 clear, 5 prefix, 11 walk
+proc lane_facts {kind {sweep_states "4'd1 || u_scheduler.radix_state == 4'd11"}} {
+    return [string map [list @KIND@ $kind @SWEEP@ $sweep_states] {
+    if (u_lane3.sweep_active || u_lane3.walk_read_valid || u_lane3.walk_record_valid) begin
+      @KIND@ (u_scheduler.radix_state == @SWEEP@ || abort);
+    end
+    if (u_lane3.loop_valid) begin
+      @KIND@ (u_scheduler.radix_state != 4'd0 || abort);
+    end
+    if (u_lane3.line_valid) begin
+      @KIND@ (u_scheduler.radix_state != 4'd0 || u_scheduler.tracking || abort);
+    end
+    if (u_lane3.beat_valid) begin
+      @KIND@ (u_scheduler.radix_state != 4'd0 || u_scheduler.tracking || abort || previous_tracking);
+    end
+    if (u_prefix_sum.walking || u_prefix_sum.count_valid || u_prefix_sum.sum_valid || u_prefix_sum.offset_valid ||
+        u_prefix_sum.base_valid || u_prefix_sum.pointer_valid) begin
+      @KIND@ (u_scheduler.radix_state == 4'd5 || abort);
+    end
+}]
+}
+
+proc lane3_quiet {enable} {
+    return [string map [list @ENABLE@ $enable] {
+    if (lane3_rtl_enable != @ENABLE@) begin
+      assert (!lane_busy[3] && !u_lane3.take && !walk_start && !clear_start && !prefix_read && !prefix_write &&
+              !flush_read[3] && !slot3_enable);
+    end
+}]
+}
+
+proc lane3_edits {body} {
+    global lane3_shadow
+    return [list plover_rsu.sv "    .run_column        (run_column\[3\])\n  );\n\nendmodule" "    .run_column        (run_column\[3\])\n  );
+$lane3_shadow
+  always_comb begin$body  end
 
 endmodule"]
 }
 
-dict set mutants child_fields_load_inverted [dict create \
-    edits [child_fields_check "radix_state != RADIX_HISTOGRAM_DRAIN"] \
-    keep {scheduler element_input prefix_sum config_regs} \
+dict set mutants lane3_gate_queue_facts [dict create \
+    edits [lane3_edits [queue_facts assert]] \
+    keep {scheduler beat_queue config_regs} \
     method check \
     expect equivalent \
     timeout 900]
 
-# child fields loaded only in the prefix sum, a cycle after it has taken the group's end
-dict set mutants child_fields_load_late [dict create \
-    edits [child_fields_check "radix_state == RADIX_PREFIX"] \
-    keep {scheduler element_input prefix_sum config_regs} \
+# an abort in the flush presents a flush read in the cycle after tracking falls
+dict set mutants lane3_gate_queue_facts_without_abort [dict create \
+    edits [lane3_edits [queue_facts assert ""]] \
+    keep {scheduler beat_queue config_regs} \
     method check \
     expect different \
     timeout 900]
+
+dict set mutants lane3_gate_pass_facts [dict create \
+    edits [lane3_edits [pass_facts assert]] \
+    keep {scheduler config_regs} \
+    method check \
+    expect equivalent \
+    timeout 600]
+
+# histogram stays high in the histogram drain
+dict set mutants lane3_gate_pass_facts_without_drain [dict create \
+    edits [lane3_edits [pass_facts assert "4'd2 || u_scheduler.radix_state == 4'd3"]] \
+    keep {scheduler config_regs} \
+    method check \
+    expect different \
+    timeout 600]
+
+dict set mutants lane3_gate_lane_facts [dict create \
+    edits [lane3_edits "[queue_facts assume][pass_facts assume][lane_facts assert]"] \
+    keep {scheduler prefix_sum radix_lane config_regs} \
+    method check \
+    expect equivalent \
+    timeout 600]
+
+# the sweep flag without the count clear, which every job starts with
+dict set mutants lane3_gate_lane_facts_without_clear [dict create \
+    edits [lane3_edits "[queue_facts assume][pass_facts assume][lane_facts assert "4'd11"]"] \
+    keep {scheduler prefix_sum radix_lane config_regs} \
+    method check \
+    expect different \
+    timeout 600]
+
+dict set mutants lane3_gate_first_stage_inverted [dict create \
+    edits [lane3_edits "[queue_facts assume][pass_facts assume][lane_facts assume][lane3_quiet lane3_mutant_enable]"] \
+    keep {scheduler prefix_sum radix_lane config_regs} \
+    method check \
+    expect equivalent \
+    timeout 600]
+
+# a lane 3 gate that passes only reset edges, which stays closed in every pass
+dict set mutants lane3_gate_without_wake [dict create \
+    edits [lane3_edits "[queue_facts assume][pass_facts assume][lane_facts assume][lane3_quiet u_lane3_gate.reset_held]"] \
+    keep {scheduler prefix_sum radix_lane config_regs} \
+    method check \
+    expect different \
+    timeout 600]

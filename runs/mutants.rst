@@ -38,6 +38,10 @@ twelve.
      - 28 of 30 (27 failed, 1 hung)
      - 18 of 20 (17 failed, 1 hung)
      - pass
+   * - the same RTL at ``1cae428``, with the walk abort case
+     - 29 of 30 (28 failed, 1 hung)
+     - 18 of 20 (18 failed)
+     - pass
 
 The first run also showed that the bench failed on the RTL as Yosys reads it,
 before any mutant was applied. Running each unit's Yosys rendition in the
@@ -104,12 +108,24 @@ The two cases add about 180 us of simulated time to the bench (directed from
   gives no edge before the one at which the RTL takes it.
   The check adds under 0.2 us of simulated time to ``+test=axil``.
 
+- ``+test=abort``: one job of 16 rows runs before and after a 1,500-row job
+  that is aborted 40 cycles into its walk, with the stream, the reader and
+  the write port at fixed timing, and both runs must give the same CYCLES,
+  since the next START finds the slice clean. The keys fall in buckets 0xFE
+  and 0xFF, so every open line of the short job lies in pointer word 127 and
+  is flushed last. This catches survivor 15 of the run on the RTL of
+  ``9bc16b6``, which fails it on seeds 1 to 5 (``job of 16 rows after an
+  abort in the walk took 469 cycles, 467 before it``). The case adds 15 us
+  of simulated time to ``+test=abort`` (220 to 235 us).
 
 Survivors
 ---------
 
 The run on the RTL of ``9bc16b6`` (``signoff run --only mutants -j 2``,
-1,333 s, on the bench of that commit) leaves four survivors.
+1,333 s, on the bench of that commit) leaves four survivors. With the walk
+abort case in ``+test=abort``, the run on the same RTL at ``1cae428`` (1,236 s)
+catches survivor 15 in ``test=abort,seed=4`` and leaves 8, 95 and 103, which
+are proved equivalent.
 
 .. code-block:: text
 
@@ -128,15 +144,18 @@ The run on the RTL of ``9bc16b6`` (``signoff run --only mutants -j 2``,
    * - 8: the first stage of lane 3's own gate synchronizer inverted
      - Lane 3's gate is closed during a core reset unless the lane is woken,
        and open in every cycle outside it.
-     - none: no port shows it, and no proof was made (see below)
+     - proved, ``lane3_gate_first_stage_inverted`` with the facts that it
+       assumes (see below)
    * - 15: the abort term of lane 2's walk and count clear stuck at 0
      - After an abort in the walk, lane 2 keeps its sweep state until the
-       clear at the next job's start restarts it.
-     - none: no port shows it, and no proof was made (see below)
+       clear at the next job's start restarts it, and the first flush of
+       that job reads one more pointer word.
+     - caught by ``+test=abort``, which compares CYCLES of one job before
+       and after an abort in the walk
    * - 95: the load condition of ``prefix_end`` and the child fields
        inverted
      - The fields are loaded in every cycle outside the histogram drain.
-     - none: the check proof ``child_fields_load_inverted`` is undecided
+     - proved, ``child_fields_load_inverted`` with the facts that it assumes
    * - 103: ``tracking`` left out of the scheduler's wake
      - None in a reachable state, because ``tracking`` is set only by a
        scatter issue, which needs BUSY, and BUSY falls only after
@@ -159,10 +178,12 @@ inputs only at a ``clk_cfg`` edge and holds valid and payload until ready.
 Every other input, the reset pins and the cut units' outputs included, is free
 in every step. Every flop starts at zero. sby runs with ``multiclock`` on, so
 the clock gates' latches are modelled. A survivor is proved by ABC's PDR
-engine and its control is searched by bounded model checking (``abc bmc3``).
-A proof that reaches its time limit or fails to build fails the target.
+engine, or by k-induction on smtbmc with z3 where its entry names that engine
+and a depth, and its control is searched by bounded model checking (``abc
+bmc3``). A proof that reaches its time limit or fails to build fails the
+target.
 
-A proof takes one of three forms.
+A proof takes one of four forms.
 
 - A miter compares the RTL with the mutated copy. The cut units' outputs are
   shared by both copies, and their inputs and the ports are compared in every
@@ -173,10 +194,21 @@ A proof takes one of three forms.
 - A check proof adds the mutant's registers beside the RTL's in one copy and
   asserts that they hold the RTL's values in every cycle in which the RTL
   uses them.
+- A fact proof asserts properties of the RTL alone. A later proof may assume
+  a fact only where an entry of the target proves it, and each fact proof has
+  a control that drops an assumption or narrows a claim and must fail. Facts
+  let a proof keep only the units that one step of the argument needs.
 
-``make mutant-proofs`` with the four entries of the table below took 17
-minutes and fails on ``child_fields_load_inverted``, which reaches its 900 s
-limit. The target is bounded by the entries' limits, 50 minutes in all.
+``make mutant-proofs`` with the 17 entries of the table below took 13.5
+minutes and passes, on a machine that a place-and-route run kept busy. The
+times in parentheses are those of a first run of the target, 18 minutes, in
+which the lane facts' control was the beat flag without the cycle after
+``tracking`` falls. Bounded model checking found no counterexample to it
+within its 200 steps, because a flush comes only after the 128-cycle count
+clear and walk, and the sweep flag without the count clear replaced it. The
+target is bounded by the entries' limits, 180 minutes in all. The facts that
+the proofs of survivors 95 and 8 assume are described after the table and
+under Survivor 8.
 
 The one-copy forms leave the solver a single design and a few assertions, so
 its cone of logic is far smaller than that of a miter in which every register
@@ -185,6 +217,7 @@ the target.
 
 .. list-table::
    :header-rows: 1
+   :widths: 28 36 18 18
 
    * - Proof
      - Form and change
@@ -193,21 +226,76 @@ the target.
    * - ``scheduler_wake_without_tracking``
      - signal, ``tracking`` left out of ``wake`` (survivor 103)
      - ``scheduler``, ``config_regs``
-     - proved, 29 s to 34 s in three runs
+     - proved, 27 s (42 s in the first run)
    * - ``scheduler_wake_without_busy``
      - signal, BUSY left out of ``wake`` (control)
      - ``scheduler``, ``config_regs``
-     - different in the first cycle of a core reset during a job, 17 s to
-       19 s in three runs
+     - different in the first cycle of a core reset during a job, 15 s (16 s)
+   * - ``input_radix_facts``
+     - fact, the element input's four facts, assuming the fetch rule and the
+       bound of outstanding fetches
+     - ``element_input``
+     - proved, 61 s (49 s)
+   * - ``input_radix_facts_two_fetches``
+     - fact, the same without the fetch rule (control)
+     - ``element_input``
+     - different at step 9, 9 s (10 s)
+   * - ``child_fields_load_inverted_facts``
+     - fact, the scheduler's facts and the 2-bit copies, assuming the
+       input's facts
+     - ``scheduler``, ``prefix_sum``, ``config_regs``
+     - proved, 34 s (49 s)
+   * - ``child_fields_load_inverted_facts_free_pending``
+     - fact, the same with ``radix_pending`` free to rise (control)
+     - ``scheduler``, ``prefix_sum``, ``config_regs``
+     - different, ``radix_pending`` high outside the passes, 26 s (22 s)
+   * - ``child_fields_load_inverted_ends``
+     - fact, ``prefix_end`` and its copy, by k-induction over 8 steps
+     - ``scheduler``, ``prefix_sum``, ``config_regs``
+     - proved, 27 s (27 s)
    * - ``child_fields_load_inverted``
      - check, the fields loaded outside the histogram drain (survivor 95)
-     - ``scheduler``, ``element_input``, ``prefix_sum``, ``config_regs``
-     - undecided, PDR at frame 34 when 900 s ended
+     - ``scheduler``, ``prefix_sum``, ``config_regs``
+     - proved, 21 s (26 s)
    * - ``child_fields_load_late``
      - check, the fields loaded only in ``RADIX_PREFIX`` (control)
-     - ``scheduler``, ``element_input``, ``prefix_sum``, ``config_regs``
+     - ``scheduler``, ``prefix_sum``, ``config_regs``
      - different in the first cycle of the prefix sum, whose start reads the
-       old ``prefix_end``, 43 s to 51 s in three runs
+       old ``prefix_end``, 32 s (37 s)
+   * - ``lane3_gate_queue_facts``
+     - fact, the beat queue's flush reads, slot-3 accesses and ``advance``
+     - ``scheduler``, ``beat_queue``, ``config_regs``
+     - proved, 237 s (455 s)
+   * - ``lane3_gate_queue_facts_without_abort``
+     - fact, a flush read only while ``tracking`` is set (control)
+     - ``scheduler``, ``beat_queue``, ``config_regs``
+     - different, an abort in a flush leaves a flush read in the abort cycle, step 65, 158 s (152 s)
+   * - ``lane3_gate_pass_facts``
+     - fact, the states in which ``histogram`` and ``scatter`` are high
+     - ``scheduler``, ``config_regs``
+     - proved, 10 s (11 s)
+   * - ``lane3_gate_pass_facts_without_drain``
+     - fact, ``histogram`` only in its issue and pass states (control)
+     - ``scheduler``, ``config_regs``
+     - different, ``histogram`` high in the drain, step 37, 21 s (22 s)
+   * - ``lane3_gate_lane_facts``
+     - fact, the states in which lane 3's flags and the prefix sum's pipeline
+       are high, assuming the queue's and the passes' facts
+     - ``scheduler``, ``prefix_sum``, ``radix_lane``, ``config_regs``
+     - proved, 30 s (40 s)
+   * - ``lane3_gate_lane_facts_without_clear``
+     - fact, the sweep flag only in the walk (control)
+     - ``scheduler``, ``prefix_sum``, ``radix_lane``, ``config_regs``
+     - different, the count clear at a job start, step 29, 36 s
+   * - ``lane3_gate_first_stage_inverted``
+     - check, the mutant's synchronizer beside the gate's own, and lane 3
+       quiet wherever the two enables differ (survivor 8)
+     - ``scheduler``, ``prefix_sum``, ``radix_lane``, ``config_regs``
+     - proved, 29 s (27 s)
+   * - ``lane3_gate_without_wake``
+     - check, a lane 3 gate that passes only reset edges (control)
+     - ``scheduler``, ``prefix_sum``, ``radix_lane``, ``config_regs``
+     - different, the count clear at a job start, step 27, 38 s (44 s)
 
 The proof of survivor 103 first ran as a miter of the scheduler alone. PDR
 found the copies different at step 37, from a START toggle that changed in two
@@ -221,16 +309,52 @@ The check of survivor 95 asserts the start value of the prefix sum
 (``prefix_end``) where ``prefix_start`` is high and the child fields where the
 prefix sum writes the lanes or pushes a child. The prefix sum's other outputs
 do not depend on the fields, and a lane reads ``prefix_write_data`` only while
-``prefix_write`` is high. The element input stays in because ``keys_equal``
-would otherwise be free during the prefix sum. What the RTL relies on is that
-no lane beat arrives between the end of the histogram pass and the next pass
-start. The same check of ``child_finished`` alone, the field that
-depends on ``keys_equal``, was also undecided when 600 s ended. Two miters of
-survivor 95 were undecided as well: with the lanes kept (on the RTL of
-``b0e157d``, 21,897 registers, PDR at frame 6 when 1,200 s ended) and with the lanes cut and
-``prefix_write_data`` compared only while ``prefix_write`` is high, a version
-of the script that was not kept (13,986 registers, PDR undecided at 1,229 s,
-its control at step 22 of bounded model checking when 1,200 s ended).
+``prefix_write`` is high. The copies differ from the fields only if
+``keys_equal`` changes between the histogram drain and the last write, so the
+RTL relies on no lane element and no pass start arriving in that time. As one
+proof with the element input kept, the check was undecided when 900 s ended
+(PDR at frame 34), and so were the same check of ``child_finished`` alone
+(600 s) and two miters: with the lanes kept (on the RTL of ``b0e157d``,
+21,897 registers, PDR at frame 6 when 1,200 s ended) and with the lanes cut
+and ``prefix_write_data`` compared only while ``prefix_write`` is high, a
+version of the script that was not kept (13,986 registers, PDR undecided at
+1,229 s). The check is now split into four proofs.
+
+- ``input_radix_facts`` keeps the element input alone. It proves that
+  ``keys_equal`` changes only in the cycle after a lane element or a pass
+  start, that ``radix_pending`` rises only in the cycle after a radix fetch,
+  that the input is not idle while ``radix_pending`` is high, and that
+  ``radix_pending`` is low after a core reset edge. It assumes the fetch rule
+  below and that a fetch is issued only while at most four are outstanding.
+- ``child_fields_load_inverted_facts`` keeps the scheduler, the prefix sum and
+  the control registers, and assumes the input's facts. It proves the fetch
+  rule (a radix fetch only while ``radix_pending`` is low), the descriptor
+  slice's registered copies of its head and next entry, that a radix
+  descriptor not yet shown waits only in an issue state, that
+  ``radix_pending`` is low outside the histogram and scatter passes unless
+  the job is failing, and the states in which a pass start, a failing job and
+  the prefix sum's pipeline can be seen. It also proves that the 2-bit copies
+  hold the group's values from the histogram pass to the prefix sum, and the
+  2-bit fields in the prefix sum.
+- ``child_fields_load_inverted_ends`` proves the same of ``prefix_end`` and
+  its copy by k-induction over 8 steps. In the facts proof PDR left it
+  undecided after five minutes while it proved the rest, since the copy
+  equals a 29-bit sum of the group registers, which PDR has to learn bit by
+  bit.
+- ``child_fields_load_inverted`` assumes all of these and proves the copy of
+  ``child_finished`` in the drain and the prefix sum, and the check where the
+  fields are used.
+
+The fetch rule and the input's facts assume each other. Each of them at a
+cycle rests only on the other's at earlier cycles, so together they hold by
+induction over the cycles. The bound of four outstanding fetches is assumed,
+not proved, because it rests on the sorters, which no proof keeps. A sorter
+leaves IDLE in the cycle after its dispatch and returns only once it has
+loaded its whole group, so each of the four has at most one fetch
+outstanding, and the fetch rule allows the radix path one. Without the fetch
+rule, the control ``input_radix_facts_two_fetches`` fails in 9 steps: a second
+radix fetch leaves a radix record behind the first, and ``radix_pending``
+rises with no fetch.
 
 The entries of the control clock gate (survivor 10 of the run on
 ``b0e157d``) are removed, because ``config_active`` is gone from the RTL. The
@@ -268,38 +392,85 @@ seeds. Without the probe, ``+test=reset +seed=5``, ``+test=reset_sweep
 +seed=7`` passed from random starts with seeds 1 to 4, on the mutant and on the
 RTL (40 runs).
 
-The reason is that the stale state drains where no port can see it. Lane 3's
-gate is open from the second edge after ``rst_core_n`` rises, while the beat
-queue's gate closes then, so any stale line or beat leaves the lane within
-three cycles into a queue that takes no edge. A stale walk or clear runs to
-its end or is restarted by the count-only clear at the next job's start, and
-the walk of every pass writes every slot-3 record before a flush reads one. A
-stale record can only mark one more row for the first flush, which then holds
-no open line. A test from the specification therefore cannot kill it.
+Lane 3's gate is open from the second edge after ``rst_core_n`` rises, while
+the beat queue's gate closes then, so any stale line or beat leaves the lane
+within three cycles into a queue that takes no edge, and a stale walk or clear
+runs to its end or is restarted by the count-only clear at the next job's
+start. The mutant check starts from zeros and from ones, where lane 3 holds or
+takes its reset values, so what remains is whether the RTL's gating leaves lane
+3 idle wherever the two gates differ.
 
-It is not proved. The miter compares the cut SRAM wrappers' pins, and lane 3's
-macro clock differs in every cycle outside a pass, so a proof would have to
-keep lane 3's five macros, the scheduler, the beat queue, the element input and
-the prefix sum.
+That is proved. The two enables differ only in cycles in which the gate's wake
+register is low, and ``lane3_gate_first_stage_inverted`` shows that lane 3 is
+quiet in every such cycle: its loop, line, beat, sweep and walk flags are low,
+and no take, walk or clear start, prefix sum read or write, flush read or
+slot-3 access is presented to it. An edge in a quiet cycle changes only
+``loop_forward``, ``line_flush``, ``walk_read_word`` and, at a reset,
+``sweep_word``, each of which is loaded again with its valid flag before it is
+read, and none of the lane's five macros has an enable then, so the mutant's
+runs are the RTL's. The mutant's synchronizer stands in the proof as two flops
+beside the gate's own, on the same pin and clock. With ``scan_en`` high, which
+the proofs hold at 0, both gates pass every edge.
+
+One proof of that property with the scheduler, the prefix sum, the lanes and
+the beat queue kept was undecided when 900 s ended (PDR at frame 30), and so
+was the same proof with facts of this kind asserted beside it. The facts are
+therefore proved on their own, each over the units that it needs, and assumed
+by the proofs after them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Proof
+     - Fact
+     - Units kept
+   * - ``lane3_gate_queue_facts``
+     - The beat queue presents a flush read or a slot-3 access only while the
+       lane 3 gate's wake register is high, a flush read only while
+       ``tracking`` is set or in the abort cycle and never in the cycle of
+       ``flush_done`` or the one after, and ``advance`` is low only in the
+       cycle after one with ``scatter`` high.
+     - ``scheduler``, ``beat_queue``, ``config_regs``
+   * - ``lane3_gate_pass_facts``
+     - ``histogram`` is high only in the histogram issue, pass and drain
+       states, and ``scatter`` only in the scatter issue, pass and drain
+       states.
+     - ``scheduler``, ``config_regs``
+   * - ``lane3_gate_lane_facts``
+     - Lane 3's sweep and walk flags are high only in the count clear and the
+       walk, its loop flag only outside ``RADIX_IDLE``, its line flag also
+       while ``tracking`` is set, and its beat flag also in the cycle after
+       ``tracking`` falls. The prefix sum's pipeline runs only in
+       ``RADIX_PREFIX``. Each may also be high in the abort cycle.
+     - ``scheduler``, ``prefix_sum``, ``radix_lane``, ``config_regs``
+   * - ``lane3_gate_first_stage_inverted``
+     - Lane 3 is quiet wherever the mutant's gate enable differs from the
+       RTL's.
+     - ``scheduler``, ``prefix_sum``, ``radix_lane``, ``config_regs``
 
 Survivor 15
 ~~~~~~~~~~~
 
 After an abort in the walk, lane 2's sweep is left active when its clock
-gate closes. At the next job's count clear the lane reads one stale pointer
-word into a slot-3 record and can set a bit in the beat queue's map of open
-words. The lane's clear itself restarts with the others. The next walk
-rewrites every record before a flush reads one, so the first flush of that job
-can read one more word, which holds no open line or one that the walk marks
-anyway. A scratch copy of the RTL of ``b0e157d`` with the mutant in lane 2
-alone and the RTL itself ran ``+test=abort +seed=4`` with every accepted write
-and descriptor printed with its time: the 24,541 writes match in time, address
-and mask, and the descriptors in time and content. It is not proved. A miter
-compares the cut SRAM wrappers' pins, and lane 2's slot-3 macro takes the stale
-record, so a proof would need that macro's contents, the beat queue (about
-6,000 flops), the lanes and the scheduler. The one-copy forms do not help,
-because the mutant's sweep state is used, by the record write and BUSY, in the
-cycles after the abort.
+gate closes, with a walk read still pending. When the gate opens for the next
+job's count clear, the lane writes one or two stale slot-3 records and marks
+their pointer words in the beat queue's map of open words, which only a reset,
+an abort or a flush read clears. The clear itself restarts with the other
+lanes, and the next walk rewrites every record before a flush reads one. The
+first flush of that job therefore reads one more word. It writes nothing for
+it, but the read takes two cycles ahead of the higher words, so the children
+of those buckets are released two cycles later and the job ends two cycles
+later.
+
+A job whose open lines all lie in word 127 shows the delay in CYCLES, and
+``+test=abort`` now has one. A probe of the beat queue in a scratch copy of the
+RTL with the mutant in lane 2 alone shows the extra read of word 29 in the
+flush of the second 16-row job, and that flush ends 2 cycles later than the
+RTL's. The earlier comparison of writes and descriptors on ``b0e157d``, with
+random jobs after the aborts, found no difference, since the delay shows only
+where the stale word holds no open line of the next job and a release waits
+for that flush.
 
 Earlier survivors
 ~~~~~~~~~~~~~~~~~

@@ -1899,6 +1899,7 @@ module plover_rsu_tb;
 
     static task automatic test_abort();
       longint deadline;
+      longint clean_cycles;
 
       // in the histogram pass
       set_models(0, 100, 1, 2, 1, 90, 1);
@@ -1965,6 +1966,30 @@ module plover_rsu_tb;
         finish_job(END_ABORTED);
         run_random_job(600, 2);
       end
+
+      // one job before and after an abort in the walk, with fixed port timing
+      // The job's open lines all lie in the last pointer word, so a record left over from the
+      // aborted walk would add a flush read ahead of them and move the end.
+      set_models(0, 100, 1, 1, 0, 100, 0);
+      clear_keys();
+      set_key(0, 32'hFE00_0000, 32'h0100_0000, 8, 0, 0);
+      run_job(16, 1);
+      clean_cycles = last_job_cycles;
+      clear_keys();
+      configure_job(1500, 1);
+      issue_start();
+      deadline = core_cycle + 100000;
+      while (radix_fetches_done < 2 && core_cycle < deadline)
+        core_step();
+      core_step(40);
+      abort_now();
+      finish_job(END_ABORTED);
+      clear_keys();
+      set_key(0, 32'hFE00_0000, 32'h0100_0000, 8, 0, 0);
+      run_job(16, 1);
+      if (last_job_cycles != clean_cycles)
+        fail($sformatf("job of 16 rows after an abort in the walk took %0d cycles, %0d before it", last_job_cycles,
+                       clean_cycles));
 
       // with sorters busy
       set_models(0, 100, 1, 2, 2, 100, 1);

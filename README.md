@@ -162,13 +162,14 @@ Open:
 - Design review row 22 (no bench case measures the AXI4-Lite latency
   behind a held response) is open, and rows 20, 21 and 24 wait for pass
   25's routed database.
-- Four mutants survive the mutant check on the current RTL
-  (`runs/mutants.rst`). The scheduler's wake without its tracking term is
-  proved equivalent (`make mutant-proofs`). Three are not answered: the
-  lane 3 gate's own synchronizer inverted (random-start runs leave stale
-  lane 3 state that no port shows), the abort term of lane 2's sweep, and
-  the inverted load condition of the child fields, whose proof is
-  undecided at its 900 s limit, so `make mutant-proofs` fails.
+- Four mutants survive the mutant check on the RTL of `9bc16b6`
+  (`runs/mutants.rst`). The abort term of lane 2's sweep is caught by a
+  case added to `+test=abort`. The other three are proved equivalent by
+  `make mutant-proofs`: the scheduler's wake without its tracking term, the
+  inverted load condition of the child fields and the lane 3 gate's own
+  synchronizer inverted. The child fields' proof assumes that a fetch is
+  issued only while at most four are outstanding, which rests on the
+  sorters and is not proved.
 - Keys whose scattered digit is the same for all four elements of every beat
   and changes every beat (key = (index / 4) mod 256) stall a pass 35.6% in
   the reference model; the interface states this limit.
