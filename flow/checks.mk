@@ -53,6 +53,11 @@ check-grid-share:
 	CHECK_DB=$(abspath $(CHECKS_DB)) \
 		$(CHECKS_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_grid_share.tcl RUN_LOG_NAME_STEM=check_grid_share
 
+# The skew targets are set on the clock tree stage's database with estimated parasitics.
+check-skew: CHECKS_DB = $(RESULTS)/4_cts.odb
+check-skew: CHECKS_SPEF_slow =
+check-skew: CHECKS_SPEF_fast =
+
 # one session a corner and mode
 check-clock-slew check-skew:
 	failed=0; \

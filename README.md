@@ -126,8 +126,11 @@ Open:
   hundreds, and setup -17.4 ps after repair. These are three attempts
   (cts 25, cts 27, cts 29) at the same targets; moving the clock pins to
   the middle of the south edge has not been tried.
-- `scripts/check_skew.tcl` reports skew but does not yet judge it against
-  the tree's skew targets that the specification now gives.
+- `make check-skew` judges the tree's skew targets at SS and FF on the
+  clock tree stage's database, within each clock without its enable
+  launchers and within each gated branch. The tree of cts 32 misses both at
+  both corners: `clk_core` 171.3 ps at SS and 134.6 ps at FF, and 26 of 368
+  gated branches over 20 ps at SS (worst 65.1 ps).
 - The post-route ECO stage (`make eco`) repairs the routed database and
   routes only the nets it changed; it works on the flow's gcd example
   (0 markers, hold -11.6 to +10.1 ps). On route 24 (eco 24) detailed
