@@ -577,6 +577,18 @@ tree builder, ``flow/cts_timing.tcl`` after it).
 #. A gate whose tree root buffer is its only load and stands more than
    12 um away is moved beside that buffer, and every gate is sized up, from
    ICGx1 to at most ICGx5, until its output slew at SS is at most 60 ps.
+#. Every tree net below the clock muxes whose slowest load sees more than
+   55 ps at SS is mended, in up to three rounds. The builder clusters
+   registers only from 200 sinks on, so a smaller gated tree is an H-tree
+   whose inner levels are unbuffered wire, and its root buffer drives
+   sixteen leaf buffers over about 40 um. Loads that lie within 20 um of each
+   other but more than 40 um from their driver get the driver moved to them
+   (or, where the driver's input is not a buffer's net, one BUFx12 at their
+   centroid). Other loads are cut into quarters across the longer side of
+   their box, at the widest gap where one exceeds 20 um, and each quarter of
+   two or more loads gets a BUFx12 at its centroid. A lone load more than
+   40 um away gets a BUFx12 half way. These nets are bound by their wire,
+   so 55 ps at SS stands for about 50 ps at TT.
 #. The branches are balanced towards the mean. A branch is the registers of
    one gate copy, or the ungated registers under one top buffer. A branch
    whose mean arrival at SS is more than 12 ps earlier than the mean of its

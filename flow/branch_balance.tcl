@@ -160,3 +160,184 @@ proc ::balance_branches {} {
     estimate_parasitics -placement
     utl::info FLW 941 "branch balance: [dict size $branches] branches, $moved early ones delayed by $added buffers"
 }
+
+# tree net drive
+# The builder clusters a clock's registers only from 200 on, so a gated tree of fewer is one
+# H-tree whose inner levels are unbuffered wire. Its root buffer then drives sixteen BUFx16f
+# over 40 by 40 um, and the farthest saw 154 ps at TT on cts 29. Leaves of a gate copy whose
+# few registers lie far apart, or far from the builder's leaf buffer, saw up to 116 ps.
+# A tree net whose slowest load sees more than the limit at SS is mended. Where its loads lie
+# within the span of each other but beyond the reach of their driver, the driver is moved to
+# them, so that the long wire passes to its input net, or where that net is not a buffer's,
+# they get one buffer at their centroid. Other loads are cut into quarters across
+# the longer side, at the widest gap where one is wider than the span, and each quarter of
+# more than one load gets a buffer at its centroid. A lone load beyond the reach gets a buffer
+# half way. The nets are checked again in the next round. The limit at SS stands for 50 ps at
+# TT, since these nets are bound by their wire.
+set ::tree_slew_limit_ps 55.0
+set ::tree_split_buffer BUFx12_ASAP7_75t_L
+set ::tree_split_span_um 20.0
+set ::tree_split_reach_um 40.0
+set ::tree_split_rounds 3
+
+# the nets of the clock trees below the clock muxes, through buffers and gates (the trunks and
+# the scan clock's repeaters lie ahead of the muxes)
+proc ::clock_tree_net_list {} {
+    set block [ord::get_db_block]
+    set pending {}
+    foreach port {clk_core clk_cfg scan_clk} {
+        set bterm [$block findBTerm $port]
+        if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} { lappend pending [list [$bterm getNet] 0] }
+    }
+    set seen {}
+    set nets {}
+    while {[llength $pending]} {
+        lassign [lindex $pending 0] net below
+        set pending [lrange $pending 1 end]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        if {$below} { lappend nets $net }
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set input [[$iterm getMTerm] getName]
+            set mux [expr {[string match AO22* $master] && $input in {A1 B1}}]
+            if {!([regexp {^(BUF|INV|HB)} $master] || ([string match ICG* $master] && $input eq "CLK") || $mux)} continue
+            foreach output [$inst getITerms] {
+                if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+                    lappend pending [list [$output getNet] [expr {$below || $mux}]]
+                }
+            }
+        }
+    }
+    return $nets
+}
+
+# loads as {iterm x y}: their bounding box in um, and their centroid
+proc ::load_extent {loads} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set xs [lmap load $loads { lindex $load 1 }]
+    set ys [lmap load $loads { lindex $load 2 }]
+    return [list [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($dbu)}] \
+        [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}] \
+        [expr {int([tcl::mathop::+ 0.0 {*}$xs] / [llength $xs])}] [expr {int([tcl::mathop::+ 0.0 {*}$ys] / [llength $ys])}]]
+}
+
+proc ::load_halves {loads} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign [::load_extent $loads] width height
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $loads]
+    set cut [expr {[llength $sorted] / 2}]
+    set widest 0
+    for {set index 1} {$index < [llength $sorted]} {incr index} {
+        set gap [expr {[lindex $sorted $index $axis] - [lindex $sorted $index-1 $axis]}]
+        if {$gap > $widest} {
+            set widest $gap
+            set gap_cut $index
+        }
+    }
+    if {$widest > $::tree_split_span_um * $dbu} { set cut $gap_cut }
+    return [list [lrange $sorted 0 [expr {$cut - 1}]] [lrange $sorted $cut end]]
+}
+
+proc ::split_tree_net {net round} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set master [[ord::get_db] findMaster $::tree_split_buffer]
+    set core [$block getCoreArea]
+    set driver [[$net getFirstOutput] getInst]
+    lassign [::inst_center $driver] driver_x driver_y
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        lappend loads [list $iterm {*}[::inst_center [$iterm getInst]]]
+    }
+    lassign [::load_extent $loads] width height x y
+    set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
+    set compact [expr {[llength $loads] > 1 && max($width, $height) <= $::tree_split_span_um && $distance > $::tree_split_reach_um}]
+    set feeder [[[$driver findITerm A] getNet] getFirstOutput]
+    if {$compact && $feeder ne "NULL" && [string match BUF* [[[$feeder getInst] getMaster] getName]]} {
+        $driver setLocation [expr {max([$core xMin], min($x - [[$driver getMaster] getWidth] / 2, [$core xMax] - [[$driver getMaster] getWidth]))}] \
+            [expr {max([$core yMin], min($y - [[$driver getMaster] getHeight] / 2, [$core yMax] - [[$driver getMaster] getHeight]))}]
+        return 0
+    }
+    if {[llength $loads] == 1 || $compact} {
+        set groups [list $loads]
+    } else {
+        set groups {}
+        foreach half [::load_halves $loads] {
+            if {[llength $half] > 1} {
+                lappend groups {*}[::load_halves $half]
+            } else {
+                lappend groups $half
+            }
+        }
+    }
+    set added 0
+    foreach group $groups {
+        lassign [::load_extent $group] width height x y
+        if {[llength $group] == 1} {
+            if {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu) <= $::tree_split_reach_um} continue
+            set x [expr {($x + $driver_x) / 2}]
+            set y [expr {($y + $driver_y) / 2}]
+        }
+        set name "[string map {. _} [$driver getName]]_split_${round}_$added"
+        set buffer [odb::dbInst_create $block $master $name]
+        $buffer setLocation [expr {max([$core xMin], min($x - [$master getWidth] / 2, [$core xMax] - [$master getWidth]))}] \
+            [expr {max([$core yMin], min($y - [$master getHeight] / 2, [$core yMax] - [$master getHeight]))}]
+        $buffer setPlacementStatus PLACED
+        $buffer setSourceType TIMING
+        set output [odb::dbNet_create $block "${name}_net"]
+        $output setSigType CLOCK
+        foreach load $group {
+            [lindex $load 0] disconnect
+            [lindex $load 0] connect $output
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+        incr added
+    }
+    return $added
+}
+
+proc ::register_clock_slew {} {
+    set worst 0.0
+    foreach pin [sta::all_registers -clock_pins] {
+        set worst [expr {max($worst, [::output_slew $pin])}]
+    }
+    return $worst
+}
+
+proc ::drive_tree_nets {} {
+    sta::worst_slack_cmd max
+    set before [::register_clock_slew]
+
+    set added 0
+    set mended 0
+    for {set round 0} {$round < $::tree_split_rounds} {incr round} {
+        set slow {}
+        foreach net [::clock_tree_net_list] {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+            foreach iterm [$net getITerms] {
+                if {[$iterm getIoType] ne "INPUT"} continue
+                if {[::output_slew [::iterm_pin $iterm]] > $::tree_slew_limit_ps} {
+                    lappend slow $net
+                    break
+                }
+            }
+        }
+        if {![llength $slow]} break
+        foreach net $slow {
+            set count [::split_tree_net $net $round]
+            incr added $count
+            incr mended
+        }
+        estimate_parasitics -placement
+        sta::worst_slack_cmd max
+    }
+    utl::info FLW 942 [format "tree drive: %d nets split or their driver moved, %d buffers added, worst register and macro clock pin slew at SS %.1f ps before, %.1f ps after" \
+        $mended $added $before [::register_clock_slew]]
+}

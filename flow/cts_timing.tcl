@@ -6,10 +6,11 @@ source [file join [file dirname [info script]] corners.tcl]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
-# gate drive and branch balance (branch_balance.tcl)
+# gate drive, tree net drive and branch balance (branch_balance.tcl)
 source [file join [file dirname [info script]] macro_clocks.tcl]
 source [file join [file dirname [info script]] branch_balance.tcl]
 ::drive_gates
+::drive_tree_nets
 ::balance_branches
 
 # sram clock pins onto the register tree, each by a branch of its own (macro_clocks.tcl)
