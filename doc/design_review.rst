@@ -284,7 +284,9 @@ covers each finding. Where that run does not exist yet, the column says so.
      - The clock tree places each gate at the centroid of its registers and
        clones gates whose registers span the die; the clock nets go on the
        default rule first.
-     - cts 25 and grt 25 (not yet run on the fixed RTL)
+     - grt 25 overflowed by 72 tracks where the rows' gate copies cross the
+       store, so the rows are ungated again in synthesis; grt 32 on that
+       netlist has no overflow (Runs, Pass 32)
    * - 21
      - The new port paths were not timed. Pass 25's first placement missed
        by 78.5 ps at ``wr_data`` through 16 gates from the shown-beat
@@ -294,7 +296,10 @@ covers each finding. Where that run does not exist yet, the column says so.
      - Each ``wr_*`` and ``desc_*`` output is a 2:1 mux of two registered
        candidates, selected by registered copies of the ready of bounded
        fanout; the other paths take the registered ready through one mux.
-     - place 25 on the fixed RTL; the sign-off slack check
+     - place 25 on the fixed RTL (+0.8 ps); on final 32a, with extracted
+       parasitics, the worst setup paths end in sorter 3's entries and no
+       port path is among them (Runs, Pass 32); the sign-off slack check has
+       not completed on a routed database of the fixed RTL
    * - 22
      - The interface gave the AXI4-Lite readies in the third cycle after
        the valids. A request held behind a write response with
@@ -326,8 +331,8 @@ covers each finding. Where that run does not exist yet, the column says so.
      - The documents state the one-edge skew. The last reset edge is
        redundant and the extra edge falls in an idle state, so it does no
        harm.
-     - the sign-off crossings check on pass 25's routed database (not yet
-       run)
+     - the sign-off crossings check passes on final 32a, the routed
+       database of the fixed RTL (Runs, Pass 32)
    * - 25
      - The documents said every input pin goes to one register and nothing
        else and every output comes from a register, that the registered
