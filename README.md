@@ -11,50 +11,52 @@ to M7 only.
 
 ![routed layout](runs/routed_small.png)
 
-The picture is the GDS of final 24, the latest routed database (macros dark
-grey, standard-cell rows light blue; `runs/routed.png` adds the M6 and M7
-supply straps in green and red). **The block is not signed off.** No
-release run has been made. The last sign-off run of a routed database
-(final 24, a run of selected checks) fails on timing, routing markers,
-clock slew and port register skew, and pass 25, which carries the fixes
-for those misses, stopped at global routing with 72 tracks of overflow.
-Every miss stands in `signoff/pending` with its figure.
+The picture is the GDS of final 32a, the latest routed database (macros
+dark grey, standard-cell rows light blue; `runs/routed.png` adds the M6 and
+M7 supply straps in green and red). **The block is not signed off.** No
+release run has been made. Pass 32 ran the current RTL from synthesis to a
+routed GDS with no overflow and 30 routing markers. Its timing with
+extracted parasitics misses by -142.7 ps (setup) and -55.0 ps (hold)
+before the ECO stage, whose repair reached +0.4 ps and +10.0 ps on its own
+estimate. No sign-off run of a routed database has completed since final
+24, because the command needs about 25 GB of memory on this design and
+was ended twice beside a routing run.
 
 ## Targets and results
 
-Figures name their run of `runs/runs.rst` in the last column. Final 24 (RTL
-of `c6a9910`, flow scripts of commit `e72c88c`, `make final PLOVER_ECO=0`)
-had a sign-off run of selected checks (`signoff run --only
-crossings,structure,placement,macros,grid,routing,antenna,lvs,power,ir,slack,clocks,electrical,equiv`,
-`runs/final24_signoff.txt`); final 22 (flow scripts of `3eda3eb`) had the
-last whole sign-off run (`make signoff PLOVER_ECO=0 SIGNOFF_ARGS=--record`,
-`runs/signoff.csv`). Pass 25 (RTL of `2388b05`, flow scripts of `a7a07d0`)
-has run to global routing in a worktree of this repository and has no
-sign-off run. The bench, coverage and mutant figures are from the CI
-rehearsal on commit `0658697`.
+Figures name their run of `runs/runs.rst` in the last column. Pass 32
+(RTL of `2388b05`, flow scripts of `1cae428`) ran from synthesis in a
+worktree of this repository: place 32, cts 32, grt 32 and route 32, then
+final 32a (`make signoff PLOVER_ECO=0`, whose sign-off run was ended for
+memory) and eco 32. Final 24 (RTL of `c6a9910`, flow scripts of `e72c88c`)
+had the last sign-off run of selected checks (`runs/final24_signoff.txt`).
+The bench, coverage and mutant figures are from the CI rehearsal on
+commit `0658697` and, for the mutants, the run on the RTL of `9bc16b6`
+with the abort case added (`runs/mutants.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock `clk_core` | 937.5 ps at SS, 0.63 V, 100 C, 5% OCV | final 24: setup -390.6 ps at SS (wr_ready to the write port's clock gate, a path the registered ports of pass 25 remove; worst paths in `runs/final24_timing.txt`), 1,841 endpoints, TNS -63.3 ns; -214.0 ps at TT, -115.4 ps at FF. Pass 25: placed +0.8 ps, -6.0 ps after the clock tree's repair, -203.5 ps after global routing and -384.0 ps after that stage's repair (the write port's candidates, in the congested strip) | final 24 sign-off; place 25, cts 25, grt 25 |
-| Hold | met at every corner | final 24: -128.6 ps at SS in `shift` (scan_in[0] into the core reset synchronizer's first stage), -82.5 ps at FF, 17,308 hold cells. Pass 25: -22.7 ps after the tree's repair with 11,945 hold cells, -87.4 ps after global routing and -243.8 ps after its repair | final 24 sign-off; cts 25, grt 25 |
+| Clock `clk_core` | 937.5 ps at SS, 0.63 V, 100 C, 5% OCV | pass 32 in the flow's own timing: +2.1 ps placed, -25.3 ps after the tree's repair, -146.4 ps after global routing, -142.7 ps routed and extracted (sorter 3's entries, 120 ps of it clock skew between two flops of one array); the ECO stage's repair reached +0.4 ps on its estimate before routing. Final 24 sign-off: -390.6 ps | place 32 to final 32a, eco 32; final 24 sign-off |
+| Hold | met at every corner | pass 32: -15.3 ps after the tree's repair with 4,758 hold cells, -55.0 ps routed and extracted, +10.0 ps after the ECO's repair on its estimate. Final 24 sign-off: -128.6 ps | cts 32, final 32a, eco 32; final 24 sign-off |
 | Pass rate | 34,100 MB/s | 34,128 MB/s (`bench_pass_mbps`) | CI rehearsal `0658697` |
-| Gate-level simulation | every bench run on the final netlist | passes from all four starts on final 22; not run since | final 22 sign-off |
-| Cells | about 50,000 (estimate); 100,000 planned in the limits | 105,620 after synthesis (pass 25) | place 25 |
-| Outline | fixed at freeze, 52,465 to 52,475 um2 | die 279.612 x 187.650 um (52,469 um2), held by `make check-util` | place 25 |
-| Utilization | 56% at freeze, on the fixed outline | 59.3% at the floorplan, +3.3 points since the freeze, 63.8% placed | place 25 |
-| Routing | no overflow at global routing, no marker | final 24: no overflow, 10 markers after 11 router iterations, no short. Pass 25: 72 tracks of overflow (M4 53, M6 15, M5 4) at 1.60 m and 36.9% usage, in one strip north of the south macro row where the gated spill rows' gate copies cross | grt 24, final 24 sign-off; grt 25 |
-| DRC | the kit's deck, no class beyond a stock block's | not run on a routed database | |
+| Gate-level simulation | every bench run on the final netlist | passes from all four starts on final 22; the run on final 32a was ended for memory | final 22 sign-off |
+| Cells | about 50,000 (estimate); 100,000 planned in the limits | 117,596 after synthesis, 129,857 on final 32a | place 32, final 32a |
+| Outline | fixed at freeze, 52,465 to 52,475 um2 | die 279.612 x 187.650 um (52,469 um2), held by `make check-util` | final 32a |
+| Utilization | 56% at freeze, on the fixed outline | 61.2% at the floorplan, +5.2 points since the freeze; 69.0% routed with taps | final 32a |
+| Routing | no overflow at global routing, no marker | pass 32: no overflow (35.97% usage, 1.55 m), 30 markers after 13 router iterations (8 shorts, 12 end-of-line keep-outs, 6 corner, 4 spacing) | grt 32, route 32 |
+| DRC | the kit's deck, no class beyond a stock block's | not completed on a routed database (the run on final 32a was ended for memory) | |
 | LVS | clean | passes (the kit has no LVS deck: the check traces the GDS's metal and vias to the cells' pins) | final 24 sign-off |
 | Static IR drop | at most 3% | VDD 2.84%, VSS 2.90% | final 24 sign-off |
 | Power | none given | 188.4 mW in the workload | final 24 sign-off |
 | Slew | 320 ps | 141 pins over at SS, worst 568 ps | final 24 sign-off |
-| Clock slew | 60 ps at TT | 97.5 ps, 25 pins over | final 24 sign-off |
-| Port register skew | 46.9 ps from the mean | 67.0 ps at SS (184 of 895 registers) | final 24 sign-off |
-| SLVT share | at most 35% of cells | 8.3% of 136,601 cells (`make check-vt`) | final 24 |
+| Clock slew | 60 ps at TT | final 24 sign-off: 97.5 ps, 25 pins over. Estimated at the tree stage: cts 32 94.2 ps (33 pins over), cts 33 50.8 ps (none over) | final 24 sign-off; cts 32, cts 33 |
+| Port register skew | 46.9 ps from the mean | final 24 sign-off: 67.0 ps at SS. Estimated at the tree stage: 29.8 / 20.5 / 16.8 ps at SS / TT / FF (cts 32) | final 24 sign-off; cts 32 |
+| Clock skew | 40 ps at SS, 25 ps at FF; 20 and 10 ps within a gated branch | 171.3 ps at SS, 134.6 ps at FF; 26 of 368 branches over 20 ps (`make check-skew`) | cts 32 |
+| SLVT share | at most 35% of cells | 10.0% of 129,857 cells (`make check-vt`) | final 32a |
 | No shape above M7 | none | none in the final GDS (`make check-gds-layers`) | final 24 |
-| M6 and M7 grid share | at most 40% | M6 34.1%, M7 34.5% (`make check-grid-share`) | place 25 |
+| M6 and M7 grid share | at most 40% | M6 34.9%, M7 34.9% | place 32 |
 | Coverage | 90% of lines and branches | 99.8% of lines, 99.2% of branches | CI rehearsal `0658697` |
-| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 18 of 20 | CI rehearsal `0658697` |
+| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 18 of 20; every survivor is killed by a case or proved equivalent (`make mutant-proofs`) | mutant run on `9bc16b6` with the abort case |
 
 ## Status
 
@@ -66,122 +68,96 @@ Closed:
   found a write-ordering fault older than the change, a pass with no open
   line that released its children before its full lines were accepted; it
   is fixed (`2388b05`) and `+test=directed` now fails on the RTL before the
-  fix. The ports' outputs are 2:1 muxes of registered candidates, which
-  took placement from -78.5 ps (place 25a) to +0.8 ps (place 25).
-- The clock tree is built to targets derived in the specification
-  (Clocks, Clock tree) by `flow/clock_tree.tcl`, `flow/scan_order.tcl`
-  and `flow/branch_balance.tcl`: port register skew is met at every corner
-  on cts 29, and setup after the tree's repair went from -419.0 ps (cts 24)
-  to -6.0 ps (cts 25) and -17.4 ps (cts 29).
+  fix. The ports' outputs are 2:1 muxes of registered candidates. On the
+  routed pass 32 no port path is among the worst.
+- Global routing has no overflow with the spill store ungated (grt 32 and
+  grt 33), where the gated rows' gate copies overflowed grt 25 by 72 tracks.
+- The clock tree is built to targets derived in the specification (Clocks,
+  Clock tree) by `flow/clock_tree.tcl`, `flow/scan_order.tcl` and
+  `flow/branch_balance.tcl`. On cts 32 the port registers are within
+  29.8 ps of their mean at SS (target 46.9), the SRAM clock pins within
+  55.4 ps of their registers, and hold repair added 4,758 cells (17,308 at
+  cts 24). Tree nets whose slowest load sees over 55 ps at SS are now split
+  or their driver moved (cts 33): the clock slew at TT is 50.8 ps at worst
+  at the tree stage, against 94.2 ps on cts 32.
 - Scan chains take the flops of one clock gate after another, with the
-  synchronizers inside and off the chain ends, and every port has a buffer
-  after stitching (place 25: 303 hops between gates, 17 ports buffered; the
-  scan shift simulation of all eight chains passes on place 25a).
-- The count macros stand two halos off their rows, away from the row
-  macros' blockage that the M4 spacing marker of final 24 touched; the
-  floorplan check holds the gap and fails final 24's database.
-- Design review row 16: both modes' constraints derate the SRAM setup and
-  hold checks by 10% (`runs/sram_check_derate24.rst`). Row 17: the
-  sorters stand in the band's west half, as the specification now says; a
-  region was tried and rejected (probe 25).
+  synchronizers inside and off the chain ends, every port has a buffer
+  after stitching, and the scan shift simulation of all eight chains
+  passes on the netlist of final 32a, written after the tree and routing.
+- The count macros stand two halos off their rows; the floorplan check
+  holds the gap.
+- Design review rows 16, 17, 20, 21 and 24 have their runs
+  (`doc/design_review.rst`).
+- Every mutant that survives the mutant check is killed by a bench case or
+  proved equivalent: the abort term of lane 2's sweep by a case in
+  `+test=abort`, and the scheduler's wake without its tracking term, the
+  child fields' inverted load condition and the lane 3 gate's own
+  synchronizer by `make mutant-proofs` (17 proofs, PASS in 13.5 minutes).
+- `make check-skew` judges the specification's skew targets.
 - Hand-off views (`make views`, `runs/views24.rst`) of final 24: the
   abstract matches the GDS outline and pins, every port arc of the SS, TT
   and FF models matches the routed block's own timing with its SPEF within
-  0.01 ps (`runs/views24_port_arcs.txt`), and the SDC by mode stands alone
-  with plain budgets. The earlier models' clock-to-output arcs were up to
-  36 ps short because the timer wrote them without the routed wire's
-  resistance to the pin. The views are from a database that is not closed.
+  0.01 ps (`runs/views24_port_arcs.txt`), each model is written in a
+  session of its own from an SDC without driving cells, and the SDC by mode
+  stands alone with plain budgets. The views are from a database that is
+  not closed, and not yet from pass 32.
 - The path between `clk_core` and `clk_cfg` is timed with the edges and
   uncertainty that the integration notes give (`runs/clock_crossing24.rst`).
-- CI runs the function checks beside the flow through global placement:
-  21 minutes on a clean clone at six threads (`0658697`, PASS) and 20.3
-  minutes at eight (`295602a`, PASS).
-- The interface states the outcome wherever two requests meet on one
-  register, port or resource.
+- CI runs the function checks beside the flow through global placement
+  (19.7 minutes in the last CI run).
 
 Open:
-- The design is not signed off. The last sign-off run of a routed
-  database (final 24) fails on setup (-390.6 ps), hold (-128.6 ps), slew
-  (141 pins), 10 routing markers, clock slew at TT (97.5 ps against 60 ps)
-  and port register skew at SS (67.0 ps against 46.9 ps); every miss is in
-  `signoff/pending`. Pass 25 stopped at global routing: 72 tracks of
-  overflow in one strip north of the south macro row, where the gated
-  spill rows' gates and their copies (379 of the 690 gates and copies)
-  take their enable and clock nets across the store; setup -384.0 ps and
-  hold -243.8 ps after the stage's repair (grt 25). The next pass leaves
-  the spill store ungated again (`flow/synth.tcl`), as through pass 24,
-  whose global routing had no overflow; it has not been run. Final 24 had no
-  whole sign-off run, no gate-level simulation and no DRC run.
-- The clock tree misses most of its own targets. Its second iteration on
-  pass 25's placement (cts 29, estimated parasitics) re-orders the chains
-  branch by branch after the tree, gives each SRAM clock pin a gate copy
-  of its own and pads early branches: hold cells fell from 11,945 (cts 25)
-  to 6,400, the SRAM clock pins came within 48.2 ps of their registers,
-  and the port registers within 46.0 ps of their mean at SS (45.9 TT,
-  45.5 FF, against 46.9). Still missed: insertion 459 to 683 ps at SS
-  against 375 ps for the latest register (the `clk_core` pin stands at
-  x 48.8 um on the south edge and 203 ps go before the tree starts),
-  `clk_core` skew 267.2 ps at SS (`make check-skew`), clock slew 153.8 ps
-  at TT with 136 pins over 60 ps, hold cells in thousands rather than
-  hundreds, and setup -17.4 ps after repair. These are three attempts
-  (cts 25, cts 27, cts 29) at the same targets; moving the clock pins to
-  the middle of the south edge has not been tried.
-- `make check-skew` judges the tree's skew targets at SS and FF on the
-  clock tree stage's database, within each clock without its enable
-  launchers and within each gated branch. The tree of cts 32 misses both at
-  both corners: `clk_core` 171.3 ps at SS and 134.6 ps at FF, and 26 of 368
-  gated branches over 20 ps at SS (worst 65.1 ps).
-- The post-route ECO stage (`make eco`) repairs the routed database and
-  routes only the nets it changed; it works on the flow's gcd example
-  (0 markers, hold -11.6 to +10.1 ps). On route 24 (eco 24) detailed
-  routing stopped after 94 minutes on a pin without an access point
-  (DRT-1231): route 24 had cut a kept wire at a work-area edge across the
-  pin, 9 nm from its only access point. The stage now takes such nets'
-  wires off (51 nets) and honours the flow's don't-use list (eco 24's hold
-  repair had used barred HB4xp67 cells). Eco 24b passed the point of the
-  stop and was ended at 80% of its first iteration for time, so the stage
-  has not completed on the block; final 22 and final 24 were made with
-  `PLOVER_ECO=0`.
-- Scan wire is 115.7 mm on pass 25 against 62.5 mm in the stitching trial,
-  because each gated spill row's flops lie along the store's bit columns.
-- The floorplan utilization is 59.3% on the outline fixed at freeze in
-  pass 25, 3.3 points over the 56% of the frozen netlist. Gating the spill
-  store's rows took 951 um2 (11,450 cells) out of pass 24's netlist, but
-  its gate copies overflowed global routing (grt 25), so the next pass
-  leaves the store ungated again: its synthesis has 117,596 cells and 111
-  clock gates, and the CI run of `295602a` placed it at 61.2% on the
-  floorplan, with 67.6 mm of scan wire and 127 hops between clock gates. The port slices
-  and the gates' own registers add 1,123 flops (24,262 against 23,139),
-  and the rest of the growth since freeze is ABC's mapping, which has not
-  been read.
-- The cell count is 105,620, 2.1 times the estimate, with `DEPTH` at its
-  smallest accepted value.
+- The design is not signed off. The last completed sign-off run of a
+  routed database (final 24, selected checks) fails on setup, hold, slew,
+  routing markers, clock slew and port register skew; its misses stand in
+  `signoff/pending`. Pass 32 carries the fixes for most of them but has no
+  completed sign-off run: the command took 19 to 25 GB and was ended for
+  memory twice beside the ECO stage's router. Its own timing routed and
+  extracted is -142.7 ps (setup) and -55.0 ps (hold).
+- The ECO stage's repair has run on the block (eco 32, on route 32): setup
+  +0.4 ps and hold +10.0 ps on its own estimate, with 3,313 cells added,
+  407 resized and 1,948 moved, and 9,830 nets to route again. Its routing
+  had not ended at the commit of these figures, so the stage has not yet
+  completed on the block and its extracted timing is not known.
+- Clock skew is the main cause of the remaining setup and hold misses:
+  `clk_core` 171.3 ps at SS against 40 ps on cts 32, and 120 ps between two
+  flops of sorter 3's entry array on the worst routed path. Insertion is
+  469 to 653 ps at SS against 375 ps for the latest register (the
+  `clk_core` pin stands at x 48.8 um on the south edge). Hold cells are in
+  thousands rather than hundreds. These targets have been missed by cts 25,
+  27, 29 and 32; moving the clock pins to the middle of the south edge has
+  not been tried.
+- Cts 33 (the current tree flow) raises setup after the tree's repair to
+  -59.2 ps at one gate enable, whose launching register sits behind a new
+  stage of the scheduler gate's root net. Grt 33 on it has no overflow;
+  it has not been routed.
+- 30 routing markers on route 32 (8 shorts in M2 and M3); the DRC deck has
+  not run on a routed database.
+- The floorplan utilization is 61.2% on the outline fixed at freeze,
+  5.2 points over the 56% of the frozen netlist, with the spill store
+  ungated (its gated rows overflowed global routing). The port slices and
+  the gates' own registers add 1,123 flops, and the rest of the growth
+  since freeze is ABC's mapping, which has not been read.
+- The cell count is 117,596 after synthesis, 2.4 times the estimate, with
+  `DEPTH` at its smallest accepted value.
 - The SDC drives the clock pins through `BUFx4_ASAP7_75t_L` like every
   input, and the heavier `clk_core` pin net makes that driver 32 to 37 ps
   slower than `clk_cfg`'s at SS, so the paths between the two clocks are
   timed for `clk_core` 12 to 57 ps after `clk_cfg` at the pins rather than
   within 20 ps either way (`runs/clock_crossing24.rst`). The integration
   notes state the requirement at the drivers' inputs.
-- Design review row 22 (no bench case measures the AXI4-Lite latency
-  behind a held response) is open, and rows 20, 21 and 24 wait for pass
-  25's routed database.
-- Four mutants survive the mutant check on the RTL of `9bc16b6`
-  (`runs/mutants.rst`). The abort term of lane 2's sweep is caught by a
-  case added to `+test=abort`. The other three are proved equivalent by
-  `make mutant-proofs`: the scheduler's wake without its tracking term, the
-  inverted load condition of the child fields and the lane 3 gate's own
-  synchronizer inverted. The child fields' proof assumes that a fetch is
-  issued only while at most four are outstanding, which rests on the
-  sorters and is not proved.
+- The child fields' equivalence proof assumes that a fetch is issued only
+  while at most four are outstanding, which rests on the sorters and is
+  not proved. All mutant proofs start from zeros with `scan_en` low.
 - Keys whose scattered digit is the same for all four elements of every beat
   and changes every beat (key = (index / 4) mod 256) stall a pass 35.6% in
   the reference model; the interface states this limit.
 - A core reset shorter than the 8 `clk_core` edges of the reset chain can
   leave a job unwritten (a 7-edge reset fails the reset sweep); the
   specified minimum is 16 cycles.
-- The bench runs take 55 to 83 s of Verilator time together, over the 40 s
+- The bench runs take 78 to 83 s of Verilator time together, over the 40 s
   that `signoff` aims at.
-- CI takes 20 to 21 minutes, just over the 20-minute aim.
+- The hand-off views have not been built from pass 32.
 
 ## RTL freeze and changes since
 
