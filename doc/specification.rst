@@ -589,11 +589,16 @@ tree builder, ``flow/cts_timing.tcl`` after it).
    two or more loads gets a BUFx12 at its centroid. A lone load more than
    40 um away gets a BUFx12 half way. These nets are bound by their wire,
    so 55 ps at SS stands for about 50 ps at TT.
-#. The branches are balanced towards the mean. A branch is the registers of
-   one gate copy, or the ungated registers under one top buffer. A branch
-   whose mean arrival at SS is more than 12 ps earlier than the mean of its
-   clock gets a chain of BUFx4 in front of its gate or top buffer, one for
-   each 22 ps. Late branches are left as they are.
+#. The branches are balanced to the mean of their clock at SS, in both
+   directions and in five measured rounds. A branch is the registers of one
+   gate copy, or the ungated registers below one top buffer. A branch more
+   than 4 ps from the mean moves the gate's clock input (or the input of the
+   ungated branch's own buffer chain) up the chain of buffers above it, past
+   the builder's delay buffers, to a net whose driver stands within 40 um,
+   and gets BUFx4s in front of it for the rest. Where that driver stands
+   more than 10 um away, the first BUFx4 stands beside it, so that the driver
+   of other branches sees one input pin and no long wire. Buffers left
+   without a load are removed.
 #. Each SRAM clock pin gets a branch of its own from the net whose arrival
    suits the pin's distance, so that it is clocked with its registers at
    SS. The net is one of its gate copy's tree or, with a copy of the gate

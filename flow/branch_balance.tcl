@@ -62,13 +62,20 @@ proc ::drive_gates {} {
 }
 
 # branch balance
-# With the builder's balancing off, the registers of each branch (a gate copy, or the ungated
-# registers under one top buffer of a clock's register tree) arrive at their own time. A
-# branch whose mean arrival at SS is earlier than the mean of its clock mux by more than the tolerance
-# gets a chain of BUFx4 in front of its gate or top buffer, so early branches move up to the
-# mean and the latest ones stay where they are.
-set ::branch_tolerance_ps 12.0
-set ::branch_step_ps 22.0
+# The builder balances the gated trees by its own estimate, in steps of one BUFx16f delay buffer
+# at the levels of its tree of gates, and on cts 33 the branch means still spread over 124 ps at
+# SS while the registers within a branch mostly lay within 5 ps of each other. Each branch (the
+# registers of one gate copy, or the ungated registers of one top buffer) is therefore measured
+# and moved to its clock's mean, in either direction, over a few rounds. The pin moved is the
+# lowest one above which the branch's path is a single chain: a gate's clock input, or the
+# input of the top buffer of an ungated branch. A late branch takes that pin up its chain, past
+# as many of the builder's delay buffers as it is late, and buffers that then drive nothing are
+# removed. A branch that is still early gets BUFx4s beside the pin.
+set ::branch_tolerance_ps 4.0
+set ::branch_rounds 5
+set ::branch_reach_um 40.0
+set ::branch_near_um 10.0
+set ::branch_pad_master BUFx4_ASAP7_75t_L
 
 # the cell whose input starts a register's branch, and that input
 proc ::branch_head {register} {
@@ -103,15 +110,120 @@ proc ::branch_mux {head} {
     return ""
 }
 
-proc ::branch_chain {head count} {
+proc ::input_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    return $loads
+}
+
+# whether a buffer reaches a clock gate through buffers
+proc ::reaches_gate {inst} {
+    set name [$inst getName]
+    if {[dict exists $::gate_reach $name]} { return [dict get $::gate_reach $name] }
+    set result 0
+    foreach load [::input_loads [[$inst findITerm Y] getNet]] {
+        set cell [$load getInst]
+        set master [[$cell getMaster] getName]
+        if {[string match ICG* $master] || ([string match BUF* $master] && [::reaches_gate $cell])} {
+            set result 1
+            break
+        }
+    }
+    dict set ::gate_reach $name $result
+    return $result
+}
+
+# The pin that moves a branch: a gate's clock input, or for ungated registers, whose top buffer
+# below the mux also drives the gates, the input of the highest buffer that reaches no gate,
+# taken down the chain below it to the last buffer that drives the next alone.
+proc ::branch_pin {head register} {
+    if {[string match ICG* [[[$head getInst] getMaster] getName]]} { return $head }
+    set pin ""
+    set net [[$register findITerm CLK] getNet]
+    for {set hops 0} {$hops < 64 && $net ne "NULL"} {incr hops} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {![string match BUF* [[$inst getMaster] getName]] || [::reaches_gate $inst]} break
+        set pin [$inst findITerm A]
+        set net [$pin getNet]
+    }
+    if {$pin eq ""} { return "" }
+    while {1} {
+        set loads [::input_loads [[[$pin getInst] findITerm Y] getNet]]
+        if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} break
+        set pin [lindex $loads 0]
+    }
+    return $pin
+}
+
+# nets above a pin through buffers, nearest first, as {net arrival distance} with the driver's
+# output arrival, those whose driver stands farther than the reach left out
+proc ::branch_sources {pin} {
     set block [ord::get_db_block]
-    set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-    set inst [$head getInst]
+    set dbu [$block getDbUnitsPerMicron]
+    lassign [::inst_center [$pin getInst]] x y
+    set sources {}
+    set net [$pin getNet]
+    for {set hops 0} {$hops < 32 && $net ne "NULL"} {incr hops} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        lassign [::inst_center [$driver getInst]] driver_x driver_y
+        set arrival [::clock_pin_arrival [::iterm_pin $driver]]
+        set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
+        if {($hops == 0 || $distance <= $::branch_reach_um) && $arrival ne ""} {
+            lappend sources [list $net $arrival $distance]
+        }
+        set inst [$driver getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} break
+        set net [[$inst findITerm A] getNet]
+    }
+    return $sources
+}
+
+# the balance buffers right above a pin, top first
+proc ::branch_pads {pin} {
+    set pads {}
+    set net [$pin getNet]
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {![string match *_balance_* [$inst getName]] || [llength [::input_loads $net]] != 1} break
+        set pads [linsert $pads 0 $inst]
+        set net [[$inst findITerm A] getNet]
+    }
+    return $pads
+}
+
+# buffers left without a load by a move are removed, up the chain
+proc ::remove_idle_buffers {net} {
+    set removed 0
+    while {$net ne "NULL" && ![llength [::input_loads $net]] && ![llength [$net getBTerms]]} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} break
+        set above [[$inst findITerm A] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr removed
+        set net $above
+    }
+    return $removed
+}
+
+proc ::branch_chain {pin source count} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $::branch_pad_master]
+    set inst [$pin getInst]
     set box [$inst getBBox]
-    set input [$head getNet]
-    $head disconnect
+    set input $source
+    $pin disconnect
     for {set index 0} {$index < $count} {incr index} {
-        set name "[string map {. _} [$inst getName]]_balance_$index"
+        set name "[string map {. _} [$inst getName]]_balance_[incr ::branch_pad_index]"
         set buffer [odb::dbInst_create $block $master $name]
         $buffer setLocation [expr {[$box xMin] - ($index + 1) * [$master getWidth]}] [$box yMin]
         $buffer setPlacementStatus PLACED
@@ -120,45 +232,137 @@ proc ::branch_chain {head count} {
         set input [odb::dbNet_create $block "${name}_net"]
         $input setSigType CLOCK
         [$buffer findITerm Y] connect $input
+        lappend ::branch_new_pads $buffer
     }
-    $head connect $input
+    $pin connect $input
 }
 
-proc ::balance_branches {} {
+# mean register arrival of each branch at SS, with its pin and clock mux
+proc ::measure_branches {} {
     set block [ord::get_db_block]
+    set ::gate_reach {}
     sta::worst_slack_cmd max
     set branches {}
-    set clocks {}
     foreach register [$block getInsts] {
         if {![string match SDF* [[$register getMaster] getName]]} continue
         set head [::branch_head $register]
         if {$head eq ""} continue
         set arrival [::clock_pin_arrival [::iterm_pin [$register findITerm CLK]]]
         if {$arrival eq ""} continue
-        set clock [::branch_mux $head]
-        if {$clock eq ""} continue
         set key "[[$head getInst] getName]/[[$head getMTerm] getName]"
-        dict set branches $key head $head
-        dict set branches $key clock $clock
-        dict lappend branches $key arrivals $arrival
-        dict lappend clocks $clock $arrival
+        if {![dict exists $branches $key]} {
+            set clock [::branch_mux $head]
+            set pin [::branch_pin $head $register]
+            if {$clock eq "" || $pin eq ""} continue
+            dict set branches $key [dict create head $pin clock $clock sum 0.0 count 0]
+        }
+        dict with branches $key {
+            set sum [expr {$sum + $arrival}]
+            incr count
+        }
     }
-    set added 0
-    set moved 0
+    return $branches
+}
+
+proc ::balance_branches {} {
+    set block [ord::get_db_block]
+    set ::branch_pad_index 0
+    # a first guess of one BUFx4's delay at SS, measured on the branches that have them later
+    set step 22.0
+    set targets {}
+    set moved_up 0
+    set removed 0
+    for {set round 0} {$round < $::branch_rounds} {incr round} {
+        set branches [::measure_branches]
+        if {$round == 0} {
+            set sums {}
+            dict for {key branch} $branches {
+                dict with branch {
+                    dict set sums $clock [expr {([dict exists $sums $clock] ? [dict get $sums $clock] : 0.0) + $sum}]
+                    dict incr targets $clock $count
+                }
+            }
+            dict for {clock count} $targets { dict set targets $clock [expr {[dict get $sums $clock] / $count}] }
+        }
+        set worst 0.0
+        set changed 0
+        set measured {}
+        dict for {key branch} $branches {
+            set pin [dict get $branch head]
+            set mean [expr {[dict get $branch sum] / [dict get $branch count]}]
+            set need [expr {[dict get $targets [dict get $branch clock]] - $mean}]
+            set worst [expr {max($worst, abs($need))}]
+            if {abs($need) <= $::branch_tolerance_ps} continue
+            set now [::clock_pin_arrival [::iterm_pin $pin]]
+            if {$now eq ""} continue
+            set wanted [expr {$now + $need}]
+
+            set pads [::branch_pads $pin]
+
+            # pads off, then the source and the pad count from the driver arrivals above
+            set direct $now
+            set pad_step $step
+            if {[llength $pads]} {
+                set direct [::clock_pin_arrival [::iterm_pin [[lindex $pads 0] findITerm A]]]
+                set pad_step [expr {($now - $direct) / [llength $pads]}]
+                lappend measured $pad_step
+                set source [[[lindex $pads 0] findITerm A] getNet]
+                set bottom [$pin getNet]
+                $pin disconnect
+                $pin connect $source
+                incr removed [::remove_idle_buffers $bottom]
+            }
+            set sources [::branch_sources $pin]
+            if {![llength $sources]} continue
+            set offset [expr {$direct - [lindex $sources 0 1]}]
+            set choice ""
+            foreach source $sources {
+                lassign $source net arrival distance
+                set least [expr {$distance > $::branch_near_um}]
+                set count [expr {max($least, int(round(($wanted - $arrival - $offset) / $pad_step)))}]
+                if {$choice eq "" || $arrival + $offset + $least * $pad_step <= $wanted + $pad_step / 2} {
+                    set choice [list $net $count $least]
+                }
+                if {$arrival + $offset + $least * $pad_step <= $wanted + $pad_step / 2} break
+            }
+            lassign $choice net count least
+            set old [$pin getNet]
+            if {$count} {
+                set ::branch_new_pads {}
+                ::branch_chain $pin $net $count
+                # A pin far from its new driver gets its first buffer beside that driver, which
+                # also clocks other branches and then sees one input and no long wire.
+                if {$least} {
+                    set box [[[$net getFirstOutput] getInst] getBBox]
+                    [lindex $::branch_new_pads 0] setLocation [$box xMax] [$box yMin]
+                }
+            } elseif {$net ne $old} {
+                $pin disconnect
+                $pin connect $net
+            }
+            if {$net ne $old} {
+                incr removed [::remove_idle_buffers $old]
+                incr moved_up
+            }
+            incr changed
+        }
+        if {[llength $measured]} { set step [expr {[tcl::mathop::+ {*}$measured] / [llength $measured]}] }
+        estimate_parasitics -placement
+        utl::info FLW 943 [format "branch balance round %d: %d branches, worst %.1f ps from the mean, %d changed" \
+            $round [dict size $branches] $worst $changed]
+    }
+    set pads 0
+    foreach inst [$block getInsts] {
+        if {[string match *_balance_* [$inst getName]]} { incr pads }
+    }
+    set branches [::measure_branches]
+    set worst 0.0
     dict for {key branch} $branches {
-        set clock [dict get $branch clock]
-        set values [dict get $clocks $clock]
-        set target [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-        set values [dict get $branch arrivals]
-        set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-        set count [expr {int(round(($target - $mean) / $::branch_step_ps))}]
-        if {$target - $mean <= $::branch_tolerance_ps || $count < 1} continue
-        ::branch_chain [dict get $branch head] $count
-        incr added $count
-        incr moved
+        set mean [expr {[dict get $branch sum] / [dict get $branch count]}]
+        set worst [expr {max($worst, abs([dict get $targets [dict get $branch clock]] - $mean))}]
     }
-    estimate_parasitics -placement
-    utl::info FLW 941 "branch balance: [dict size $branches] branches, $moved early ones delayed by $added buffers"
+    utl::info FLW 941 [format "branch balance: %d branches within %.1f ps of their clock's mean at SS, %d balance buffers, %d pins taken up the tree, %d delay buffers removed" \
+        [dict size $branches] $worst $pads $moved_up $removed]
 }
 
 # tree net drive
