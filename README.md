@@ -36,7 +36,7 @@ with the abort case added (`runs/mutants.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock `clk_core` | 937.5 ps at SS, 0.63 V, 100 C, 5% OCV | pass 32 in the flow's own timing: +2.1 ps placed, -25.3 ps after the tree's repair, -146.4 ps after global routing, -142.7 ps routed and extracted (sorter 3's entries, 120 ps of it clock skew between two flops of one array); the ECO stage's repair reached +0.4 ps on its estimate before routing. Final 24 sign-off: -390.6 ps | place 32 to final 32a, eco 32; final 24 sign-off |
+| Clock `clk_core` | 937.5 ps at SS, 0.63 V, 100 C, 5% OCV | pass 32 in the flow's own timing: +2.1 ps placed, -25.3 ps after the tree's repair, -146.4 ps after global routing, -142.7 ps routed and extracted (sorter 3's entries from its new-element register, whose broadcast nets carry 1.5 to 2.6 times the capacitance that placement estimates); the ECO stage's repair reached +0.4 ps on its estimate before routing. Final 24 sign-off: -390.6 ps | place 32 to final 32a, eco 32; final 24 sign-off |
 | Hold | met at every corner | pass 32: -15.3 ps after the tree's repair with 4,758 hold cells, -55.0 ps routed and extracted, +10.0 ps after the ECO's repair on its estimate. Final 24 sign-off: -128.6 ps | cts 32, final 32a, eco 32; final 24 sign-off |
 | Pass rate | 34,100 MB/s | 34,128 MB/s (`bench_pass_mbps`) | CI rehearsal `0658697` |
 | Gate-level simulation | every bench run on the final netlist | passes from all four starts on final 22; the run on final 32a was ended for memory | final 22 sign-off |
@@ -119,9 +119,12 @@ Open:
   407 resized and 1,948 moved, and 9,830 nets to route again. Its routing
   had not ended at the commit of these figures, so the stage has not yet
   completed on the block and its extracted timing is not known.
-- Clock skew is the main cause of the remaining setup and hold misses:
-  `clk_core` 171.3 ps at SS against 40 ps on cts 32, and 120 ps between two
-  flops of sorter 3's entry array on the worst routed path. Insertion is
+- The worst setup paths after routing are sorter 3's entries from its
+  new-element register: placement under-estimates their broadcast nets'
+  capacitance by 1.5 to 2.6 times, so they pass the tree's repair and miss
+  once wires exist; the global routing stage repairs no timing.
+- Clock skew misses its targets: `clk_core` 171.3 ps at SS against 40 ps
+  on cts 32 (`make check-skew`), 160.7 ps on cts 34. Insertion is
   469 to 653 ps at SS against 375 ps for the latest register (the
   `clk_core` pin stands at x 48.8 um on the south edge). Hold cells are in
   thousands rather than hundreds. These targets have been missed by cts 25,
