@@ -11,16 +11,17 @@ to M7 only.
 
 ![routed layout](runs/routed_small.png)
 
-The picture is the GDS of final 32a, the latest routed database (macros
-dark grey, standard-cell rows light blue; `runs/routed.png` adds the M6 and
-M7 supply straps in green and red). **The block is not signed off.** No
-release run has been made. Pass 32 ran the current RTL from synthesis to a
-routed GDS with no overflow and 30 routing markers. Its timing with
-extracted parasitics misses by -142.7 ps (setup) and -55.0 ps (hold)
-before the ECO stage, whose repair reached +0.4 ps and +10.0 ps on its own
-estimate. No sign-off run of a routed database has completed since final
-24, because the command needs about 25 GB of memory on this design and
-was ended twice beside a routing run.
+The picture is the GDS of final 32a, route 32 before its ECO stage
+(macros dark grey, standard-cell rows light blue; `runs/routed.png` adds
+the M6 and M7 supply straps in green and red). **The block is not signed
+off.** No release run has been made. Pass 32 ran the current RTL from
+synthesis to GDS: global routing with no overflow, detailed routing with 30
+markers, and the ECO stage, which completed on the block for the first
+time with no marker left and hold met (+4.6 ps) but setup worse, -254.9 ps
+against -142.7 ps before it, at the enables of copied clock gates. No
+sign-off run of a routed database has completed since final 24: the
+command takes about 25 GB on this design and was ended twice for memory
+beside a routing run.
 
 ## Targets and results
 
@@ -28,7 +29,7 @@ Figures name their run of `runs/runs.rst` in the last column. Pass 32
 (RTL of `2388b05`, flow scripts of `1cae428`) ran from synthesis in a
 worktree of this repository: place 32, cts 32, grt 32 and route 32, then
 final 32a (`make signoff PLOVER_ECO=0`, whose sign-off run was ended for
-memory) and eco 32. Final 24 (RTL of `c6a9910`, flow scripts of `e72c88c`)
+memory), eco 32 and final 32. Final 24 (RTL of `c6a9910`, flow scripts of `e72c88c`)
 had the last sign-off run of selected checks (`runs/final24_signoff.txt`).
 The bench, coverage and mutant figures are from the CI rehearsal on
 commit `0658697` and, for the mutants, the run on the RTL of `9bc16b6`
@@ -36,14 +37,14 @@ with the abort case added (`runs/mutants.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock `clk_core` | 937.5 ps at SS, 0.63 V, 100 C, 5% OCV | pass 32 in the flow's own timing: +2.1 ps placed, -25.3 ps after the tree's repair, -146.4 ps after global routing, -142.7 ps routed and extracted (sorter 3's entries from its new-element register, whose broadcast nets carry 1.5 to 2.6 times the capacitance that placement estimates); the ECO stage's repair reached +0.4 ps on its estimate before routing. Final 24 sign-off: -390.6 ps | place 32 to final 32a, eco 32; final 24 sign-off |
-| Hold | met at every corner | pass 32: -15.3 ps after the tree's repair with 4,758 hold cells, -55.0 ps routed and extracted, +10.0 ps after the ECO's repair on its estimate. Final 24 sign-off: -128.6 ps | cts 32, final 32a, eco 32; final 24 sign-off |
+| Clock `clk_core` | 937.5 ps at SS, 0.63 V, 100 C, 5% OCV | pass 32 in the flow's own timing at SS: +2.1 ps placed, -25.3 ps after the tree's repair, -146.4 ps after global routing, -142.7 ps routed and extracted (TNS -84.2 ns; sorter 3's entries from its new-element register, whose broadcast nets carry 1.5 to 2.6 times the capacitance that placement estimates), -254.9 ps after the ECO stage (TNS -179.4 ns; copied clock gates' enables at 401 ps slew). Final 24 sign-off: -390.6 ps | place 32 to final 32; final 24 sign-off |
+| Hold | met at every corner | pass 32: -15.3 ps after the tree's repair with 4,758 hold cells, -55.0 ps routed and extracted, +4.6 ps after the ECO stage, in the flow's own report. Final 24 sign-off: -128.6 ps | cts 32, final 32a, final 32; final 24 sign-off |
 | Pass rate | 34,100 MB/s | 34,128 MB/s (`bench_pass_mbps`) | CI rehearsal `0658697` |
 | Gate-level simulation | every bench run on the final netlist | passes from all four starts on final 22; the run on final 32a was ended for memory | final 22 sign-off |
 | Cells | about 50,000 (estimate); 100,000 planned in the limits | 117,596 after synthesis, 129,857 on final 32a | place 32, final 32a |
 | Outline | fixed at freeze, 52,465 to 52,475 um2 | die 279.612 x 187.650 um (52,469 um2), held by `make check-util` | final 32a |
 | Utilization | 56% at freeze, on the fixed outline | 61.2% at the floorplan, +5.2 points since the freeze; 69.0% routed with taps | final 32a |
-| Routing | no overflow at global routing, no marker | pass 32: no overflow (35.97% usage, 1.55 m), 30 markers after 13 router iterations (8 shorts, 12 end-of-line keep-outs, 6 corner, 4 spacing) | grt 32, route 32 |
+| Routing | no overflow at global routing, no marker | pass 32: no overflow (35.97% usage, 1.55 m); 30 markers after detailed routing, none after the ECO stage's routing | grt 32, route 32, eco 32 |
 | DRC | the kit's deck, no class beyond a stock block's | not completed on a routed database (the run on final 32a was ended for memory) | |
 | LVS | clean | passes (the kit has no LVS deck: the check traces the GDS's metal and vias to the cells' pins) | final 24 sign-off |
 | Static IR drop | at most 3% | VDD 2.84%, VSS 2.90% | final 24 sign-off |
@@ -114,11 +115,14 @@ Open:
   completed sign-off run: the command took 19 to 25 GB and was ended for
   memory twice beside the ECO stage's router. Its own timing routed and
   extracted is -142.7 ps (setup) and -55.0 ps (hold).
-- The ECO stage's repair has run on the block (eco 32, on route 32): setup
-  +0.4 ps and hold +10.0 ps on its own estimate, with 3,313 cells added,
-  407 resized and 1,948 moved, and 9,830 nets to route again. Its routing
-  had not ended at the commit of these figures, so the stage has not yet
-  completed on the block and its extracted timing is not known.
+- The ECO stage completed on the block (eco 32, on route 32): 3,313 cells
+  added, 407 resized and 1,948 moved, 9,830 nets routed again, no marker
+  left. Hold is met after it (+4.6 ps), but setup fell from -142.7 ps to
+  -254.9 ps (TNS -84.2 to -179.4 ns), where its repair had estimated
+  +0.4 ps from placement parasitics for the changed nets. The worst paths
+  end on the enables of copied clock gates, driven by one AND cell over
+  51.7 fF with 401 ps of slew at the far copy; which change made them worse
+  has not been traced.
 - The worst setup paths after routing are sorter 3's entries from its
   new-element register: placement under-estimates their broadcast nets'
   capacitance by 1.5 to 2.6 times, so they pass the tree's repair and miss
@@ -130,12 +134,13 @@ Open:
   thousands rather than hundreds. These targets have been missed by cts 25,
   27, 29 and 32; moving the clock pins to the middle of the south edge has
   not been tried.
-- Cts 33 (the current tree flow) raises setup after the tree's repair to
-  -59.2 ps at one gate enable, whose launching register sits behind a new
-  stage of the scheduler gate's root net. Grt 33 on it has no overflow;
-  it has not been routed.
-- 30 routing markers on route 32 (8 shorts in M2 and M3); the DRC deck has
-  not run on a routed database.
+- The current tree flow (cts 34: tree nets split for slew, branches
+  balanced both ways) gives +5.1 ps setup and +6.7 ps hold after the
+  tree's repair, and grt 34 on it has no overflow with -91.5 ps and
+  -42.7 ps after global routing. It has not been routed, and `make
+  check-skew` still fails on it (160.7 ps at SS). The check estimates clock
+  wires with the platform's resistance, where the flow uses M5's.
+- The DRC deck has not completed on a routed database.
 - The floorplan utilization is 61.2% on the outline fixed at freeze,
   5.2 points over the 56% of the frozen netlist, with the spill store
   ungated (its gated rows overflowed global routing). The port slices and
