@@ -71,8 +71,8 @@ Closed:
   is fixed (`2388b05`) and `+test=directed` now fails on the RTL before the
   fix. The ports' outputs are 2:1 muxes of registered candidates. On the
   routed pass 32 no port path is among the worst.
-- Global routing has no overflow with the spill store ungated (grt 32 and
-  grt 33), where the gated rows' gate copies overflowed grt 25 by 72 tracks.
+- Global routing has no overflow with the spill store ungated (grt 32,
+  33 and 34), where the gated rows' gate copies overflowed grt 25 by 72 tracks.
 - The clock tree is built to targets derived in the specification (Clocks,
   Clock tree) by `flow/clock_tree.tcl`, `flow/scan_order.tcl` and
   `flow/branch_balance.tcl`. On cts 32 the port registers are within
@@ -114,7 +114,8 @@ Open:
   `signoff/pending`. Pass 32 carries the fixes for most of them but has no
   completed sign-off run: the command took 19 to 25 GB and was ended for
   memory twice beside the ECO stage's router. Its own timing routed and
-  extracted is -142.7 ps (setup) and -55.0 ps (hold).
+  extracted is -142.7 ps (setup) and -55.0 ps (hold) before the ECO stage
+  and -254.9 ps and +4.6 ps after it.
 - The ECO stage completed on the block (eco 32, on route 32): 3,313 cells
   added, 407 resized and 1,948 moved, 9,830 nets routed again, no marker
   left. Hold is met after it (+4.6 ps), but setup fell from -142.7 ps to
@@ -132,7 +133,7 @@ Open:
   469 to 653 ps at SS against 375 ps for the latest register (the
   `clk_core` pin stands at x 48.8 um on the south edge). Hold cells are in
   thousands rather than hundreds. These targets have been missed by cts 25,
-  27, 29 and 32; moving the clock pins to the middle of the south edge has
+  27, 29, 32, 33 and 34; moving the clock pins to the middle of the south edge has
   not been tried.
 - The current tree flow (cts 34: tree nets split for slew, branches
   balanced both ways) gives +5.1 ps setup and +6.7 ps hold after the
