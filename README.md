@@ -122,8 +122,10 @@ Open:
   -254.9 ps (TNS -84.2 to -179.4 ns), where its repair had estimated
   +0.4 ps from placement parasitics for the changed nets. The worst paths
   end on the enables of copied clock gates, driven by one AND cell over
-  51.7 fF with 401 ps of slew at the far copy; which change made them worse
-  has not been traced.
+  51.7 fF with 401 ps of slew at the far copy. The worst endpoint had
+  -43.8 ps before the stage: the nets that the stage routed again among
+  the kept wires came out heavier (one from 16.3 to 32.7 fF), which the
+  repair's estimate could not see.
 - The worst setup paths after routing are sorter 3's entries from its
   new-element register: placement under-estimates their broadcast nets'
   capacitance by 1.5 to 2.6 times, so they pass the tree's repair and miss
