@@ -46,7 +46,7 @@ with the abort case added (`runs/mutants.rst`).
 | Utilization | 56% at freeze, on the fixed outline | 61.2% at the floorplan, +5.2 points since the freeze; 69.0% routed with taps | final 32a |
 | Routing | no overflow at global routing, no marker | pass 32: no overflow (35.97% usage, 1.55 m); 30 markers after detailed routing, none after the ECO stage's routing | grt 32, route 32, eco 32 |
 | DRC | the kit's deck, no class beyond a stock block's | not completed on a routed database (the run on final 32a was ended for memory) | |
-| LVS | clean | passes (the kit has no LVS deck: the check traces the GDS's metal and vias to the cells' pins) | final 24 sign-off |
+| LVS | clean | passes (the kit has no LVS deck: the check traces the GDS's metal and vias to the cells' pins) | final 32, sign-off run without a verdict |
 | Static IR drop | at most 3% | VDD 2.84%, VSS 2.90% | final 24 sign-off |
 | Power | none given | 188.4 mW in the workload | final 24 sign-off |
 | Slew | 320 ps | 141 pins over at SS, worst 568 ps | final 24 sign-off |
@@ -113,7 +113,9 @@ Open:
   routing markers, clock slew and port register skew; its misses stand in
   `signoff/pending`. Pass 32 carries the fixes for most of them but has no
   completed sign-off run: the command took 19 to 25 GB and was ended for
-  memory twice beside the ECO stage's router. Its own timing routed and
+  memory twice beside the ECO stage's router, and the run of final 32,
+  alone on the machine, had passed size, design, placement, structure,
+  bench, coverage, grid, macros, crossings and LVS when its session ended. Its own timing routed and
   extracted is -142.7 ps (setup) and -55.0 ps (hold) before the ECO stage
   and -254.9 ps and +4.6 ps after it.
 - The ECO stage completed on the block (eco 32, on route 32): 3,313 cells
