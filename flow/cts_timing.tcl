@@ -220,6 +220,19 @@ if {abs($core_mean - $config_mean) > 20} {
 # scan chains in the order of the tree (scan_order.tcl)
 source [file join [file dirname [info script]] scan_order.tcl]
 ::order_scan_chains
+
+# slew of the nets that the tree stage stretched
+# clock_tree.tcl buffers the enable and scan enable nets once the gates are placed, but the gate
+# drive above then moves gates beside their root buffers, and place_macro_clocks adds the SRAM
+# branches' gate copies, so those nets span the die again. On the tree stage's database of
+# 034dba3, 40 clock gate SE pins stood over the 320 ps limit, up to 937 ps with placement
+# parasitics, and repair after global routing left them (final 35a: 52 SE pins over in the
+# sign-off run, worst 883.6 ps at macro_clock_5_1/SE). repair_design on that database brought
+# the worst SE pin to 87 ps. It leaves clock nets alone, and the legalization after timing repair
+# places its buffers.
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+repair_design
 estimate_parasitics -placement
 
 set report $::env(REPORTS_DIR)/4_cts_timing.rpt

@@ -126,6 +126,12 @@ if {!$::env(PLOVER_ECO)} {
     write_db $::env(RESULTS_DIR)/5_4_eco_vt.odb
     exit
 }
+# The committed constraints, as in every stage after the tree: the SDC that global routing
+# wrote has lost its port budgets' reference pins (Makefile, drop_reference_pins), so alone it
+# times each port from the ideal clock edge. The first threshold round of eco 35 read it alone
+# and saw setup -568.6 ps at wr_data and hold -532.1 ps at scan inputs, where flow/eco.tcl had
+# read -116.4 and -8.4 ps on the same routed database.
+source [file join [file dirname [info script]] tree_sdc.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
