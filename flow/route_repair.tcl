@@ -24,6 +24,11 @@ global_route -end_incremental -allow_congestion -congestion_report_file $::env(R
 # in a grid with overflow; grt 32 and grt 34 have none.)
 estimate_parasitics -global_routing
 utl::info FLW 995 "before setup and hold repair: [::slacks]"
+# Grt 36 left this step at hold -84.1 ps where global routing had -34.4 ps (grt 35: -42.7 to
+# -27.8 ps), so the worst hold path is written out with its clock paths here.
+::report_corners $report "after slew repair"
+report_checks -path_delay min -scenes fast -format full_clock_expanded -fields {cap slew fanout} \
+    -digits 1 >> $report
 repair_timing -setup -repair_tns 100 -max_iterations 1000 -skip_last_gasp -verbose
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
