@@ -622,24 +622,25 @@ Results against the targets, from the run records (Runs). The tree stage
 figures use estimated parasitics; the routed ones are from the whole
 sign-off run of final 32, whose tree is that of cts 32, before the tree
 nets were split for slew (cts 33) and the branches balanced both ways
-(cts 34).
+(cts 34), and from the sign-off clocks check on final 35, routed on the
+tree of cts 34 and taken through the ECO stage.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 22 22 22
 
    * - Target
-     - Tree stage, cts 34 (cts 36 alike)
-     - Routed, final 32 sign-off
+     - Tree stage, cts 34 (cts 36 and 38 alike)
+     - Routed: final 32 sign-off; final 35
      - Met
    * - clock slew, 60 ps at TT
      - 50.8 ps at worst
-     - 112.5 ps, 44 pins over
-     - at the tree stage only
+     - 112.5 ps, 44 pins over; 59.8 ps, none over
+     - yes on final 35's tree; not yet in a whole sign-off run
    * - port registers, 46.9 ps from the mean
      - within 42.1 ps at SS (33.7 TT, 29.5 FF)
-     - 48.6 ps at SS, 5 of 1,010 over
-     - at the tree stage only
+     - 48.6 ps at SS, 5 of 1,010 over; 32.9 ps at SS, 25.6 ps at TT, 23.5 ps at FF
+     - yes on final 35's tree; not yet in a whole sign-off run
    * - ``clk_core`` insertion, latest register, 375 ps at SS
      - 469 to 653 ps (cts 32)
      - not read
@@ -653,12 +654,12 @@ nets were split for slew (cts 33) and the branches balanced both ways
      - not read
      - no
    * - hold repair of hundreds of cells
-     - 5,207 (cts 34), 5,206 (cts 36)
+     - 5,207 (cts 34), 5,206 (cts 36), 5,207 (cts 38)
      - hold met at every corner after the ECO stage
      - no (thousands)
 
 The skew and insertion targets are missed by every tree built so far (cts
-25 to 36). The spread comes from the gated branches' different depths below
+25 to 38). The spread comes from the gated branches' different depths below
 a mux at the core centre, with the ``clk_core`` pin at x 48.8 um on the
 south edge; moving the clock pins to the middle of the south edge has not
 been tried.

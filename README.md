@@ -18,7 +18,10 @@ off.** No release run has been made. The last whole sign-off run is that
 of final 32 (pass 32 after its ECO stage): SIGNOFF FAIL, with setup at SS
 (-216.8 ps), slew (168 pins) and the clock targets missed, and LVS, DRC,
 hold at every corner, gate-level simulation, equivalence and mutants
-passing (`runs/final32_signoff.txt`).
+passing (`runs/final32_signoff.txt`). Sign-off's slack, electrical and
+clocks checks on final 35 (pass 35 after its ECO stage) meet the clock
+slew and port skew targets and leave setup at -198.2 ps, hold at -2.4 ps
+on one endpoint and 70 slew pins (`runs/final35_signoff.txt`).
 
 ## Targets and results
 
@@ -27,29 +30,33 @@ figures are from the whole sign-off run of final 32 (`signoff run` on the
 database of pass 32: RTL of `2388b05`, flow scripts of `1cae428`, run in
 a worktree of this repository, the lock not compared there). The flow has
 changed since (global-route repair `2b49487`, the ECO stage's threshold
-round `a5fb719`, the enable ANDs of gate copies `7108250`); pass 35 runs
-part of it. The bench, coverage and mutant figures are from the CI
+round `a5fb719`, the enable ANDs of gate copies `7108250`, slew repair
+after the tree's gates move and the threshold round's constraints
+`8634264`). Pass 35 (flow of `a5fb719` with the threshold round's
+constraints of `8634264`) ran sign-off's slack, electrical and clocks
+checks without and with its ECO stage (final 35a, final 35); pass 38 is
+the current flow in the main build. The bench, coverage and mutant figures are from the CI
 rehearsal on commit `0658697` and the mutant run on the RTL of `9bc16b6`,
 and the sign-off run of final 32 repeats them.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock `clk_core` | 937.5 ps at SS, 0.63 V, 100 C, 5% OCV | sign-off: -216.8 ps at SS over 2,025 of 50,971 endpoints (TNS -109.1 ns), worst at the enables of copied clock gates; +53.7 ps at TT, +194.6 ps at FF. Pass 35 (repair at global routing, no ECO stage yet): -84.4 ps at SS over 479 endpoints (TNS -8.6 ns) in sign-off's slack check; -51.3 ps (TNS -1.3 ns) in the flow's view after a trial of the ECO stage's threshold round | final 32 sign-off; final 35a |
-| Hold | met at every corner | met in both modes at SS, TT and FF, +7.3 ps at worst (FF), after the ECO stage. Final 35a without it: -9.4 ps at FF over 71 endpoints, all into SRAM pins | final 32 sign-off; final 35a |
+| Clock `clk_core` | 937.5 ps at SS, 0.63 V, 100 C, 5% OCV | sign-off: -216.8 ps at SS over 2,025 of 50,971 endpoints (TNS -109.1 ns), worst at the enables of copied clock gates; +53.7 ps at TT, +194.6 ps at FF. Pass 35 (repair at global routing), sign-off's slack check: -84.4 ps at SS over 479 endpoints (TNS -8.6 ns) without the ECO stage, -198.2 ps over 1,499 endpoints (TNS -30.1 ns) after it, at the same copied gates' enables. Grt 38 (current flow): -22.6 ps estimated after repair at global routing (TNS -1.0 ns) | final 32 sign-off; final 35a; final 35; grt 38 |
+| Hold | met at every corner | met in both modes at SS, TT and FF, +7.3 ps at worst (FF), after the ECO stage. Final 35a without it: -9.4 ps at FF over 71 endpoints, all into SRAM pins; final 35 with it: +6.5 ps at SS, +1.9 ps at TT, -2.4 ps at FF on one scan input | final 32 sign-off; final 35a; final 35 |
 | Pass rate | 34,100 MB/s | 34,128 MB/s (`bench_pass_mbps`) | final 32 sign-off |
 | Gate-level simulation | every bench run on the final netlist | 24 of 24 runs pass on the final netlist | final 32 sign-off |
 | Equivalence | RTL to final netlist | passes, with `scan_en` = 0 | final 32 sign-off |
 | Cells | about 50,000 (estimate); 100,000 planned in the limits | 117,596 after synthesis, 129,857 on final 32a | place 32, final 32a |
 | Outline | fixed at freeze, 52,465 to 52,475 um2 | die 279.612 x 187.650 um (52,469 um2), held by `make check-util` | final 32 sign-off |
 | Utilization | 56% at freeze, on the fixed outline | 61.2% at the floorplan, +5.2 points since the freeze; 69.0% routed with taps | final 32a |
-| Routing | no overflow at global routing, no marker | no overflow (grt 32, 35); 8 markers after detailed routing (route 35; 30 on route 32), none after the ECO stage | grt 35, route 35, final 32 sign-off |
+| Routing | no overflow at global routing, no marker | no overflow (grt 32, 35, 38); 8 markers after detailed routing (route 35; 30 on route 32), none after the ECO stage (eco 32, eco 35) | grt 38, route 35, eco 35, final 32 sign-off |
 | DRC | the kit's deck, no class beyond a stock block's | passes on the 107 of 532 windows that the command draws; 83,541 markers in 15 rules that stock blocks break too | final 32 sign-off |
 | LVS | clean | passes (the kit has no LVS deck: the check traces the GDS's metal and vias to the cells' pins) | final 32 sign-off |
 | Static IR drop | at most 3% | 2.89% (20.2 mV) on the worse rail | final 32 sign-off |
 | Power | none given | 192.2 mW in the workload (163.4 mW of it in the SRAM macros' typical views) | final 32 sign-off |
-| Slew | 320 ps | 168 pins over at SS, worst 621.7 ps (`place27846/A`) | final 32 sign-off |
-| Clock slew | 60 ps at TT | 112.5 ps, 44 pins over, on the tree of cts 32; 61.7 ps, 1 pin over, on the tree of cts 34 (final 35a, sign-off's clocks check alone) | final 32 sign-off; final 35a |
-| Port register skew | 46.9 ps from the mean | 48.6 ps at SS, 5 of 1,010 port registers over (cts 32 tree); met on the tree of cts 34 (final 35a, sign-off's clocks check alone) | final 32 sign-off; final 35a |
+| Slew | 320 ps | 168 pins over at SS, worst 621.7 ps (`place27846/A`); final 35: 70 pins, worst 652.1 ps (`_111318_/A`), on nets that the ECO stage routed again | final 32 sign-off; final 35 |
+| Clock slew | 60 ps at TT | 112.5 ps, 44 pins over, on the tree of cts 32; on the tree of cts 34 (sign-off's clocks check alone) 61.7 ps at 1 pin without the ECO stage, 59.8 ps and none over after it | final 32 sign-off; final 35a; final 35 |
+| Port register skew | 46.9 ps from the mean | 48.6 ps at SS, 5 of 1,010 port registers over (cts 32 tree); on the tree of cts 34 (sign-off's clocks check alone) met, 32.9 ps at SS after the ECO stage | final 32 sign-off; final 35a; final 35 |
 | Clock skew | 40 ps at SS, 25 ps at FF; 20 and 10 ps within a gated branch | 171.3 ps at SS, 134.6 ps at FF (cts 32), 160.7 ps at SS on cts 34 (`make check-skew`) | cts 32, cts 34 |
 | SLVT share | at most 35% of cells | 10.0% of 129,857 cells (`make check-vt`) | final 32a |
 | No shape above M7 | none | none in the final GDS (`make check-gds-layers`) | final 24 |
@@ -87,6 +94,15 @@ Closed:
 - The global routing stage repairs setup and hold on global-route
   parasitics (grt 35: -63.6 ps, TNS -0.25 ns, hold met, against -146.4 ps
   and -40.0 ns on grt 32 with no such repair).
+- The tree stage repairs the slew of the enable and scan enable nets after
+  it has moved the gates and added the SRAM branches' gate copies (cts 38:
+  3 pins over 320 ps after the stage, where 40 clock gate test enables
+  stood at up to 937 ps before), and the global routing stage's slew
+  repair then has 16 nets to mend and leaves hold where routing had it
+  (grt 38: -35.4 ps, against -84.1 ps on grt 36).
+- The ECO stage's threshold round reads the committed constraints (its
+  first run on eco 35 read the global-route SDC alone, whose port budgets
+  have lost their reference pins).
 - The clock tree is built to targets derived in the specification (Clocks,
   Clock tree) by `flow/clock_tree.tcl`, `flow/scan_order.tcl` and
   `flow/branch_balance.tcl`. Hold repair adds about 5,200 cells (17,308 at
@@ -120,39 +136,51 @@ Open (each row of `signoff/pending` is among them):
 - The design is not signed off, and no release run has been made. A
   release run begins from an empty build and takes the whole flow, about
   six and a half hours on this machine (synthesis to the ECO stage and the
-  sign-off run); it has not been started.
-- Setup at SS (`slack:setup/func/SS`): -216.8 ps on final 32, at the
-  enables of copied stacked clock gates, where one AND cell drove five
-  copies over 51.7 fF with 401 ps of slew. Each copy now gets an AND of its
-  own (cts 36). On grt 36 the copies' enables are no longer the worst
-  endpoints, but the stage's slew repair left hold at -84.1 ps (grt 35:
-  -27.8 ps) and hold repair had not ended when the run was stopped; the
-  cause has not been read. Pass 35 carries the repair at global
-  routing: routed without the ECO stage (final 35a) it misses by 84.4 ps
-  over 479 endpoints (TNS -8.6 ns) in sign-off's slack check, and the ECO
-  stage's threshold round, tried on it alone, reaches -51.3 ps and -1.3 ns
-  in the flow's view. The ECO stage has not run on route 35; its database
-  is kept for the next pass.
+  sign-off run); it has not been started. The main build holds pass 38
+  of the current flow from synthesis on, with content stamps that a later
+  `make signoff` resumes from.
+- Setup at SS (`slack:setup/func/SS`): -216.8 ps on final 32 (the last
+  whole run), at the enables of copied stacked clock gates, where one AND
+  cell drove five copies over 51.7 fF with 401 ps of slew. Each copy gets
+  an AND of its own from cts 36 on. Pass 35 (the tree of cts 34, repair at
+  global routing) misses by 84.4 ps over 479 endpoints without its ECO
+  stage (final 35a) and by 198.2 ps over 1,499 endpoints after it (final
+  35), in sign-off's slack check: the ECO stage's repair estimated +0.1 ps,
+  but the nets that it buffers and 795 kept nets that the router took up
+  again came out far heavier than their placement estimate (-373.7 ps
+  extracted), and its threshold round recovered part (-243.6 ps in the
+  flow's view). The ECO stage therefore costs setup on this block (eco 32
+  too, -142.7 to -254.9 ps); its repair on estimated wires is the cause
+  still to be worked. Pass 38, the current flow in the main build: grt 38
+  at -22.6 ps (TNS -1.0 ns) and hold +9.0 ps after repair at global
+  routing, with no overflow; route 38 (detailed routing of grt 38) had not ended when this was written.
+- Grt 36's hold loss (-34.4 to -84.1 ps) came in the legalization and
+  incremental routing after the stage's slew repair (grt 37, a probe on
+  cts 37's database); which clock paths moved was not read. It did not
+  recur on cts 38's tree (grt 38).
 - Slew (`electrical:slew/*`): 168 pins over 320 ps at SS on final 32, worst
   621.7 ps at one of 17 loads of a placement BUFx2 net about 90 um long,
   which the ECO stage's routing lengthened; it was not over before the
   stage. The ECO stage's slew repair estimates the nets it changes from
-  placement, so it cannot see this. Final 35a, without the ECO stage, has
-  229 pins over, worst 883.6 ps at the test enable of an SRAM clock gate
-  copy (`macro_clock_5_1/SE`), which the global routing stage's slew repair
-  leaves and the ECO stage's mended on eco 32.
+  placement, so it cannot see this; final 35 has 70 pins over after its
+  ECO stage, worst 652.1 ps, on such nets. Final 35a, without the ECO
+  stage, has 229 pins over, worst 883.6 ps at the test enable of an SRAM
+  clock gate copy (`macro_clock_5_1/SE`): the tree stage stretched those
+  nets after its own slew repair, which cts 38 now repairs.
 - Clock slew (`clocks:slew/*/TT`): 112.5 ps against 60 ps on final 32's
-  tree (cts 32); on the tree of cts 34, routed as final 35a, 61.7 ps at one
-  pin (`u_beat_queue.port_data[364]`).
+  tree (cts 32), the last whole run. On the tree of cts 34, sign-off's
+  clocks check found 61.7 ps at one pin (`u_beat_queue.port_data[364]`) on
+  final 35a and 59.8 ps with none over on final 35; the row stays until a
+  whole run shows it met.
 - Port register skew (`clocks:port_skew/func/SS/clk_core`): 48.6 ps
   against 46.9 ps, 5 of 1,010 port registers over (final 32); met on
-  final 35a. The pending rows follow the last whole sign-off run (final
+  final 35a and final 35 (32.9 ps at SS). The pending rows follow the last whole sign-off run (final
   32), so a whole run of the current flow may find this row and others
   with nothing under them.
 - Clock skew (`check-skew`): `clk_core` 171.3 ps at SS against 40 ps on
   cts 32, 160.7 ps on cts 34; insertion 469 to 653 ps at SS against 375 ps
   for the latest register; hold cells in thousands rather than hundreds.
-  Missed by cts 25, 27, 29, 32, 33, 34 and 36; moving the clock pins to the
+  Missed by cts 25, 27, 29, 32, 33, 34, 36 and 38; moving the clock pins to the
   middle of the south edge has not been tried. The check estimates clock
   wires with the platform's resistance, where the flow uses M5's.
 - `record` fails in the sign-off run: `runs/signoff.csv` holds final 22's
@@ -227,7 +255,11 @@ the content of its inputs changes. On a clean clone of `e9bc1bc`, `.ci/run`
 took 1,005 s (16.8 minutes) with six threads on a machine loaded by other
 runs: the function checks 679 s beside the flow to global placement
 (747 s), then the flow checks (191 s) beside the early sign-off run (258 s).
-Run one after the other, the same checks took 27 to 33 minutes.
+Run one after the other, the same checks took 27 to 33 minutes. On a
+clean clone of `f009196`, with three threads at low priority beside a
+twelve-thread detailed routing run, `.ci/run` passed in 1,923 s (function
+checks 1,475 s, flow to global placement 1,008 s, flow checks 372 s,
+early sign-off run 915 s).
 
 ## Tools
 
