@@ -41,7 +41,7 @@ and the sign-off run of final 32 repeats them.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock `clk_core` | 937.5 ps at SS, 0.63 V, 100 C, 5% OCV | sign-off: -216.8 ps at SS over 2,025 of 50,971 endpoints (TNS -109.1 ns), worst at the enables of copied clock gates; +53.7 ps at TT, +194.6 ps at FF. Pass 35 (repair at global routing), sign-off's slack check: -84.4 ps at SS over 479 endpoints (TNS -8.6 ns) without the ECO stage, -198.2 ps over 1,499 endpoints (TNS -30.1 ns) after it, at the same copied gates' enables. Grt 38 (current flow): -22.6 ps estimated after repair at global routing (TNS -1.0 ns) | final 32 sign-off; final 35a; final 35; grt 38 |
+| Clock `clk_core` | 937.5 ps at SS, 0.63 V, 100 C, 5% OCV | sign-off: -216.8 ps at SS over 2,025 of 50,971 endpoints (TNS -109.1 ns), worst at the enables of copied clock gates; +53.7 ps at TT, +194.6 ps at FF. Pass 35 (repair at global routing), sign-off's slack check: -84.4 ps at SS over 479 endpoints (TNS -8.6 ns) without the ECO stage, -198.2 ps over 1,499 endpoints (TNS -30.1 ns) after it, at the same copied gates' enables. Grt 38 (current flow): -22.6 ps estimated after repair at global routing (TNS -1.0 ns); final 38a (routed, no ECO stage, flow's final report): -67.1 ps, TNS -20.7 ns | final 32 sign-off; final 35a; final 35; grt 38; final 38a |
 | Hold | met at every corner | met in both modes at SS, TT and FF, +7.3 ps at worst (FF), after the ECO stage. Final 35a without it: -9.4 ps at FF over 71 endpoints, all into SRAM pins; final 35 with it: +6.5 ps at SS, +1.9 ps at TT, -2.4 ps at FF on one scan input | final 32 sign-off; final 35a; final 35 |
 | Pass rate | 34,100 MB/s | 34,128 MB/s (`bench_pass_mbps`) | final 32 sign-off |
 | Gate-level simulation | every bench run on the final netlist | 24 of 24 runs pass on the final netlist | final 32 sign-off |
@@ -49,7 +49,7 @@ and the sign-off run of final 32 repeats them.
 | Cells | about 50,000 (estimate); 100,000 planned in the limits | 117,596 after synthesis, 129,857 on final 32a | place 32, final 32a |
 | Outline | fixed at freeze, 52,465 to 52,475 um2 | die 279.612 x 187.650 um (52,469 um2), held by `make check-util` | final 32 sign-off |
 | Utilization | 56% at freeze, on the fixed outline | 61.2% at the floorplan, +5.2 points since the freeze; 69.0% routed with taps | final 32a |
-| Routing | no overflow at global routing, no marker | no overflow (grt 32, 35, 38); 8 markers after detailed routing on route 35, 21 on route 38, 30 on route 32; none after the ECO stage (eco 32, eco 35) | grt 38, route 35, eco 35, final 32 sign-off |
+| Routing | no overflow at global routing, no marker | no overflow (grt 32, 35, 38); 8 markers after detailed routing on route 35, 21 on route 38, 30 on route 32; none after the ECO stage (eco 32, eco 35) | grt 38, route 35, route 38, eco 35, final 32 sign-off |
 | DRC | the kit's deck, no class beyond a stock block's | passes on the 107 of 532 windows that the command draws; 83,541 markers in 15 rules that stock blocks break too | final 32 sign-off |
 | LVS | clean | passes (the kit has no LVS deck: the check traces the GDS's metal and vias to the cells' pins) | final 32 sign-off |
 | Static IR drop | at most 3% | 2.89% (20.2 mV) on the worse rail | final 32 sign-off |
@@ -153,7 +153,7 @@ Open (each row of `signoff/pending` is among them):
   too, -142.7 to -254.9 ps); its repair on estimated wires is the cause
   still to be worked. Pass 38, the current flow in the main build: grt 38
   at -22.6 ps (TNS -1.0 ns) and hold +9.0 ps after repair at global
-  routing, with no overflow; route 38 (detailed routing of grt 38) ended with 21 markers, which the ECO stage routes again; the ECO stage has not run on it.
+  routing, with no overflow; route 38 (detailed routing of grt 38) ended with 21 markers, which the ECO stage routes again, and final 38a, its final stage without the ECO stage, reads -67.1 ps (TNS -20.7 ns) and hold -8.5 ps in the flow's final report (final 35a: -116.4 ps), at the queue's registers rather than the gate copies' enables. No sign-off check and no ECO stage has run on it.
 - Grt 36's hold loss (-34.4 to -84.1 ps) came in the legalization and
   incremental routing after the stage's slew repair (grt 37, a probe on
   cts 37's database); which clock paths moved was not read. It did not
