@@ -29,8 +29,16 @@ utl::info FLW 902 "before the ECO: [::slacks]"
 
 # cells and connections before the repair
 remove_fillers
+# A cell's footprint is its master's name without the threshold flavour (_R, _L, _SL). The
+# kit's three flavours of a cell have the same size, pins and blockages and differ only in the
+# threshold implant layers, so a flavour swap needs no legalisation and no routing. On eco 35
+# the 167 swaps of the setup repair counted as resized cells: their 449 nets lost their wires,
+# and their row neighbours were unlocked for the legaliser (669 cells moved).
+proc ::footprint {master} {
+    return [regsub {_ASAP7_75t_(R|L|SL)$} [$master getName] {}]
+}
 proc ::inst_signature {inst} {
-    return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    return [list [::footprint [$inst getMaster]] [$inst getLocation] [$inst getOrient]]
 }
 proc ::net_signature {net} {
     set pins {}
@@ -43,8 +51,10 @@ proc ::net_signature {net} {
     return [lsort $pins]
 }
 set insts_before [dict create]
+set masters_before [dict create]
 foreach inst [$block getInsts] {
     dict set insts_before [$inst getName] [::inst_signature $inst]
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 set nets_before [dict create]
 foreach net [$block getNets] {
@@ -63,7 +73,13 @@ rename ::design_is_routed ::stock_design_is_routed
 proc ::design_is_routed {args} { return 0 }
 repair_design -verbose
 utl::info FLW 909 "after slew and capacitance repair: [::slacks]"
-repair_timing -setup -repair_tns 100 -max_iterations 400 -skip_last_gasp -verbose
+# Setup repair swaps threshold flavours only. On eco 35 it also sized 35 cells, added 32
+# buffers and swapped pins on 8: their nets and their moved neighbours' nets were estimated from
+# placement (+0.1 ps) and then routed among the kept wires, longer than the estimate (the enable
+# net of _204094_ from 35.5 to 49.7 fF, net28197 from 48.7 to 72.5 fF), and the extracted setup
+# after routing was -373.7 ps. A flavour swap keeps every wire, so the extracted parasitics of
+# its nets stay true; the threshold round after routing (flow/eco_vt.tcl) swaps again on them.
+repair_timing -setup -sequence vt_swap -repair_tns 100 -max_iterations 400 -skip_last_gasp -verbose
 utl::info FLW 910 "after setup repair: [::slacks]"
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 utl::info FLW 911 "after hold repair: [::slacks]"
@@ -81,7 +97,7 @@ set near [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $insts_before $name]
-        && [lindex [dict get $insts_before $name] 0] eq [[$inst getMaster] getName]} continue
+        && [lindex [dict get $insts_before $name] 0] eq [::footprint [$inst getMaster]]} continue
     set box [$inst getBBox]
     set row [expr {[$box yMin] / $row_height}]
     for {set x [expr {[$box xMin] / $reach - 1}]} {$x <= [$box xMax] / $reach + 1} {incr x} {
@@ -92,7 +108,7 @@ set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $insts_before $name]} continue
-    if {[lindex [dict get $insts_before $name] 0] ne [[$inst getMaster] getName]} continue
+    if {[lindex [dict get $insts_before $name] 0] ne [::footprint [$inst getMaster]]} continue
     if {[$inst getPlacementStatus] ne "PLACED"} continue
     set box [$inst getBBox]
     set row [expr {[$box yMin] / $row_height}]
@@ -113,6 +129,7 @@ set changed_insts [dict create]
 set added 0
 set resized 0
 set moved 0
+set swapped 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $insts_before $name]} {
@@ -128,10 +145,13 @@ foreach inst [$block getInsts] {
     } elseif {$old ne $new} {
         dict set changed_insts $name 1
         incr moved
+    } elseif {[dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+        incr swapped
     }
 }
 set removed [expr {[dict size $insts_before] + $added - [llength [$block getInsts]]}]
-utl::info FLW 905 "ECO: $added cells added, $removed removed, $resized resized, $moved moved"
+utl::info FLW 905 "ECO: $added cells added, $removed removed, $resized resized, $moved moved,\
+    $swapped threshold flavours swapped in place"
 
 # wire ends on the net's own pins at gcell edges
 # The detailed router splits wires at the edges of its work areas, which lie on the gcell grid,
