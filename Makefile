@@ -109,7 +109,7 @@ ROUTE_HASH := $(call hash_text,$(GROUTE_HASH))
 PLOVER_ECO ?= 1
 ECO_HASH := $(call hash_text,$(ROUTE_HASH) $(PLOVER_ECO) \
 	$(call hash_files,flow/eco_extract.tcl flow/eco.tcl flow/eco_vt.tcl flow/route_layers.tcl flow/tree_sdc.tcl flow/corners.tcl))
-FINAL_HASH := $(call hash_text,$(ECO_HASH) $(call hash_files,flow/final_timing.tcl))
+FINAL_HASH := $(call hash_text,$(ECO_HASH) $(call hash_files,flow/final_timing.tcl scripts/def_wire_ends.py))
 
 CTS_STAMP := $(STAMPS)/cts.$(CTS_HASH)
 GROUTE_STAMP := $(STAMPS)/groute.$(GROUTE_HASH)
@@ -170,10 +170,13 @@ $(ECO_STAMP): | $(ROUTE_STAMP)
 
 # final netlist, extraction and report, and the GDS
 # The ORFS target writes the KLayout technology with its LEF paths relative to the results
-# folder and streams the DEF from there, so the vias keep their layers.
+# folder and streams the DEF from there, so the vias keep their layers. Short wire ends of the
+# DEF are first written as the metal that they hold (scripts/def_wire_ends.py): KLayout's reader
+# left 26 of them short of the database's metal on final 39.
 $(FINAL_STAMP): | $(ECO_STAMP)
 	rm -f $(STAMPS)/final.* $(RESULTS)/6_*
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	python3 scripts/def_wire_ends.py $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(RESULTS)/6_final.def
 	$(ORFS) do-gds
 	mkdir -p $(STAMPS) && touch $@
 
