@@ -163,6 +163,8 @@ $(ECO_STAMP): | $(ROUTE_STAMP)
 	PLOVER_ECO=$(PLOVER_ECO) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	PLOVER_ECO=$(PLOVER_ECO) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 		CORNERS="slow fast"
+	PLOVER_ECO=$(PLOVER_ECO) ECO_EXTRACT_DB=5_4_eco.odb ECO_EXTRACT_SPEF=5_4_eco_after.spef \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_after
 	PLOVER_ECO=$(PLOVER_ECO) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_4_eco_vt \
 		CORNERS="slow fast"
 	cp $(RESULTS)/5_4_eco_vt.odb $(RESULTS)/5_route.odb

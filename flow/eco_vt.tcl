@@ -136,11 +136,11 @@ source [file join [file dirname [info script]] corners.tcl]
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
 
-# The extraction runs after every routing step of the stage: the detailed router misreads wires
-# that the extractor has been over in the same session (see flow/eco_extract.tcl).
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
+# The ECO's routed database is extracted in a session of its own (flow/eco_extract.tcl): a
+# database written after extraction loses the router's patch shapes.
+if {![file exists $::env(RESULTS_DIR)/5_4_eco_after.spef]} {
+    utl::error FLW 928 "VT round: no SPEF of the ECO's routed database (5_4_eco_after.spef)"
+}
 
 set report $::env(REPORTS_DIR)/5_4_eco_vt_timing.rpt
 file delete $report
