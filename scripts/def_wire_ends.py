@@ -28,51 +28,42 @@ import re
 import sys
 
 
-def layer_widths(lef_path):
-    """Default width of each routing layer, in microns, from the technology LEF."""
+def read_tech(lef_path, units):
+    """Default width of each routing layer (microns) and the metal rectangles of each via, by
+    layer (DEF units), from the technology LEF."""
     widths = {}
-    layer = None
+    vias = {}
+    block = None  # ('LAYER' or 'VIA', name)
     routing = False
+    via_layer = None
     with open(lef_path) as lef:
         for line in lef:
             words = line.split()
             if not words or words[0].startswith('#'):
                 continue
-            if words[0] == 'LAYER' and len(words) == 2 and layer is None:
-                layer = words[1]
+            if block is None and words[0] in ('LAYER', 'VIA') and len(words) >= 2:
+                if words[0] == 'LAYER' and len(words) != 2:
+                    continue  # a property definition, not a layer
+                block = (words[0], words[1])
                 routing = False
-            elif layer is not None and words[0] == 'END' and len(words) >= 2 and words[1] == layer:
-                layer = None
-            elif layer is not None and words[0] == 'TYPE':
-                routing = words[1].rstrip(';') == 'ROUTING'
-            elif layer is not None and routing and words[0] == 'WIDTH' and layer not in widths:
-                widths[layer] = float(words[1])
+                if words[0] == 'VIA':
+                    vias[words[1]] = {}
+            elif block is not None and words[0] == 'END' and len(words) >= 2 and words[1] == block[1]:
+                block = None
+            elif block is not None and block[0] == 'LAYER':
+                if words[0] == 'TYPE':
+                    routing = words[1].rstrip(';') == 'ROUTING'
+                elif routing and words[0] == 'WIDTH' and block[1] not in widths:
+                    widths[block[1]] = float(words[1])
+            elif block is not None and block[0] == 'VIA':
+                if words[0] == 'LAYER':
+                    via_layer = words[1].rstrip(';')
+                elif words[0] == 'RECT':
+                    box = [int(round(float(value) * units)) for value in words[1:5]]
+                    vias[block[1]].setdefault(via_layer, []).append(box)
     if not widths:
         raise SystemExit(f'def_wire_ends: no routing layer widths in {lef_path}')
-    return widths
-
-
-def lef_vias(lef_path, units):
-    """Metal rectangles of each via of the technology LEF, by layer, in DEF units."""
-    vias = {}
-    name = None
-    layer = None
-    with open(lef_path) as lef:
-        for line in lef:
-            words = line.split()
-            if not words:
-                continue
-            if words[0] == 'VIA' and len(words) >= 2:
-                name = words[1]
-                vias[name] = {}
-            elif name is not None and words[0] == 'END' and len(words) >= 2 and words[1] == name:
-                name = None
-            elif name is not None and words[0] == 'LAYER':
-                layer = words[1].rstrip(';')
-            elif name is not None and words[0] == 'RECT':
-                box = [int(round(float(value) * units)) for value in words[1:5]]
-                vias[name].setdefault(layer, []).append(box)
-    return vias
+    return widths, vias
 
 
 def def_vias(text):
@@ -238,7 +229,6 @@ VIAS = {}
 def main():
     if len(sys.argv) != 3:
         raise SystemExit(__doc__)
-    widths = layer_widths(sys.argv[1])
     path = sys.argv[2]
     with open(path) as handle:
         text = handle.read()
@@ -246,7 +236,8 @@ def main():
     if not units_match:
         raise SystemExit(f'def_wire_ends: no UNITS DISTANCE MICRONS in {path}')
     units = int(units_match.group(1))
-    VIAS.update(lef_vias(sys.argv[1], units))
+    widths, lef_via_rects = read_tech(sys.argv[1], units)
+    VIAS.update(lef_via_rects)
     VIAS.update(def_vias(text))
     nets = re.search(r'^NETS\s+\d+\s*;\s*$(.*?)^END NETS\s*$', text, re.M | re.S)
     if not nets:
