@@ -622,8 +622,8 @@ Results against the targets, from the run records (Runs). The tree stage
 figures use estimated parasitics; the routed ones are from the whole
 sign-off run of final 32, whose tree is that of cts 32, before the tree
 nets were split for slew (cts 33) and the branches balanced both ways
-(cts 34), and from the sign-off clocks check on final 35, routed on the
-tree of cts 34 and taken through the ECO stage.
+(cts 34), and from the whole sign-off run of final 39, routed on the tree
+of cts 38 and taken through the ECO stage.
 
 .. list-table::
    :header-rows: 1
@@ -631,16 +631,16 @@ tree of cts 34 and taken through the ECO stage.
 
    * - Target
      - Tree stage, cts 34 (cts 36 and 38 alike)
-     - Routed: final 32 sign-off; final 35
+     - Routed: final 32 sign-off; final 39 sign-off
      - Met
    * - clock slew, 60 ps at TT
      - 50.8 ps at worst
-     - 112.5 ps, 44 pins over; 59.8 ps, none over
-     - yes on final 35's tree; not yet in a whole sign-off run
+     - 112.5 ps, 44 pins over; 67.5 ps at one pin (``u_lane1.sweep_walk``) of 24,262
+     - no (one pin)
    * - port registers, 46.9 ps from the mean
      - within 42.1 ps at SS (33.7 TT, 29.5 FF)
-     - 48.6 ps at SS, 5 of 1,010 over; 32.9 ps at SS, 25.6 ps at TT, 23.5 ps at FF
-     - yes on final 35's tree; not yet in a whole sign-off run
+     - 48.6 ps at SS, 5 of 1,010 over; 37.1 ps at SS, 28.7 ps at TT, 23.8 ps at FF
+     - yes, in the whole run of final 39
    * - ``clk_core`` insertion, latest register, 375 ps at SS
      - 469 to 653 ps (cts 32)
      - not read
@@ -655,7 +655,7 @@ tree of cts 34 and taken through the ECO stage.
      - no
    * - hold repair of hundreds of cells
      - 5,207 (cts 34), 5,206 (cts 36), 5,207 (cts 38)
-     - hold met at every corner after the ECO stage
+     - hold met at every corner after the ECO stage (final 39: +0.4 ps at FF)
      - no (thousands)
 
 The skew and insertion targets are missed by every tree built so far (cts
