@@ -11,58 +11,55 @@ to M7 only.
 
 ![routed layout](runs/routed_small.png)
 
-The picture is the GDS of final 35a, route 35 without the ECO stage
-(`make routed-image PLOVER_ECO=0` in pass 35's worktree; macros dark grey, standard-cell rows light blue; `runs/routed.png` adds
-the M6 and M7 supply straps in green and red). **The block is not signed
-off.** No release run has been made. The last whole sign-off run is that
-of final 32 (pass 32 after its ECO stage): SIGNOFF FAIL, with setup at SS
-(-216.8 ps), slew (168 pins) and the clock targets missed, and LVS, DRC,
-hold at every corner, gate-level simulation, equivalence and mutants
-passing (`runs/final32_signoff.txt`). Sign-off's slack, electrical and
-clocks checks on final 35 (pass 35 after its ECO stage) meet the clock
-slew and port skew targets and leave setup at -198.2 ps, hold at -2.4 ps
-on one endpoint and 70 slew pins (`runs/final35_signoff.txt`).
+The picture is the GDS of final 39, the main build's pass 38 after its
+ECO stage (macros dark grey, standard-cell rows light blue; `runs/routed.png`
+adds the M6 and M7 supply straps in green and red). **The block is not
+signed off.** No release run has been made. The last whole sign-off run
+is that of final 39 (`make signoff` in the main build: RTL of `2388b05`,
+flow of `e717bec`): SIGNOFF FAIL, with 22 checks passing and routing,
+DRC, LVS and clocks failing, setup and slew open
+(`runs/final39_signoff.txt`). Setup misses by 38.3 ps on 7 of 50,971
+endpoints, hold is met at every corner, and the routing, DRC and LVS
+failures come from two faults of the flow found by that run and fixed
+after it (`1444ea4`, `0c5ab33`); see Status.
 
 ## Targets and results
 
 Figures name their run of `runs/runs.rst` in the last column. The sign-off
-figures are from the whole sign-off run of final 32 (`signoff run` on the
-database of pass 32: RTL of `2388b05`, flow scripts of `1cae428`, run in
-a worktree of this repository, the lock not compared there). The flow has
-changed since (global-route repair `2b49487`, the ECO stage's threshold
-round `a5fb719`, the enable ANDs of gate copies `7108250`, slew repair
-after the tree's gates move and the threshold round's constraints
-`8634264`). Pass 35 (flow of `a5fb719` with the threshold round's
-constraints of `8634264`) ran sign-off's slack, electrical and clocks
-checks without and with its ECO stage (final 35a, final 35); pass 38 is
-the current flow in the main build. The bench, coverage and mutant figures are from the CI
-rehearsal on commit `0658697` and the mutant run on the RTL of `9bc16b6`,
-and the sign-off run of final 32 repeats them.
+figures are from the whole sign-off run of final 39 (`make signoff
+NUM_CORES=12 SIGNOFF_ARGS=--record` in the main build, from the content
+stamps of synthesis to route 38, with the ECO stage and the final stage of
+`e717bec`; `runs/signoff.csv` holds its recorded figures). The flow has
+changed since in the final stage (`0c5ab33`) and in the ECO stage's
+extraction (`1444ea4`). Final 39b, eco 39's routed database taken through
+those two changes by hand in a worktree, passes sign-off's LVS, DRC and
+routing checks run alone (`runs/final39b_signoff.txt`). The bench,
+coverage and mutant figures are from the whole run of final 39.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock `clk_core` | 937.5 ps at SS, 0.63 V, 100 C, 5% OCV | sign-off: -216.8 ps at SS over 2,025 of 50,971 endpoints (TNS -109.1 ns), worst at the enables of copied clock gates; +53.7 ps at TT, +194.6 ps at FF. Pass 35 (repair at global routing), sign-off's slack check: -84.4 ps at SS over 479 endpoints (TNS -8.6 ns) without the ECO stage, -198.2 ps over 1,499 endpoints (TNS -30.1 ns) after it, at the same copied gates' enables. Grt 38 (current flow): -22.6 ps estimated after repair at global routing (TNS -1.0 ns); final 38a (routed, no ECO stage, flow's final report): -67.1 ps, TNS -20.7 ns | final 32 sign-off; final 35a; final 35; grt 38; final 38a |
-| Hold | met at every corner | met in both modes at SS, TT and FF, +7.3 ps at worst (FF), after the ECO stage. Final 35a without it: -9.4 ps at FF over 71 endpoints, all into SRAM pins; final 35 with it: +6.5 ps at SS, +1.9 ps at TT, -2.4 ps at FF on one scan input | final 32 sign-off; final 35a; final 35 |
-| Pass rate | 34,100 MB/s | 34,128 MB/s (`bench_pass_mbps`) | final 32 sign-off |
-| Gate-level simulation | every bench run on the final netlist | 24 of 24 runs pass on the final netlist | final 32 sign-off |
-| Equivalence | RTL to final netlist | passes, with `scan_en` = 0 | final 32 sign-off |
-| Cells | about 50,000 (estimate); 100,000 planned in the limits | 117,596 after synthesis, 129,857 on final 32a | place 32, final 32a |
-| Outline | fixed at freeze, 52,465 to 52,475 um2 | die 279.612 x 187.650 um (52,469 um2), held by `make check-util` | final 32 sign-off |
-| Utilization | 56% at freeze, on the fixed outline | 61.2% at the floorplan, +5.2 points since the freeze; 69.0% routed with taps | final 32a |
-| Routing | no overflow at global routing, no marker | no overflow (grt 32, 35, 38); 8 markers after detailed routing on route 35, 21 on route 38, 30 on route 32; none after the ECO stage (eco 32, eco 35) | grt 38, route 35, route 38, eco 35, final 32 sign-off |
-| DRC | the kit's deck, no class beyond a stock block's | passes on the 107 of 532 windows that the command draws; 83,541 markers in 15 rules that stock blocks break too | final 32 sign-off |
-| LVS | clean | passes (the kit has no LVS deck: the check traces the GDS's metal and vias to the cells' pins) | final 32 sign-off |
-| Static IR drop | at most 3% | 2.89% (20.2 mV) on the worse rail | final 32 sign-off |
-| Power | none given | 192.2 mW in the workload (163.4 mW of it in the SRAM macros' typical views) | final 32 sign-off |
-| Slew | 320 ps | 168 pins over at SS, worst 621.7 ps (`place27846/A`); final 35: 70 pins, worst 652.1 ps (`_111318_/A`), on nets that the ECO stage routed again | final 32 sign-off; final 35 |
-| Clock slew | 60 ps at TT | 112.5 ps, 44 pins over, on the tree of cts 32; on the tree of cts 34 (sign-off's clocks check alone) 61.7 ps at 1 pin without the ECO stage, 59.8 ps and none over after it | final 32 sign-off; final 35a; final 35 |
-| Port register skew | 46.9 ps from the mean | 48.6 ps at SS, 5 of 1,010 port registers over (cts 32 tree); on the tree of cts 34 (sign-off's clocks check alone) met, 32.9 ps at SS after the ECO stage | final 32 sign-off; final 35a; final 35 |
-| Clock skew | 40 ps at SS, 25 ps at FF; 20 and 10 ps within a gated branch | 171.3 ps at SS, 134.6 ps at FF (cts 32), 160.7 ps at SS on cts 34 (`make check-skew`) | cts 32, cts 34 |
-| SLVT share | at most 35% of cells | 10.0% of 129,857 cells (`make check-vt`) | final 32a |
-| No shape above M7 | none | none in the final GDS (`make check-gds-layers`) | final 24 |
-| M6 and M7 grid share | at most 40% | M6 34.9%, M7 34.9% | place 32 |
-| Coverage | 90% of lines and branches | 99.8% of lines, 99.2% of branches | CI rehearsal `0658697` |
-| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 18 of 20; every survivor is killed by a case or proved equivalent (`make mutant-proofs`) | mutant run on `9bc16b6` with the abort case; final 32 sign-off |
+| Clock `clk_core` | 937.5 ps at SS, 0.63 V, 100 C, 5% OCV | -38.3 ps at SS over 7 of 50,971 endpoints (TNS -0.098 ns), at the enables of two clock gates that synthesis infers in the sorters from their read enables; +167.8 ps at TT, +219.6 ps at FF; shift mode +743.7 ps at SS. Final 32 (the last whole run before): -216.8 ps over 2,025 endpoints | final 39 sign-off |
+| Hold | met at every corner | met in both modes at SS, TT and FF, +0.4 ps at worst (FF, a scan input of lane 1 behind two hold buffers) | final 39 sign-off |
+| Pass rate | 34,100 MB/s | 34,128 MB/s (`bench_pass_mbps`) | final 39 sign-off |
+| Gate-level simulation | every bench run on the final netlist | 24 of 24 runs pass on the final netlist | final 39 sign-off |
+| Equivalence | RTL to final netlist | passes, with `scan_en` = 0 | final 39 sign-off |
+| Cells | about 50,000 (estimate); 100,000 planned in the limits | 117,572 after synthesis, 132,881 placed on final 39 | final 39 sign-off |
+| Outline | fixed at freeze, 52,465 to 52,475 um2 | die 279.612 x 187.650 um (52,469 um2), held by `make check-util` | final 39 sign-off |
+| Utilization | 56% at freeze, on the fixed outline | 61.2% at the floorplan, +5.2 points since the freeze; 69.5% routed with taps | final 32a; final 39 sign-off |
+| Routing | no overflow at global routing, no marker | no overflow (grt 38); no marker from the detailed router after the ECO stage (eco 39). Sign-off's routing check on final 39 fails: 32,090 M2 minimum-area and 450 corner-spacing findings on M2 to M5, because the ECO stage's threshold round wrote its database after extracting it, which drops the router's patch shapes (fixed in `1444ea4`). Final 39b (that fix by hand on eco 39): the routing check passes | grt 38; eco 39; final 39 sign-off; final 39b |
+| DRC | the kit's deck, no class beyond a stock block's | fails on final 39 in the 107 of 532 windows that the command draws: 32,433 V1 without an M2 end cap, 48 M2 and 24 M3 corner spacings, 7 V1 spacings (the lost patches), and 26 M2 wire ends missing from the GDS (`0c5ab33`); 83,074 markers in 15 rules that stock blocks break too are not judged. Final 32 passed, and so does final 39b | final 39 sign-off; final 32 sign-off; final 39b |
+| LVS | clean | 6 of 7 items pass on final 39 (the kit has no LVS deck: the check traces the GDS's metal and vias to the cells' pins); 26 M2 wire ends of the database are missing from the GDS (`0c5ab33`). Final 39b: 7 of 7 pass | final 39 sign-off; final 39b |
+| Static IR drop | at most 3% | 2.89% (20.3 mV) on VDD, 2.85% on VSS | final 39 sign-off |
+| Power | none given | 192.7 mW in the workload (163.4 mW of it in the SRAM macros' typical views) | final 39 sign-off |
+| Slew | 320 ps | 54 pins over at SS, worst 489.4 ps (`_189852_/A1` and 8 other loads of one net); 30 at TT, 21 at FF. Final 32: 168 pins | final 39 sign-off |
+| Clock slew | 60 ps at TT | 67.5 ps at one pin (`u_lane1.sweep_walk/CLK`) of 24,262; final 32: 112.5 ps at 44 pins | final 39 sign-off |
+| Port register skew | 46.9 ps from the mean | met at every corner (final 32: 48.6 ps at SS) | final 39 sign-off |
+| Clock skew | 40 ps at SS, 25 ps at FF; 20 and 10 ps within a gated branch | 162.0 ps at SS, 135.3 ps at FF within `clk_core` on cts 38 (`make check-skew` in `make signoff` of final 39); 21 of 368 gated branches over 20 ps at SS, worst 86.1 ps at `_204106__copy_2`; 66 over 10 ps at FF | cts 38 (final 39) |
+| SLVT share | at most 35% of cells | 10.3% of 132,881 cells (`make check-vt`) | final 39 |
+| No shape above M7 | none | none in the final GDS (`make check-gds-layers`) | final 39 |
+| M6 and M7 grid share | at most 40% | M6 34.1%, M7 34.5% (`make check-grid-share`) | final 39 |
+| Coverage | 90% of lines and branches | 99.8% of lines, 99.2% of branches | final 39 sign-off |
+| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 18 of 20; every survivor is killed by a case or proved equivalent (`make mutant-proofs`) | final 39 sign-off; mutant run on `9bc16b6` |
 
 ## Status
 
@@ -75,31 +72,34 @@ Closed:
   line that released its children before its full lines were accepted; it
   is fixed (`2388b05`) and `+test=directed` now fails on the RTL before the
   fix. The ports' outputs are 2:1 muxes of registered candidates. No port
-  path is among the worst on final 32.
-- Hold: met at every corner in both modes in the sign-off run of final 32
-  (+7.3 ps at worst), where final 24 missed by 128.6 ps. Scan chains take
-  the flops of one clock gate after another, with the synchronizers inside
-  and off the chain ends, and every port has a buffer after stitching.
-- Routing and DRC: no marker after the ECO stage, and the kit's deck passes
-  on the windows that the sign-off command draws (final 32). LVS, the
-  equivalence of the RTL and the final netlist, and gate-level simulation of
-  every bench run on the final netlist pass.
+  path is among the worst on final 39.
+- Hold: met at every corner in both modes in the sign-off run of final 39
+  (+0.4 ps at worst, FF) and of final 32 (+7.3 ps), where final 24 missed
+  by 128.6 ps. Scan chains take the flops of one clock gate after another,
+  with the synchronizers inside and off the chain ends, and every port has
+  a buffer after stitching.
+- Port register skew: met at every corner on final 39 (final 32: 48.6 ps
+  against 46.9 ps).
+- The ECO stage no longer costs setup as it did: its setup repair swaps
+  threshold flavours only, and a flavour swap keeps its cell's wires and
+  locks its neighbours (`e717bec`). On route 38 it took setup from -67.1 ps
+  (TNS -20.7 ns) to -56.5 ps (TNS -0.7 ns) in the flow's view, with no
+  marker left, where eco 35 had taken route 35 from -116.4 to -243.6 ps;
+  sign-off read -38.3 ps over 7 endpoints (final 35: -198.2 ps over
+  1,499).
+- The equivalence of the RTL and the final netlist, gate-level simulation
+  of every bench run on the final netlist, static IR drop (2.89%) and the
+  mutant check pass in the whole run of final 39; LVS, DRC and the
+  routing check pass on final 39b, in sign-off's run of those checks
+  alone.
 - Global routing has no overflow with the spill store ungated (grt 32 to
-  35), where the gated rows' gate copies overflowed grt 25 by 72 tracks.
-- The ECO stage runs on the block: repair on extracted parasitics,
-  incremental global and detailed routing of the changed nets (eco 32: no
-  marker left, hold met), and now a threshold round on the routed wires
-  with a hold guard (`flow/eco_vt.tcl`; on final 32 alone: -254.9 to
-  -210.1 ps, TNS -179.4 to -102.1 ns).
+  38), where the gated rows' gate copies overflowed grt 25 by 72 tracks.
 - The global routing stage repairs setup and hold on global-route
-  parasitics (grt 35: -63.6 ps, TNS -0.25 ns, hold met, against -146.4 ps
-  and -40.0 ns on grt 32 with no such repair).
+  parasitics (grt 38: -22.6 ps, TNS -1.0 ns, hold +9.0 ps).
 - The tree stage repairs the slew of the enable and scan enable nets after
   it has moved the gates and added the SRAM branches' gate copies (cts 38:
   3 pins over 320 ps after the stage, where 40 clock gate test enables
-  stood at up to 937 ps before), and the global routing stage's slew
-  repair then has 16 nets to mend and leaves hold where routing had it
-  (grt 38: -35.4 ps, against -84.1 ps on grt 36).
+  stood at up to 937 ps before).
 - The ECO stage's threshold round reads the committed constraints (its
   first run on eco 35 read the global-route SDC alone, whose port budgets
   have lost their reference pins).
@@ -119,13 +119,13 @@ Closed:
   child fields' inverted load condition and the lane 3 gate's own
   synchronizer by `make mutant-proofs` (17 proofs, PASS in 13.5 minutes).
 - `make check-skew` judges the specification's skew targets.
-- Hand-off views (`make views`, `runs/views32.rst`) of final 32, the best
-  routed database so far: `make check-views` passes; the abstract matches
-  the GDS outline and its 757 signal pins, no shape lies above M7, and every
-  port arc of the SS, TT and FF models matches the routed block's own
-  timing with its SPEF within 0.01 ps (`runs/views32_port_arcs.txt`). Each
-  model is written in a session of its own from an SDC without driving
-  cells, and the SDC by mode stands alone with plain budgets.
+- Hand-off views (`make views`, `runs/views32.rst`) of final 32: `make
+  check-views` passes; the abstract matches the GDS outline and its 757
+  signal pins, no shape lies above M7, and every port arc of the SS, TT
+  and FF models matches the routed block's own timing with its SPEF within
+  0.01 ps (`runs/views32_port_arcs.txt`). Each model is written in a
+  session of its own from an SDC without driving cells, and the SDC by
+  mode stands alone with plain budgets.
 - The path between `clk_core` and `clk_cfg` is timed with the edges and
   uncertainty that the integration notes give (`runs/clock_crossing24.rst`).
 - CI runs the function checks beside the flow through global placement
@@ -135,62 +135,79 @@ Closed:
 Open (each row of `signoff/pending` is among them):
 - The design is not signed off, and no release run has been made. A
   release run begins from an empty build and takes the whole flow, about
-  six and a half hours on this machine (synthesis to the ECO stage and the
-  sign-off run); it has not been started. The main build holds pass 38
-  of the current flow from synthesis on, with content stamps that a later
-  `make signoff` resumes from.
-- Setup at SS (`slack:setup/func/SS`): -216.8 ps on final 32 (the last
-  whole run), at the enables of copied stacked clock gates, where one AND
-  cell drove five copies over 51.7 fF with 401 ps of slew. Each copy gets
-  an AND of its own from cts 36 on. Pass 35 (the tree of cts 34, repair at
-  global routing) misses by 84.4 ps over 479 endpoints without its ECO
-  stage (final 35a) and by 198.2 ps over 1,499 endpoints after it (final
-  35), in sign-off's slack check: the ECO stage's repair estimated +0.1 ps,
-  but the nets that it buffers and 795 kept nets that the router took up
-  again came out far heavier than their placement estimate (-373.7 ps
-  extracted), and its threshold round recovered part (-243.6 ps in the
-  flow's view). The ECO stage therefore costs setup on this block (eco 32
-  too, -142.7 to -254.9 ps); its repair on estimated wires is the cause
-  still to be worked. Pass 38, the current flow in the main build: grt 38
-  at -22.6 ps (TNS -1.0 ns) and hold +9.0 ps after repair at global
-  routing, with no overflow; route 38 (detailed routing of grt 38) ended with 21 markers, which the ECO stage routes again, and final 38a, its final stage without the ECO stage, reads -67.1 ps (TNS -20.7 ns) and hold -8.5 ps in the flow's final report (final 35a: -116.4 ps), at the queue's registers rather than the gate copies' enables. No sign-off check and no ECO stage has run on it.
-- Grt 36's hold loss (-34.4 to -84.1 ps) came in the legalization and
-  incremental routing after the stage's slew repair (grt 37, a probe on
-  cts 37's database); which clock paths moved was not read. It did not
-  recur on cts 38's tree (grt 38).
-- Slew (`electrical:slew/*`): 168 pins over 320 ps at SS on final 32, worst
-  621.7 ps at one of 17 loads of a placement BUFx2 net about 90 um long,
-  which the ECO stage's routing lengthened; it was not over before the
-  stage. The ECO stage's slew repair estimates the nets it changes from
-  placement, so it cannot see this; final 35 has 70 pins over after its
-  ECO stage, worst 652.1 ps, on such nets. Final 35a, without the ECO
-  stage, has 229 pins over, worst 883.6 ps at the test enable of an SRAM
-  clock gate copy (`macro_clock_5_1/SE`): the tree stage stretched those
-  nets after its own slew repair, which cts 38 now repairs.
-- Clock slew (`clocks:slew/*/TT`): 112.5 ps against 60 ps on final 32's
-  tree (cts 32), the last whole run. On the tree of cts 34, sign-off's
-  clocks check found 61.7 ps at one pin (`u_beat_queue.port_data[364]`) on
-  final 35a and 59.8 ps with none over on final 35; the row stays until a
-  whole run shows it met.
-- Port register skew (`clocks:port_skew/func/SS/clk_core`): 48.6 ps
-  against 46.9 ps, 5 of 1,010 port registers over (final 32); met on
-  final 35a and final 35 (32.9 ps at SS). The pending rows follow the last whole sign-off run (final
-  32), so a whole run of the current flow may find this row and others
-  with nothing under them.
-- Clock skew (`check-skew`): `clk_core` 171.3 ps at SS against 40 ps on
-  cts 32, 160.7 ps on cts 34; insertion 469 to 653 ps at SS against 375 ps
-  for the latest register; hold cells in thousands rather than hundreds.
-  Missed by cts 25, 27, 29, 32, 33, 34, 36 and 38; moving the clock pins to the
-  middle of the south edge has not been tried. The check estimates clock
-  wires with the platform's resistance, where the flow uses M5's.
-- `record` fails in the sign-off run: `runs/signoff.csv` holds final 22's
-  figures, and only a whole run with `--record` renews it.
+  seven hours on this machine (synthesis to the ECO stage and the sign-off
+  run); it has not been started. The main build holds pass 38 of the flow
+  from synthesis on, with content stamps that a later `make signoff`
+  resumes from: the ECO stage runs again, since its scripts changed.
+- Routing, DRC (`drc:rule/V1.M2.EN.2`, `M2.S.6`, `M3.S.6`, `V1.S.3`):
+  sign-off's routing check on final 39 found no wire with a patch and
+  32,090 M2 minimum-area findings, and the kit's deck 32,433 V1 without an
+  M2 end cap. The router's patch shapes were in the ECO's routed database
+  (4,957 in its first 3,000 nets) and gone from the threshold round's,
+  which extracted the database in the session that wrote it; final 32's
+  DEF held 215,758 such patches and its DRC passed. Since `1444ea4` every
+  extraction of the ECO stage runs in a session that writes only the
+  SPEF. Final 39b (eco 39's routed database through that extraction and
+  threshold round, and the final stage, by hand in a worktree of
+  `1444ea4`) passes the routing check (7 of 7 items), DRC (3 of 3 items,
+  on 107 of 532 windows, no class beyond a stock block's) and LVS (7 of 7) in
+  sign-off's run of those checks alone (`runs/final39b_signoff.txt`), so
+  the corner spacings went with the patches too. The pending rows of
+  these checks are removed; a whole run of the current flow has not
+  confirmed it.
+- LVS and DRC `gds/wires`: 26 M2 wire ends of final 39's database are
+  missing from its GDS. The database ended those paths with a 3 nm stub of
+  extension 0 in line with the segment before it, whose own extension
+  reaches 6 nm further; OpenDB and the DEF rules keep that metal, and
+  KLayout's DEF reader joins the run into one path ("Joining path ...
+  short-edged begin or end segments") and streams only its two end
+  extensions. Since `0c5ab33` the final stage writes each such end as the
+  point where the metal ends before KLayout streams the DEF
+  (`scripts/def_wire_ends.py`: 26 ends on final 39's DEF, and KLayout's
+  reading of the rewritten DEF has M2 at the five points that sign-off
+  named). On final 39b, whose threshold round did not extract in its
+  writing session, the script found no such end and KLayout joined no
+  path, which points to the extraction as the source of these stubs as
+  well.
+- Setup at SS (`slack:setup/func/SS`): -38.3 ps over 7 endpoints (TNS
+  -0.098 ns) on final 39, at the enables of clock gates that synthesis
+  infers in the sorters from their read enables (`_204053_` in
+  `u_sorter3`, enable `u_sorter3.read`; `_204055_` in `u_sorter0`): the
+  enable is a cone of 17 cells from `u_sorter1.out_slot[1]`, all in the
+  fastest flavour already, and the gate is clocked 184 ps before the
+  launching register. The rule that every clock gate's enable is short
+  logic beside the gate holds for the gates of the RTL, not for those that
+  synthesis infers; a change of the RTL or of synthesis is needed, and no
+  run has tried one. Two `held_data` registers of the queue (-13.4 ps)
+  share the cone.
+- The ECO stage still loses setup in its routing, less than before: -56.4 ps
+  estimated, -161.0 ps extracted after routing (eco 39), recovered to
+  -56.5 ps by the threshold round. The worst routed path runs through
+  `wire37125`, a buffer that its slew repair added on a placement
+  estimate, whose new net came out at 49.0 fF with 416.5 ps of slew at
+  its far load.
+- Slew (`electrical:slew/*`): 54 pins over 320 ps at SS on final 39, worst
+  489.4 ps at 9 loads of one net; 30 at TT, 21 at FF (final 32: 168 at
+  SS). `_111392_/A` (380.3 ps) is the far load of `wire37125` above. The
+  other nets have not been read.
+- Clock slew (`clocks:slew/*/TT`): 67.5 ps against 60 ps at one clock pin
+  (`u_lane1.sweep_walk/CLK`) of 24,262 on final 39 (the tree of cts 38).
+- `clocks` fails in the run of final 39 also because the pending row of
+  the port register skew had nothing under it; the row is removed.
+- Clock skew (`check-skew`): `clk_core` 162.0 ps at SS against 40 ps
+  and 135.3 ps at FF against 25 ps on cts 38 (the check in `make signoff`
+  of final 39), 21 of 368 gated branches over 20 ps at SS; insertion
+  620 to 782 ps at SS; hold cells in thousands rather than hundreds.
+  Missed by cts 25, 27, 29, 32,
+  33, 34, 36 and 38; moving the clock pins to the middle of the south edge
+  has not been tried. The check estimates clock wires with the platform's
+  resistance, where the flow uses M5's.
 - The floorplan utilization is 61.2% on the outline fixed at freeze,
   5.2 points over the 56% of the frozen netlist, with the spill store
   ungated (its gated rows overflowed global routing). The port slices and
   the gates' own registers add 1,123 flops, and the rest of the growth
   since freeze is ABC's mapping, which has not been read.
-- The cell count is 117,596 after synthesis, 2.4 times the estimate, with
+- The cell count is 117,572 after synthesis, 2.4 times the estimate, with
   `DEPTH` at its smallest accepted value.
 - The SDC drives the clock pins through `BUFx4_ASAP7_75t_L` like every
   input, and the heavier `clk_core` pin net makes that driver 32 to 37 ps
@@ -207,11 +224,10 @@ Open (each row of `signoff/pending` is among them):
 - A core reset shorter than the 8 `clk_core` edges of the reset chain can
   leave a job unwritten (a 7-edge reset fails the reset sweep); the
   specified minimum is 16 cycles.
-- The bench runs take 65 to 83 s of Verilator time together, over the 40 s
-  that `signoff` aims at.
-- The hand-off views are built from final 32, which is not closed
-  (setup and slew above); they are to be built again from a closed
-  database.
+- The bench runs take 80 s of Verilator time together in the run of final
+  39, over the 40 s that `signoff` aims at.
+- The hand-off views are built from final 32, which is not closed; they
+  are to be built again from a closed database.
 
 ## RTL freeze and changes since
 
@@ -259,7 +275,10 @@ Run one after the other, the same checks took 27 to 33 minutes. On a
 clean clone of `f009196`, with three threads at low priority beside a
 twelve-thread detailed routing run, `.ci/run` passed in 1,923 s (function
 checks 1,475 s, flow to global placement 1,008 s, flow checks 372 s,
-early sign-off run 915 s).
+early sign-off run 915 s). On a clean clone of `e717bec`, with three
+threads at low priority beside the twelve-thread sign-off run of final 39,
+it passed in 2,422 s (function checks 1,717 s, flow to global placement
+1,276 s, flow checks 467 s, early sign-off run 1,146 s).
 
 ## Tools
 
