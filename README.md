@@ -173,12 +173,13 @@ Open (each row of `signoff/pending` is among them):
   -0.098 ns) on final 39, at the enables of clock gates that synthesis
   infers in the sorters from their read enables (`_204053_` in
   `u_sorter3`, enable `u_sorter3.read`; `_204055_` in `u_sorter0`): the
-  enable is a cone of 17 cells from `u_sorter1.out_slot[1]`, all in the
-  fastest flavour already, and the gate is clocked 184 ps before the
+  enable is a cone of 16 cells from `u_sorter1.out_slot[1]`, all in the
+  fastest flavour already, and the gate is clocked 182 ps before the
   launching register. The rule that every clock gate's enable is short
   logic beside the gate holds for the gates of the RTL, not for those that
   synthesis infers; a change of the RTL or of synthesis is needed, and no
-  run has tried one. Two `held_data` registers of the queue (-13.4 ps)
+  run has tried one. Two `held_data` registers of the queue (-13.4 and
+  -6.6 ps)
   share the cone.
 - The ECO stage still loses setup in its routing, less than before: -56.4 ps
   estimated, -161.0 ps extracted after routing (eco 39), recovered to
