@@ -279,7 +279,10 @@ checks 1,475 s, flow to global placement 1,008 s, flow checks 372 s,
 early sign-off run 915 s). On a clean clone of `e717bec`, with three
 threads at low priority beside the twelve-thread sign-off run of final 39,
 it passed in 2,422 s (function checks 1,717 s, flow to global placement
-1,276 s, flow checks 467 s, early sign-off run 1,146 s).
+1,276 s, flow checks 467 s, early sign-off run 1,146 s). On a clean clone of
+`3812f67`, at three threads beside sign-off's LVS, DRC and routing checks
+of final 39b, it passed in 1,929 s (function checks 1,565 s, flow to
+global placement 1,245 s, flow checks 226 s, early sign-off run 684 s).
 
 ## Tools
 
