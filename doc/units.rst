@@ -319,7 +319,8 @@ Write port
 
 The sorters' beats are taken in turn into a sorter register, one beat at a
 time, while it is empty or its beat goes on in the same cycle. ``beat_ready``
-therefore depends only on this unit's registers.
+therefore depends only on this unit's registers and on the sorters'
+``beat_valid``, which are registers too.
 
 The port takes beats in this order of priority: a refilled beat, the FIFO
 head, then the beat in the sorter register. A chosen beat is registered in a

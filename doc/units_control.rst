@@ -182,8 +182,17 @@ holds an element of the group. The first and the last beat of a group can be
 partial. ``beat_line`` is ``result_base`` + (``start_index`` >> 2) for the first
 beat and counts up by one with every accepted beat.
 
-``beat_valid``, ``beat_data`` and ``beat_mask`` come from registers through
-the slot select. ``beat_ready`` only enables registers: the line buffer mask,
+``beat_data`` and ``beat_mask`` come from registers through the slot select.
+``beat_valid`` is itself a register: it takes the beat condition on the next
+values of the state, the incoming flag, the slot counter, the read counter and
+the group's count, so it equals the condition on their present values in every
+cycle (formal proof ``sorter_beat_valid_register``, ``make mutant-proofs``). The
+beat queue's pick among the four sorters therefore starts at registers. Before
+this change the condition's compare of the read counter with the count led the
+pick, and the pick's ready led each sorter's read enable into the clock gates
+that synthesis infers for the incoming register, which are clocked ahead of the
+registers (final 39: SS setup -38.3 ps on 7 endpoints, all of this cone).
+``beat_ready`` only enables registers: the line buffer mask,
 the slot counter, the line counter, the incoming register and the read
 counter. While ``beat_ready`` is low the beat and the read are held, and one
 element a cycle is retired while it is high.

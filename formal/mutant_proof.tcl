@@ -234,7 +234,8 @@ endmodule
 
 # Every flop of both copies starts at zero. A survivor is proved by PDR for every depth, and
 # a control is searched by bounded model checking, which finds deep counterexamples sooner.
-# An entry with its own engine is proved by induction over depth steps instead.
+# An entry with its own engine is proved by induction over depth steps instead, or searched on
+# that engine for a control.
 proc run_sby {directory expect timeout_s depth engine} {
     if {$expect eq "equivalent" && $engine ne ""} {
         set mode "prove\ndepth $depth"
@@ -243,7 +244,9 @@ proc run_sby {directory expect timeout_s depth engine} {
         set engine "abc pdr"
     } else {
         set mode "bmc\ndepth $depth"
-        set engine "abc bmc3"
+        if {$engine eq ""} {
+            set engine "abc bmc3"
+        }
     }
     set handle [open [file join $directory proof.sby] w]
     puts $handle "\[options\]

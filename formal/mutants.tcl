@@ -454,3 +454,40 @@ dict set mutants lane3_gate_without_wake [dict create \
     method check \
     expect different \
     timeout 600]
+
+# the sorters' registered beat_valid (not a mutant: a proof of the RTL alone)
+# beat_valid is a register that takes the beat condition on the next values of the registers
+# that the condition reads. The proof asserts, in every step and in all four sorters, that it
+# equals the condition on their present values; with the sorters kept and every other unit cut,
+# the beat queue's readies and the dispatch inputs are free. The property is inductive in one
+# step, so it is proved by k-induction. The control asserts it against the condition without the
+# group's last element, which must fail; it is searched on the same engine, because the miter
+# holds undefined bits from the front end's reading of the sorter's always_comb blocks, which
+# the AIG engine refuses (abc bmc3 stopped on them).
+proc sorter_beat_edits {condition} {
+    return [list insertion_sorter.sv {  assign beat_accept = beat_valid && beat_ready;
+} "  assign beat_accept = beat_valid && beat_ready;
+
+  always_comb begin
+    assert (beat_valid == ($condition));
+  end
+"]
+}
+
+dict set mutants sorter_beat_valid_register [dict create \
+    edits [sorter_beat_edits "state == DRAIN && incoming_valid && (out_slot == 2'd3 || out_last)"] \
+    keep {insertion_sorter} \
+    method check \
+    expect equivalent \
+    engine "smtbmc z3" \
+    depth 2 \
+    timeout 600]
+
+dict set mutants sorter_beat_valid_register_without_last [dict create \
+    edits [sorter_beat_edits "state == DRAIN && incoming_valid && out_slot == 2'd3"] \
+    keep {insertion_sorter} \
+    method check \
+    expect different \
+    engine "smtbmc z3" \
+    depth 40 \
+    timeout 600]

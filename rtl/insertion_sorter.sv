@@ -44,20 +44,24 @@ module insertion_sorter #(
   } state_t;
 
   state_t state;
+  state_t state_next;
 
   logic [27:0]            group_index;
   logic [COUNT_WIDTH-1:0] group_count;
+  logic [COUNT_WIDTH-1:0] group_count_next;
   logic                   last_column;
 
   logic [ROW_WIDTH-1:0]   load_row;
   logic [COUNT_WIDTH-1:0] loaded;
   logic [COUNT_WIDTH-1:0] taken;
+  logic [COUNT_WIDTH-1:0] taken_next;
   logic                   read;
   logic [63:0]            read_element;
   logic [DEPTH*64-1:0]    load_copies;
   logic [DEPTH-1:0]       load_here;
 
   logic        incoming_valid;
+  logic        incoming_valid_next;
   logic [63:0] incoming_element;
   logic        insert;
   logic        last_insert;
@@ -75,6 +79,7 @@ module insertion_sorter #(
 
   logic                   out_last;
   logic [1:0]             out_slot;
+  logic [1:0]             out_slot_next;
   logic                   park;
   logic                   beat_accept;
   logic [191:0]           line_elements;
@@ -117,11 +122,12 @@ module insertion_sorter #(
 
   // dispatch
   assign idle = state == IDLE;
+  assign group_count_next = start && idle ? start_count : group_count;
 
   always_ff @(posedge clock) begin
+    group_count <= group_count_next;
     if (start && idle) begin
       group_index <= start_index;
-      group_count <= start_count;
       last_column <= start_last_column;
       run_column <= start_column + 2'd1;
     end
@@ -159,12 +165,18 @@ module insertion_sorter #(
     endcase
   end
 
-  always_ff @(posedge clock) begin
+  always_comb begin
     if ((start && idle) || last_insert) begin
-      taken <= '0;
+      taken_next = '0;
     end else if (read) begin
-      taken <= taken + COUNT_WIDTH'(1);
+      taken_next = taken + COUNT_WIDTH'(1);
+    end else begin
+      taken_next = taken;
     end
+  end
+
+  always_ff @(posedge clock) begin
+    taken <= taken_next;
   end
 
   always_ff @(posedge clock) begin
@@ -173,12 +185,16 @@ module insertion_sorter #(
     end
   end
 
-  always_ff @(posedge clock) begin
+  always_comb begin
     if (reset || abort) begin
-      incoming_valid <= 1'b0;
+      incoming_valid_next = 1'b0;
     end else begin
-      incoming_valid <= read || (incoming_valid && !insert && !park && !beat_accept);
+      incoming_valid_next = read || (incoming_valid && !insert && !park && !beat_accept);
     end
+  end
+
+  always_ff @(posedge clock) begin
+    incoming_valid <= incoming_valid_next;
   end
 
   // compare and shift
@@ -226,18 +242,34 @@ module insertion_sorter #(
   // from the incoming register, so beat_ready only enables registers
   assign out_last = taken == group_count;
   assign park = state == DRAIN && incoming_valid && out_slot != 2'd3 && !out_last;
-  assign beat_valid = state == DRAIN && incoming_valid && (out_slot == 2'd3 || out_last);
   assign beat_accept = beat_valid && beat_ready;
 
-  // reset only so that beat_mask is known while no beat is presented
+  // beat_valid is a register. It takes the beat condition, state == DRAIN && incoming_valid &&
+  // (out_slot == 2'd3 || out_last), on the next values of the registers that the condition
+  // reads, so in every cycle it equals the condition on their present values (formal proof
+  // sorter_beat_valid_register). The beat queue's round-robin pick and the ready that it
+  // returns to each sorter then start at a register, not at the compare of taken and
+  // group_count, and that ready gates the sorter's read enable and its clock gates.
   always_ff @(posedge clock) begin
+    beat_valid <= state_next == DRAIN && incoming_valid_next &&
+                  (out_slot_next == 2'd3 || taken_next == group_count_next);
+  end
+
+  // reset only so that beat_mask is known while no beat is presented
+  always_comb begin
     if (reset) begin
-      out_slot <= 2'd0;
+      out_slot_next = 2'd0;
     end else if (start && idle) begin
-      out_slot <= start_index[1:0];
+      out_slot_next = start_index[1:0];
     end else if (park || beat_accept) begin
-      out_slot <= out_slot + 2'd1;
+      out_slot_next = out_slot + 2'd1;
+    end else begin
+      out_slot_next = out_slot;
     end
+  end
+
+  always_ff @(posedge clock) begin
+    out_slot <= out_slot_next;
   end
 
   always_ff @(posedge clock) begin
@@ -319,35 +351,40 @@ module insertion_sorter #(
   // sequence
   assign drain_done = taken == group_count && !incoming_valid;
 
-  always_ff @(posedge clock) begin
+  always_comb begin
+    state_next = state;
     if (reset || abort) begin
-      state <= IDLE;
+      state_next = IDLE;
     end else begin
       case (state)
         IDLE: begin
           if (start) begin
-            state <= LOAD;
+            state_next = LOAD;
           end
         end
         LOAD: begin
           if (last_insert) begin
-            state <= DRAIN;
+            state_next = DRAIN;
           end
         end
         DRAIN: begin
           if (drain_done && pair_equal == '0) begin
-            state <= IDLE;
+            state_next = IDLE;
           end else if (drain_done) begin
-            state <= RUNS;
+            state_next = RUNS;
           end
         end
         RUNS: begin
           if (run_free && pair_equal == '0) begin
-            state <= IDLE;
+            state_next = IDLE;
           end
         end
       endcase
     end
+  end
+
+  always_ff @(posedge clock) begin
+    state <= state_next;
   end
 
 endmodule
