@@ -123,7 +123,12 @@ proc ::reaches_gate {inst} {
     set name [$inst getName]
     if {[dict exists $::gate_reach $name]} { return [dict get $::gate_reach $name] }
     set result 0
-    foreach load [::input_loads [[$inst findITerm Y] getNet]] {
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} {
+        dict set ::gate_reach $name 0
+        return 0
+    }
+    foreach load [::input_loads $output] {
         set cell [$load getInst]
         set master [[$cell getMaster] getName]
         if {[string match ICG* $master] || ([string match BUF* $master] && [::reaches_gate $cell])} {
@@ -264,8 +269,30 @@ proc ::measure_branches {} {
     return $branches
 }
 
+# clock buffers whose output drives no net
+# On cts 40 (netlist of a9f60fc) a buffer on a clock net had no net on its output when the
+# branches were first measured, and the walk down the tree stopped there ("invalid command name
+# NULL" in reaches_gate, from branch_pin). Where it came from has not been traced. Such a buffer
+# loads its clock net and clocks nothing, so it is removed before the branches are measured, and
+# reaches_gate takes a buffer without an output net as reaching no gate.
+proc ::remove_dangling_clock_buffers {} {
+    set block [ord::get_db_block]
+    set names {}
+    foreach inst [$block getInsts] {
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        set output [$inst findITerm Y]
+        if {$output eq "NULL" || [$output getNet] ne "NULL"} continue
+        set input [[$inst findITerm A] getNet]
+        if {$input eq "NULL" || [$input getSigType] ne "CLOCK"} continue
+        lappend names "[$inst getName] (on [$input getName])"
+        odb::dbInst_destroy $inst
+    }
+    utl::info FLW 945 "[llength $names] clock buffers without an output net removed: $names"
+}
+
 proc ::balance_branches {} {
     set block [ord::get_db_block]
+    ::remove_dangling_clock_buffers
     set ::branch_pad_index 0
     # a first guess of one BUFx4's delay at SS, measured on the branches that have them later
     set step 22.0
