@@ -107,7 +107,11 @@ ROUTE_HASH := $(call hash_text,$(GROUTE_HASH))
 # post-route timing ECO (flow/eco.tcl); PLOVER_ECO=0 passes the routed database through
 # It is set ahead of the hash, so that a later stage run without it finds the same ECO stamp.
 PLOVER_ECO ?= 1
-ECO_HASH := $(call hash_text,$(ROUTE_HASH) $(PLOVER_ECO) \
+# PLOVER_ECO_ROUND2 = 0 leaves out round 2 (slew and capacitance on round 1's routed wires).
+PLOVER_ECO_ROUND2 ?= 1
+# The recipe's rounds are part of the stage's content.
+ECO_ROUNDS := slew, capacitance, setup and hold; extraction; slew and capacitance; extraction; threshold
+ECO_HASH := $(call hash_text,$(ROUTE_HASH) $(PLOVER_ECO) $(PLOVER_ECO_ROUND2) $(ECO_ROUNDS) \
 	$(call hash_files,flow/eco_extract.tcl flow/eco.tcl flow/eco_vt.tcl flow/route_layers.tcl flow/tree_sdc.tcl flow/corners.tcl))
 FINAL_HASH := $(call hash_text,$(ECO_HASH) $(call hash_files,flow/final_timing.tcl scripts/def_wire_ends.py))
 
@@ -156,13 +160,21 @@ $(ROUTE_STAMP): | $(GROUTE_STAMP)
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	mkdir -p $(STAMPS) && touch $@
 
-# timing repair on the extracted routed database, then the threshold round on its routed wires
-# (flow/eco_vt.tcl), written over 5_route.odb for the final stage
+# timing repair on the extracted routed database (round 1), a slew and capacitance round on round
+# 1's routed and extracted database (round 2, flow/eco.tcl with ECO_ROUND=2), then the threshold
+# round on the routed wires (flow/eco_vt.tcl), written over 5_route.odb for the final stage
 $(ECO_STAMP): | $(ROUTE_STAMP)
 	rm -f $(STAMPS)/eco.* $(RESULTS)/5_4_* $(RESULTS)/6_*
 	PLOVER_ECO=$(PLOVER_ECO) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	PLOVER_ECO=$(PLOVER_ECO) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 		CORNERS="slow fast"
+	if [ "$(PLOVER_ECO)" = 1 ] && [ "$(PLOVER_ECO_ROUND2)" = 1 ]; then \
+		PLOVER_ECO=1 ECO_EXTRACT_DB=5_4_eco.odb ECO_EXTRACT_SPEF=5_4_eco_1.spef \
+			$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_1 && \
+		mv $(RESULTS)/5_4_eco.odb $(RESULTS)/5_4_eco_1.odb && \
+		PLOVER_ECO=1 ECO_ROUND=2 $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_2 \
+			CORNERS="slow fast"; \
+	fi
 	PLOVER_ECO=$(PLOVER_ECO) ECO_EXTRACT_DB=5_4_eco.odb ECO_EXTRACT_SPEF=5_4_eco_after.spef \
 		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_after
 	PLOVER_ECO=$(PLOVER_ECO) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_4_eco_vt \

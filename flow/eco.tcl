@@ -1,10 +1,30 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_1_grt.sdc
+# The stage runs in two rounds (Makefile). Round 1 repairs slew, capacitance, setup and hold on
+# the routed database of the route stage. Round 2 takes round 1's routed database and its
+# extraction and repairs slew and capacitance alone, on the nets that round 1's routing left
+# over the limit: the nets that it rerouted were estimated from placement in its repair and then
+# laid among the kept wires. Each round writes 5_4_eco.odb; round 1's is kept as 5_4_eco_1.odb.
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+if {$eco_round == 1} {
+    set eco_db_in 5_3_fillcell.odb
+    set eco_spef_in 5_4_eco_before.spef
+    set eco_tag eco
+} elseif {$eco_round == 2} {
+    set eco_db_in 5_4_eco_1.odb
+    set eco_spef_in 5_4_eco_1.spef
+    set eco_tag eco_2
+} else {
+    utl::error FLW 919 "ECO_ROUND is $eco_round; the stage has rounds 1 and 2"
+}
+load_design $eco_db_in 5_1_grt.sdc
 set flow_dir [file dirname [file normalize [info script]]]
 set_thread_count $::env(NUM_CORES)
 
 # With PLOVER_ECO = 0 the routed database passes through unchanged.
 if {!$::env(PLOVER_ECO)} {
+    if {$eco_round != 1} {
+        utl::error FLW 920 "ECO switched off: only round 1 runs, and it passes the database through"
+    }
     utl::info FLW 901 "ECO switched off: the routed database is written unchanged"
     write_db $::env(RESULTS_DIR)/5_4_eco.odb
     exit
@@ -18,14 +38,14 @@ set block [ord::get_db_block]
 # parasitics of the routed database
 # The kit has one set of extraction rules, so both corners read the same file, each by name.
 foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
+    read_spef -corner $corner $::env(RESULTS_DIR)/$eco_spef_in
 }
 
-set report $::env(REPORTS_DIR)/5_4_eco_timing.rpt
+set report $::env(REPORTS_DIR)/5_4_${eco_tag}_timing.rpt
 file delete $report
-::report_corners $report "routed, extracted, before the ECO"
+::report_corners $report "routed, extracted, before the ECO's round $eco_round"
 report_check_types -max_slew -max_capacitance -violators >> $report
-utl::info FLW 902 "before the ECO: [::slacks]"
+utl::info FLW 902 "before the ECO's round $eco_round: [::slacks]"
 
 # cells and connections before the repair
 remove_fillers
@@ -71,6 +91,121 @@ est::set_parasitics_src placement
 set_dont_use $::env(DONT_USE_CELLS)
 rename ::design_is_routed ::stock_design_is_routed
 proc ::design_is_routed {args} { return 0 }
+
+# slew repair of the nets that the router took round obstacles
+# Placement estimates follow a Steiner tree between the pins, but the router takes some nets round
+# the macros and through congestion, and the nets that the ECO reroutes among the kept wires most of
+# all. On final 39 the prefix sum's net _001012_ ran 174.1 um for a pin half-perimeter of 68.8 um
+# (103.8 um on route 38, before eco 39 rerouted it): its extracted capacitance was 2.6 times the
+# estimate and its slew 415.4 ps where the estimate gave 106.9 ps; eco 39 had sized its driver up on
+# the estimate. Of the 54 pins that the extraction of final 39 put over 320 ps at SS, a placement
+# estimate of the same database put 53 under the limit. In round 2 each net over the slew limit in
+# the extracted view of round 1's routing is therefore repaired on its own, with the wire resistance
+# and capacitance per micron scaled by its routed length over its pins' half-perimeter (at least 1,
+# at most 3), so that the buffers and sizes are chosen for the length that the router took. Clock
+# nets are left to the tree. repair_design then sees these nets within the limit on the plain
+# estimate. The same repair in round 1, on route 38's wires (eco 41), repaired 55 nets and left 58
+# pins over the limit after its routing and the threshold round, against 59 without it (eco 39), so
+# round 1 does without it.
+proc ::signal_wire_rc {} {
+    set path $::env(PLATFORM_DIR)/setRC.tcl
+    set handle [open $path]
+    set text [read $handle]
+    close $handle
+    if {![regexp -line {^\s*set_wire_rc\s+-signal\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)\s*$} \
+            $text -> resistance capacitance]} {
+        utl::error FLW 915 "no set_wire_rc -signal line with resistance and capacitance in $path"
+    }
+    return [list $resistance $capacitance]
+}
+proc ::slew_violating_pins {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text "\n"] {
+        set line [string trim $line]
+        if {$line eq "" || $line eq "max slew" || [regexp {^-+$} $line]
+            || [regexp {^Pin\s+Limit\s+Slew\s+Slack$} $line]} continue
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> pin]} {
+            utl::error FLW 916 "slew report line not understood: $line"
+        }
+        lappend pins $pin
+    }
+    return $pins
+}
+set wire_decoder [odb::dbWireDecoder]
+proc ::routed_length {wire} {
+    set length 0
+    set previous {}
+    $::wire_decoder begin $wire
+    while {[set opcode [$::wire_decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION \
+                $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+            set previous {}
+        } elseif {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+            if {$opcode == $odb::dbWireDecoder_POINT} {
+                lassign [$::wire_decoder getPoint] x y
+            } else {
+                lassign [$::wire_decoder getPoint_ext] x y
+            }
+            if {$previous ne {}} {
+                lassign $previous previous_x previous_y
+                set length [expr {$length + abs($x - $previous_x) + abs($y - $previous_y)}]
+            }
+            set previous [list $x $y]
+        }
+    }
+    return $length
+}
+proc ::routed_detour {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return 1.0
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$span <= 0} {
+        return 1.0
+    }
+    return [expr {min(3.0, max(1.0, double([::routed_length $wire]) / $span))}]
+}
+lassign [::signal_wire_rc] wire_resistance wire_capacitance
+set detour_nets [dict create]
+set detour_pins {}
+if {$eco_round == 2} {
+    set detour_pins [::slew_violating_pins]
+}
+foreach pin_name $detour_pins {
+    set pin [get_pins $pin_name]
+    if {[llength [get_property $pin clocks]] > 0} continue
+    set net [get_nets -of_objects $pin]
+    dict set detour_nets [get_full_name $net] $net
+}
+dict for {name net} $detour_nets {
+    set detour [::routed_detour [sta::sta_to_db_net $net]]
+    set_wire_rc -signal -resistance [expr {$wire_resistance * $detour}] \
+        -capacitance [expr {$wire_capacitance * $detour}]
+    rsz::repair_net_cmd $net 0 0.0 0.0
+    utl::info FLW 917 "slew repair of $name with wire RC scaled by its routed detour, [format %.2f $detour]"
+}
+set_wire_rc -signal -resistance $wire_resistance -capacitance $wire_capacitance
+if {$eco_round == 2} {
+    utl::info FLW 918 "slew repair of [dict size $detour_nets] nets over the limit in the extracted view: [::slacks]"
+}
+
 repair_design -verbose
 utl::info FLW 909 "after slew and capacitance repair: [::slacks]"
 # Setup repair swaps threshold flavours only. On eco 35 it also sized 35 cells, added 32
@@ -79,10 +214,13 @@ utl::info FLW 909 "after slew and capacitance repair: [::slacks]"
 # net of _204094_ from 35.5 to 49.7 fF, net28197 from 48.7 to 72.5 fF), and the extracted setup
 # after routing was -373.7 ps. A flavour swap keeps every wire, so the extracted parasitics of
 # its nets stay true; the threshold round after routing (flow/eco_vt.tcl) swaps again on them.
-repair_timing -setup -sequence vt_swap -repair_tns 100 -max_iterations 400 -skip_last_gasp -verbose
-utl::info FLW 910 "after setup repair: [::slacks]"
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-utl::info FLW 911 "after hold repair: [::slacks]"
+# Round 2 leaves setup to the threshold round and hold to round 1: its buffers only add delay.
+if {$eco_round == 1} {
+    repair_timing -setup -sequence vt_swap -repair_tns 100 -max_iterations 400 -skip_last_gasp -verbose
+    utl::info FLW 910 "after setup repair: [::slacks]"
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+    utl::info FLW 911 "after hold repair: [::slacks]"
+}
 rename ::design_is_routed ""
 rename ::stock_design_is_routed ::design_is_routed
 
@@ -164,7 +302,6 @@ set gcell_x [dict create]
 foreach x [$gcell_grid getGridX] { dict set gcell_x $x 1 }
 set gcell_y [dict create]
 foreach y [$gcell_grid getGridY] { dict set gcell_y $y 1 }
-set wire_decoder [odb::dbWireDecoder]
 proc ::split_on_pin {net wire} {
     set ends {}
     $::wire_decoder begin $wire
@@ -229,9 +366,9 @@ utl::info FLW 912 "ECO: $rerouted nets to route again ($split for wire ends on t
 # wires of the others as blockages. Between -start_incremental and -end_incremental it gave
 # the nets that the repair made no guides, and took the wires off more nets than were changed
 # (gcd example), so it is called plainly here.
-global_route -congestion_iterations 10 -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt -verbose
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-    -output_maze $::env(RESULTS_DIR)/eco_maze.log \
+global_route -congestion_iterations 10 -congestion_report_file $::env(REPORTS_DIR)/congestion_${eco_tag}.rpt -verbose
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_${eco_tag}_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/${eco_tag}_maze.log \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 -drc_report_iter_step 5
 if {![design_is_routed -verbose]} {
     utl::error FLW 906 "nets left unrouted after the ECO"

@@ -21,7 +21,9 @@ DRC, LVS and clocks failing, setup and slew open
 (`runs/final39_signoff.txt`). Setup misses by 38.3 ps on 7 of 50,971
 endpoints, hold is met at every corner, and the routing, DRC and LVS
 failures come from two faults of the flow found by that run and fixed
-after it (`1444ea4`, `0c5ab33`); see Status.
+after it (`1444ea4`, `0c5ab33`); see Status. The sorters' `beat_valid`,
+at the head of those setup misses, is a register since `a9f60fc`; pass 40,
+the whole flow on that RTL, has reached global routing.
 
 ## Targets and results
 
@@ -118,6 +120,10 @@ Closed:
   `+test=abort`, and the scheduler's wake without its tracking term, the
   child fields' inverted load condition and the lane 3 gate's own
   synchronizer by `make mutant-proofs` (17 proofs, PASS in 13.5 minutes).
+  Two proofs were added since with the sorters' registered `beat_valid`
+  (`a9f60fc`), its equality with the beat condition and a control that must
+  fail; run alone, both give their expected result. The whole set has not
+  run again.
 - `make check-skew` judges the specification's skew targets.
 - Hand-off views (`make views`, `runs/views32.rst`) of final 32: `make
   check-views` passes; the abstract matches the GDS outline and its 757
@@ -136,9 +142,11 @@ Open (each row of `signoff/pending` is among them):
 - The design is not signed off, and no release run has been made. A
   release run begins from an empty build and takes the whole flow, about
   seven hours on this machine (synthesis to the ECO stage and the sign-off
-  run); it has not been started. The main build holds pass 38 of the flow
-  from synthesis on, with content stamps that a later `make signoff`
-  resumes from: the ECO stage runs again, since its scripts changed.
+  run). Pass 40 began from an empty build in a clean clone of `a9f60fc`
+  and has reached global routing with the tree stage of `f42379d`; its
+  content stamps let `make signoff` resume there, with routing (about two
+  hours at twelve threads), the ECO stage, the final stage and the
+  sign-off run still to come.
 - Routing, DRC (`drc:rule/V1.M2.EN.2`, `M2.S.6`, `M3.S.6`, `V1.S.3`):
   sign-off's routing check on final 39 found no wire with a patch and
   32,090 M2 minimum-area findings, and the kit's deck 32,433 V1 without an
@@ -175,12 +183,21 @@ Open (each row of `signoff/pending` is among them):
   `u_sorter3`, enable `u_sorter3.read`; `_204055_` in `u_sorter0`): the
   enable is a cone of 16 cells from `u_sorter1.out_slot[1]`, all in the
   fastest flavour already, and the gate is clocked 182 ps before the
-  launching register. The rule that every clock gate's enable is short
-  logic beside the gate holds for the gates of the RTL, not for those that
-  synthesis infers; a change of the RTL or of synthesis is needed, and no
-  run has tried one. Two `held_data` registers of the queue (-13.4 and
-  -6.6 ps)
-  share the cone.
+  launching register. Two `held_data` registers of the queue (-13.4 and
+  -6.6 ps) share the cone. Since `a9f60fc` each sorter's `beat_valid` is
+  a register, so the queue's pick and the ready that it returns start at a
+  register (proved equal to the beat condition in every cycle by `make
+  mutant-proofs`; bench figures unchanged). Pass 40, the whole flow on that
+  RTL in a clean clone, has reached global routing: -56.7 ps after repair
+  (grt 38: -22.6 ps), at the wake registers of two clock gates
+  (`u_lane1_gate.wake_seen`, `u_prefix_gate.wake_seen`) and a stack
+  macro's write data, whose paths have not been read; the sorters' read
+  enables are not among the worst. Routing, the ECO stage and sign-off
+  have not run on it.
+- The tree stage stopped on pass 40's netlist (cts 40) at a load-only cell
+  of the tree builder (`clkload*`), a buffer without an output net; since
+  `f42379d` the stage removes those cells before the branch balance. Its
+  comment still says that their origin has not been traced.
 - The ECO stage still loses setup in its routing, less than before: -56.4 ps
   estimated, -161.0 ps extracted after routing (eco 39), recovered to
   -56.5 ps by the threshold round. The worst routed path runs through
@@ -189,8 +206,15 @@ Open (each row of `signoff/pending` is among them):
   its far load.
 - Slew (`electrical:slew/*`): 54 pins over 320 ps at SS on final 39, worst
   489.4 ps at 9 loads of one net; 30 at TT, 21 at FF (final 32: 168 at
-  SS). `_111392_/A` (380.3 ps) is the far load of `wire37125` above. The
-  other nets have not been read.
+  SS). The nets were read (runs, eco 41): the router took them round the
+  macros and through congestion, up to 2.6 times the capacitance that the
+  repair estimated; some are the ECO's own long-wire buffers and resized
+  drivers, and some were rerouted after the ECO's legaliser moved a cell by
+  two sites. A per-net repair with the wire RC scaled by each net's routed
+  detour, in the ECO's first round (eco 41), left 58 pins over against 59.
+  The ECO stage now has a round 2 that repairs slew alone on round 1's
+  routed and extracted wires (`PLOVER_ECO_ROUND2=0` leaves it out); its
+  first run is described in the runs record, and no whole run has used it.
 - Clock slew (`clocks:slew/*/TT`): 67.5 ps against 60 ps at one clock pin
   (`u_lane1.sweep_walk/CLK`) of 24,262 on final 39 (the tree of cts 38).
 - `clocks` fails in the run of final 39 also because the pending row of
