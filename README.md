@@ -213,8 +213,14 @@ Open (each row of `signoff/pending` is among them):
   two sites. A per-net repair with the wire RC scaled by each net's routed
   detour, in the ECO's first round (eco 41), left 58 pins over against 59.
   The ECO stage now has a round 2 that repairs slew alone on round 1's
-  routed and extracted wires (`PLOVER_ECO_ROUND2=0` leaves it out); its
-  first run is described in the runs record, and no whole run has used it.
+  routed and extracted wires, each violator with its own routed detour
+  (`PLOVER_ECO_ROUND2=0` leaves it out). On route 38 (eco 41) it repaired
+  14 nets with 19 cells, and the flow's extracted view after the threshold
+  round lists no pin over 320 ps, where round 1 alone left 58; setup
+  -62.3 ps (the old RTL's sorter gate) and hold -0.9 ps at the fast
+  corner, on three sorter entries whose paths its routing moved
+  (`runs/eco41_timing.txt`). Sign-off has not read that database, and no
+  whole run has used round 2.
 - Clock slew (`clocks:slew/*/TT`): 67.5 ps against 60 ps at one clock pin
   (`u_lane1.sweep_walk/CLK`) of 24,262 on final 39 (the tree of cts 38).
 - `clocks` fails in the run of final 39 also because the pending row of
