@@ -122,8 +122,7 @@ Closed:
   synchronizer by `make mutant-proofs` (17 proofs, PASS in 13.5 minutes).
   Two proofs were added since with the sorters' registered `beat_valid`
   (`a9f60fc`), its equality with the beat condition and a control that must
-  fail; run alone, both give their expected result. The whole set has not
-  run again.
+  fail; the whole set of 19 passes on the RTL of `a9f60fc` (14.8 minutes).
 - `make check-skew` judges the specification's skew targets.
 - Hand-off views (`make views`, `runs/views32.rst`) of final 32: `make
   check-views` passes; the abstract matches the GDS outline and its 757
@@ -136,7 +135,8 @@ Closed:
   uncertainty that the integration notes give (`runs/clock_crossing24.rst`).
 - CI runs the function checks beside the flow through global placement
   (16.8 minutes in a rehearsal of `.ci/run` on a clean clone of `e9bc1bc`
-  at six threads).
+  at six threads; 24.1 minutes, PASS, on a clean clone of `22beec5` at
+  three threads beside a twelve-thread ECO run).
 
 Open (each row of `signoff/pending` is among them):
 - The design is not signed off, and no release run has been made. A
