@@ -461,7 +461,11 @@ register of the unit's wake condition, and the output of the gate's own
 before those in which the unit needs an edge, because it is registered. The
 gates are clocked near the root of the tree, so their enables get the period
 less the tree's insertion delay, and no enable passes shared logic or the
-reset's buffer tree.
+reset's buffer tree. The wake registers are clocked there too, ahead of the
+gated registers whose state the wake reads, so a wake's cone is kept short: a
+wake may be true in more cycles than those that need an edge, where the exact
+condition's cone is long, provided that the unit is quiet in the added
+cycles, so that an added edge changes no state that is read.
 
 Paths between ``clk_core`` and ``clk_cfg`` are timed as synchronous paths
 with no synchronizer and no exception. Commands from ``config_regs`` to the

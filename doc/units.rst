@@ -554,14 +554,30 @@ edges.
    * - ``u_stack_gate``, ``u_input_gate``, ``u_queue_gate``
      - BUSY, a START command or ``start_next``
    * - ``u_lane0_gate`` to ``u_lane3_gate``
-     - a radix path that is not idle or about to leave ``RADIX_IDLE``, a
-       tracked pass (the flush reads the lane macros), an error end or
-       ``abort``
+     - a radix path that is not idle, a job's first push, a settled large
+       stack head that the radix path could take (``dispatch_radix_near``), a
+       tracked pass (the flush reads the lane macros), a near error
+       (``error_near``) or ``abort``
    * - ``u_prefix_gate``
-     - ``RADIX_HISTOGRAM_DRAIN``, ``RADIX_PREFIX``, an error end or ``abort``
+     - ``RADIX_HISTOGRAM_DRAIN``, ``RADIX_PREFIX``, a near error or ``abort``
    * - ``u_sorter0_gate`` to ``u_sorter3_gate``
      - the sorter not idle, its dispatch, its ``start``, an error end or
        ``abort``
    * - ``u_config_gate``
      - a registered AXI4-Lite valid, a ready pulse, a waiting response,
        PENDING, ``irq``, or the core reset and its registered copy
+
+The lanes' and the prefix sum's wake registers are clocked at the top of the
+tree, while the scheduler's registers sit under its gate, so their wakes read
+only registers and one compare. ``dispatch_radix_near`` is the radix dispatch
+condition without its push request and stack-head block terms, and
+``error_near`` is a running job that is not failing with an abort command or
+a stack depth of at least 1023 (an overflow needs a push onto 1023 or 1024
+entries). Each is true in every cycle in which the exact condition is, and
+the gates pass some edges that the exact conditions would not: in cycles in
+which the stack is pushed while a large head waits, and in every cycle of a
+job in which the stack is within two entries of full. The units are quiet in
+those cycles. Both are proved by ``make mutant-proofs``
+(``scheduler_wake_near``, ``lane3_gate_exact_wake``,
+``prefix_gate_exact_wake``, each with its control); lanes 0 to 2 are the same
+unit under the same wake and are not proved apart.

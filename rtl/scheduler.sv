@@ -161,6 +161,8 @@ module scheduler #(
   logic [1:0]  sorter_choice;
   logic        dispatch_sorter;
   logic        dispatch_radix;
+  logic        dispatch_radix_near;
+  logic        error_near;
   logic        issue_scatter;
   logic        issue;
   logic [63:0] issue_data;
@@ -235,8 +237,14 @@ module scheduler #(
   // still finds it.
   assign wake = config_reset || busy || start_command || start_next || abort_command || clear_command || radix_state != RADIX_IDLE || tracking;
   assign job_active = busy || start_command || start_next;
-  assign radix_active = radix_state != RADIX_IDLE || tracking || initial_push || dispatch_radix || error_event || abort;
-  assign prefix_active = radix_state == RADIX_HISTOGRAM_DRAIN || radix_state == RADIX_PREFIX || error_event || abort;
+  // The lanes' and the prefix sum's wakes read only registers and one compare, because their
+  // wake registers are clocked at the top of the tree. Each near term is true whenever the exact
+  // one is, and also in some cycles in which the stack is pushed or is within two entries of
+  // full, so the gates then pass edges that the units do not use.
+  assign dispatch_radix_near = busy && !failing && head_settled && desc_room && !pop_hold && !head_small && radix_state == RADIX_IDLE;
+  assign error_near = busy && !failing && (abort_command || stack_depth >= 11'd1023);
+  assign radix_active = radix_state != RADIX_IDLE || tracking || initial_push || dispatch_radix_near || error_near || abort;
+  assign prefix_active = radix_state == RADIX_HISTOGRAM_DRAIN || radix_state == RADIX_PREFIX || error_near || abort;
 
   always_comb begin
     for (int sorter = 0; sorter < 4; sorter++) begin
