@@ -318,7 +318,10 @@ MUTANT_PROOFS := scheduler_wake_without_tracking scheduler_wake_without_busy inp
 	child_fields_load_inverted child_fields_load_late \
 	lane3_gate_queue_facts lane3_gate_queue_facts_without_abort lane3_gate_pass_facts lane3_gate_pass_facts_without_drain \
 	lane3_gate_lane_facts lane3_gate_lane_facts_without_clear lane3_gate_first_stage_inverted lane3_gate_without_wake \
-	sorter_beat_valid_register sorter_beat_valid_register_without_last
+	sorter_beat_valid_register sorter_beat_valid_register_without_last \
+	scheduler_wake_near scheduler_wake_near_converse lane3_gate_exact_queue_facts lane3_gate_exact_wake \
+	lane3_gate_exact_wake_without_pass_states prefix_gate_exact_wake \
+	prefix_gate_exact_wake_without_prefix_state
 
 mutant-proofs:
 	tclsh formal/mutant_proof.tcl build/mutant_proofs $(MUTANT_PROOFS)

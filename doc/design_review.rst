@@ -9,7 +9,9 @@ floorplan change after the RTL freeze (the south lanes' count macros at their
 second channel), worked from the plan's budgets and the placed databases
 before and after the change. Rows 19 to 25 are those of the review of the
 registered-port change (``54347b5``), worked from the specification and the
-change with the bench and directed simulations. The last column names the
+change with the bench and directed simulations. Rows 26 to 30 are those of
+the review of the wake change (``fca27a7``), worked from the specification,
+the change and its proofs, with proofs run on copies of them. The last column names the
 bench run (by its plusargs), model run, run record or sign-off check that
 covers each finding. Where that run does not exist yet, the column says so.
 
@@ -345,3 +347,53 @@ covers each finding. Where that run does not exist yet, the column says so.
        gate test enables, outputs pass through at most a 2:1 mux, and the
        toggles clear with the core reset only.
      - the documents (no test needed)
+   * - 26
+     - The lane proof asserted lane 3 quiet wherever ``lane3_rtl_enable !=
+       lane3_exact_wake_seen || reset_held`` was true. The inequality binds
+       first, so quiet was asserted in every reset cycle, where a count clear
+       runs, and the proof and its first control failed for that reason
+       alone.
+     - high
+     - The enable is bracketed.
+     - ``make mutant-proofs`` (``lane3_gate_exact_wake``)
+   * - 27
+     - In a cycle that only the near wake opens, the beat queue's facts bound
+       slot 3 reads and flush reads only where the gate's wake register is
+       low, which it is not, so the cut queue's slot 3 enable was free and the
+       lane proof was undecided after 600 s.
+     - high
+     - The queue's facts are proved once more with the exact wake's shadow
+       register in place of the gate's and assumed in the lane proof.
+     - ``make mutant-proofs`` (``lane3_gate_exact_queue_facts``, then
+       ``lane3_gate_exact_wake``)
+   * - 28
+     - A control searched to 200 steps (100 core cycles) never reaches a
+       radix pass, which starts only after the job's 128-cycle count clear.
+       A control without the dispatch term found nothing at that depth and
+       gave a counterexample at step 289 when searched to 420 steps. The
+       prefix proof had no control.
+     - medium
+     - The lanes' control leaves the pass states out of the exact wake, which
+       fails in the count clear. The prefix control leaves the prefix state
+       out and is searched to 700 steps.
+     - ``make mutant-proofs``
+       (``lane3_gate_exact_wake_without_pass_states``,
+       ``prefix_gate_exact_wake_without_prefix_state``)
+   * - 29
+     - The sorters' wakes keep ``dispatch_sorter`` and ``error_event``, so
+       the path from ``u_sorter3.run_valid`` through the push request into
+       ``u_sorterN_gate.wake_seen`` is unchanged.
+     - medium
+     - Timing of the four sorter wake registers is read at global routing
+       before the sorters' wakes are changed.
+     - not yet run (pass 41 at global routing)
+   * - 30
+     - The quiet assertion named lane 3's busy flag and flush read only, and
+       the text said the stack is within two entries of full and that the
+       wakes read one compare.
+     - low
+     - The assertion covers all four lanes' busy flags, takes and flush
+       reads. The documents say 1023 or 1024 entries and short compares.
+       The comment in ``rtl/scheduler.sv`` keeps its wording, since an edit
+       there reruns the flow from synthesis.
+     - ``make mutant-proofs`` (``lane3_gate_exact_wake``); the documents

@@ -568,16 +568,16 @@ edges.
        PENDING, ``irq``, or the core reset and its registered copy
 
 The lanes' and the prefix sum's wake registers are clocked at the top of the
-tree, while the scheduler's registers sit under its gate, so their wakes read
-only registers and one compare. ``dispatch_radix_near`` is the radix dispatch
-condition without its push request and stack-head block terms, and
-``error_near`` is a running job that is not failing with an abort command or
-a stack depth of at least 1023 (an overflow needs a push onto 1023 or 1024
-entries). Each is true in every cycle in which the exact condition is, and
-the gates pass some edges that the exact conditions would not: in cycles in
-which the stack is pushed while a large head waits, and in every cycle of a
-job in which the stack is within two entries of full. The units are quiet in
-those cycles. Both are proved by ``make mutant-proofs``
-(``scheduler_wake_near``, ``lane3_gate_exact_wake``,
-``prefix_gate_exact_wake``, each with its control); lanes 0 to 2 are the same
-unit under the same wake and are not proved apart.
+tree, while the scheduler's registers sit under its gate, so these two wakes
+read only registers and short compares. ``dispatch_radix_near`` is the radix
+dispatch condition without its push request and stack-head block terms.
+``error_near`` is true in a running job that is not failing when an abort
+command is seen or the stack holds 1023 or 1024 entries, since an overflow
+needs a push onto one of those depths. Each is true in every cycle in which
+the exact condition is. The gates therefore pass some edges that the exact
+conditions would not, in cycles in which the stack is pushed while a large
+head waits and in every cycle of a job in which the stack holds 1023 or 1024
+entries. The units are quiet in those cycles. ``make mutant-proofs`` proves
+both facts (``scheduler_wake_near``, ``lane3_gate_exact_wake`` and
+``prefix_gate_exact_wake``, the last two with a control each). The four lane
+gates register one wake, so lane 3's gate stands for all four.

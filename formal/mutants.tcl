@@ -491,3 +491,154 @@ dict set mutants sorter_beat_valid_register_without_last [dict create \
     engine "smtbmc z3" \
     depth 40 \
     timeout 600]
+
+# the lanes' and the prefix sum's wakes against the exact conditions (not mutants: proofs of
+# the RTL alone)
+# The two wakes hold a radix dispatch and an error in terms that read only registers and one
+# compare, so that the wake registers beside the gates, clocked at the top of the tree, are not
+# reached by the push request's cone. The edits below add the exact wakes, the ones that the
+# RTL used before, beside the RTL's. scheduler_wake_near proves, with the scheduler alone, that
+# each wake is true in every cycle in which its exact wake is, so every edge that the exact
+# wakes pass is passed; its control asserts the converse, which must fail. lane3_gate_exact_wake
+# and prefix_gate_exact_wake show that the edges which the exact wakes would not pass find the
+# unit quiet: a shadow register takes the exact wake on the gate's clock, and wherever the
+# gate's enable and the shadow's differ, lane 3's quiet condition of the lane 3 gate proofs
+# above is asserted for all four lanes, and for the prefix sum no start and none of its walk
+# and pipeline flags.
+# Both assume the facts of the lane 3 gate proofs, and the beat queue's facts once more with the
+# exact wake register in place of the gate's, which lane3_gate_exact_queue_facts proves with the
+# lanes cut (without them the lane proof was undecided after 600 s). A prefix sum edge with
+# these low loads only registers that are loaded again under their valid flags before they are
+# read (count_word takes the held word). The controls leave the pass states out of the lanes'
+# exact wake and the prefix state out of the prefix sum's, and must fail. The prefix sum first
+# walks after a job's 128-cycle count clear and a histogram pass, so its control is searched
+# to 700 steps (350 core cycles). The four lane gates register one wake, so lane 3's gate and
+# its shadow stand for all four.
+set exact_wakes {  assign prefix_active = radix_state == RADIX_HISTOGRAM_DRAIN || radix_state == RADIX_PREFIX || error_near || abort;
+
+  logic radix_active_exact;
+  logic prefix_active_exact;
+  assign radix_active_exact = @RADIX@;
+  assign prefix_active_exact = @PREFIX@;
+@ASSERTIONS@}
+
+set radix_exact "radix_state != RADIX_IDLE || tracking || initial_push || dispatch_radix || error_event || abort"
+set prefix_exact "radix_state == RADIX_HISTOGRAM_DRAIN || radix_state == RADIX_PREFIX || error_event || abort"
+
+proc exact_wake_edits {assertions {radix ""} {prefix ""}} {
+    global radix_exact prefix_exact
+    if {$radix eq ""} {
+        set radix $radix_exact
+    }
+    if {$prefix eq ""} {
+        set prefix $prefix_exact
+    }
+    global exact_wakes
+    return [list scheduler.sv \
+        {  assign prefix_active = radix_state == RADIX_HISTOGRAM_DRAIN || radix_state == RADIX_PREFIX || error_near || abort;
+} [string map [list @ASSERTIONS@ $assertions @RADIX@ $radix @PREFIX@ $prefix] $exact_wakes]]
+}
+
+dict set mutants scheduler_wake_near [dict create \
+    edits [exact_wake_edits {
+  always_comb begin
+    assert (!radix_active_exact || radix_active);
+    assert (!prefix_active_exact || prefix_active);
+  end
+}] \
+    keep {scheduler} \
+    method check \
+    expect equivalent \
+    timeout 600]
+
+dict set mutants scheduler_wake_near_converse [dict create \
+    edits [exact_wake_edits {
+  always_comb begin
+    assert (!radix_active || radix_active_exact);
+  end
+}] \
+    keep {scheduler} \
+    method check \
+    expect different \
+    timeout 600]
+
+proc exact_gate_edits {body {radix ""} {prefix ""}} {
+    global lane3_shadow
+    return [concat [exact_wake_edits "" $radix $prefix] [list plover_rsu.sv \
+        "    .run_column        (run_column\[3\])\n  );\n\nendmodule" \
+        "    .run_column        (run_column\[3\])\n  );
+$lane3_shadow
+  logic lane3_exact_wake_seen;
+  logic prefix_exact_wake_seen;
+
+  always_ff @(posedge core_clock) begin
+    lane3_exact_wake_seen <= u_scheduler.radix_active_exact;
+    prefix_exact_wake_seen <= u_scheduler.prefix_active_exact;
+  end
+
+  always_comb begin$body  end
+
+endmodule"]]
+}
+
+set prefix_quiet {
+    if ((u_prefix_gate.wake_seen || u_prefix_gate.reset_held) != (prefix_exact_wake_seen || u_prefix_gate.reset_held)) begin
+      assert (!prefix_start && !u_prefix_sum.walking && !u_prefix_sum.count_valid && !u_prefix_sum.sum_valid &&
+              !u_prefix_sum.offset_valid && !u_prefix_sum.base_valid && !u_prefix_sum.pointer_valid);
+    end
+}
+
+proc lanes_quiet {enable} {
+    return [string map [list @ENABLE@ $enable] {
+    if (lane3_rtl_enable != @ENABLE@) begin
+      assert (lane_busy == 4'd0 && !u_lane0.take && !u_lane1.take && !u_lane2.take && !u_lane3.take &&
+              !walk_start && !clear_start && !prefix_read && !prefix_write && flush_read == 4'd0 && !slot3_enable);
+    end
+}]
+}
+
+proc exact_queue_facts {kind} {
+    return [string map {u_lane3_gate.wake_seen lane3_exact_wake_seen} [queue_facts $kind]]
+}
+
+proc exact_facts {} {
+    return "[queue_facts assume][exact_queue_facts assume][pass_facts assume][lane_facts assume]"
+}
+
+dict set mutants lane3_gate_exact_queue_facts [dict create \
+    edits [exact_gate_edits [exact_queue_facts assert]] \
+    keep {scheduler beat_queue config_regs} \
+    method check \
+    expect equivalent \
+    timeout 1800]
+
+dict set mutants lane3_gate_exact_wake [dict create \
+    edits [exact_gate_edits "[exact_facts][lanes_quiet "(lane3_exact_wake_seen || u_lane3_gate.reset_held)"]"] \
+    keep {scheduler prefix_sum radix_lane config_regs} \
+    method check \
+    expect equivalent \
+    timeout 600]
+
+dict set mutants lane3_gate_exact_wake_without_pass_states [dict create \
+    edits [exact_gate_edits "[exact_facts][lanes_quiet "(lane3_exact_wake_seen || u_lane3_gate.reset_held)"]" \
+        "tracking || initial_push || dispatch_radix || error_event || abort"] \
+    keep {scheduler prefix_sum radix_lane config_regs} \
+    method check \
+    expect different \
+    timeout 600]
+
+dict set mutants prefix_gate_exact_wake [dict create \
+    edits [exact_gate_edits "[exact_facts]$prefix_quiet"] \
+    keep {scheduler prefix_sum radix_lane config_regs} \
+    method check \
+    expect equivalent \
+    timeout 600]
+
+dict set mutants prefix_gate_exact_wake_without_prefix_state [dict create \
+    edits [exact_gate_edits "[exact_facts]$prefix_quiet" "" \
+        "radix_state == RADIX_HISTOGRAM_DRAIN || error_event || abort"] \
+    keep {scheduler prefix_sum radix_lane config_regs} \
+    method check \
+    expect different \
+    depth 700 \
+    timeout 1800]

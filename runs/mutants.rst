@@ -449,6 +449,74 @@ by the proofs after them.
        RTL's.
      - ``scheduler``, ``prefix_sum``, ``radix_lane``, ``config_regs``
 
+Lane and prefix wakes
+~~~~~~~~~~~~~~~~~~~~~
+
+Since ``fca27a7`` the lanes' and the prefix sum's wakes use
+``dispatch_radix_near`` and ``error_near`` in place of the exact dispatch and
+error terms (Clock gates in the units reference). These proofs are of the RTL
+alone, not of mutants, and stand in ``make mutant-proofs`` beside the others.
+Each wake is true wherever its exact wake is, and the edges that only the
+near wakes pass find the units quiet. The exact wakes are added to a copy of
+the scheduler, and shadow registers take them on the core clock beside the
+gates' own wake registers. The beat queue's facts are proved once more with the
+exact wake's register in place of the gate's, since without them the cut
+queue's slot-3 enable is free in the added cycles and the lane proof was
+undecided after 600 s.
+
+``make mutant-proofs`` with all 26 entries passes in 29.8 minutes on the RTL of
+``fca27a7`` (one thread, beside a twelve-thread place-and-route run).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 18 18
+
+   * - Proof
+     - Form and claim
+     - Units kept
+     - Result
+   * - ``scheduler_wake_near``
+     - fact, each exact wake implies its near wake
+     - ``scheduler``
+     - proved, 7 s
+   * - ``scheduler_wake_near_converse``
+     - fact, the lanes' near wake implies the exact one (control)
+     - ``scheduler``
+     - different at step 9, 10 s
+   * - ``lane3_gate_exact_queue_facts``
+     - fact, the beat queue's facts with the exact wake's register
+     - ``scheduler``, ``beat_queue``, ``config_regs``
+     - proved, 344 s (844 s in a first run)
+   * - ``lane3_gate_exact_wake``
+     - check, all four lanes quiet wherever lane 3's gate enable and the
+       exact wake's differ, assuming the facts above and the lane 3 gate
+       facts
+     - ``scheduler``, ``prefix_sum``, ``radix_lane``, ``config_regs``
+     - proved, 44 s
+   * - ``lane3_gate_exact_wake_without_pass_states``
+     - check, the same against an exact wake without the pass states
+       (control)
+     - ``scheduler``, ``prefix_sum``, ``radix_lane``, ``config_regs``
+     - different, the count clear at a job start, step 29, 41 s
+   * - ``prefix_gate_exact_wake``
+     - check, no prefix sum start and none of its walk and pipeline flags
+       wherever the prefix gate's enable and the exact wake's differ
+     - ``scheduler``, ``prefix_sum``, ``radix_lane``, ``config_regs``
+     - proved, 29 s
+   * - ``prefix_gate_exact_wake_without_prefix_state``
+     - check, the same against an exact wake without ``RADIX_PREFIX``,
+       searched to 700 steps (control)
+     - ``scheduler``, ``prefix_sum``, ``radix_lane``, ``config_regs``
+     - different, the prefix sum's walk after the count clear and a
+       histogram pass, step 297, 163 s
+
+A first control without the dispatch term found no counterexample in 200
+steps, because a radix pass starts only after the 128-cycle count clear. The
+same control searched to 420 steps fails at step 289, a lane take in the
+histogram issue state after a dispatch that its gate had not passed, so the
+dispatch term is needed. The pass states' control fails in the count clear,
+within the usual 200 steps.
+
 Survivor 15
 ~~~~~~~~~~~
 
