@@ -107,10 +107,10 @@ ROUTE_HASH := $(call hash_text,$(GROUTE_HASH))
 # post-route timing ECO (flow/eco.tcl); PLOVER_ECO=0 passes the routed database through
 # It is set ahead of the hash, so that a later stage run without it finds the same ECO stamp.
 PLOVER_ECO ?= 1
-# PLOVER_ECO_ROUND2 = 0 leaves out round 2 (slew and capacitance on round 1's routed wires).
+# PLOVER_ECO_ROUND2 = 0 leaves out round 2 (slew, capacitance and hold on round 1's routed wires).
 PLOVER_ECO_ROUND2 ?= 1
 # The recipe's rounds are part of the stage's content.
-ECO_ROUNDS := slew, capacitance, setup and hold; extraction; slew and capacitance; extraction; threshold
+ECO_ROUNDS := slew, capacitance, setup and hold; extraction; slew, capacitance and hold; extraction; threshold
 ECO_HASH := $(call hash_text,$(ROUTE_HASH) $(PLOVER_ECO) $(PLOVER_ECO_ROUND2) $(ECO_ROUNDS) \
 	$(call hash_files,flow/eco_extract.tcl flow/eco.tcl flow/eco_vt.tcl flow/route_layers.tcl flow/tree_sdc.tcl flow/corners.tcl))
 FINAL_HASH := $(call hash_text,$(ECO_HASH) $(call hash_files,flow/final_timing.tcl scripts/def_wire_ends.py))
@@ -160,9 +160,10 @@ $(ROUTE_STAMP): | $(GROUTE_STAMP)
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	mkdir -p $(STAMPS) && touch $@
 
-# timing repair on the extracted routed database (round 1), a slew and capacitance round on round
-# 1's routed and extracted database (round 2, flow/eco.tcl with ECO_ROUND=2), then the threshold
-# round on the routed wires (flow/eco_vt.tcl), written over 5_route.odb for the final stage
+# timing repair on the extracted routed database (round 1), a slew, capacitance and hold round
+# on round 1's routed and extracted database (round 2, flow/eco.tcl with ECO_ROUND=2), then the
+# threshold round on the routed wires (flow/eco_vt.tcl), written over 5_route.odb for the final
+# stage
 $(ECO_STAMP): | $(ROUTE_STAMP)
 	rm -f $(STAMPS)/eco.* $(RESULTS)/5_4_* $(RESULTS)/6_*
 	PLOVER_ECO=$(PLOVER_ECO) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract

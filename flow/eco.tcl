@@ -1,8 +1,8 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 # The stage runs in two rounds (Makefile). Round 1 repairs slew, capacitance, setup and hold on
 # the routed database of the route stage. Round 2 takes round 1's routed database and its
-# extraction and repairs slew and capacitance alone, on the nets that round 1's routing left
-# over the limit: the nets that it rerouted were estimated from placement in its repair and then
+# extraction and repairs slew and capacitance on the nets that round 1's routing left over the
+# limit, and hold: the nets that it rerouted were estimated from placement in its repair and then
 # laid among the kept wires. Each round writes 5_4_eco.odb; round 1's is kept as 5_4_eco_1.odb.
 set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 if {$eco_round == 1} {
@@ -214,13 +214,16 @@ utl::info FLW 909 "after slew and capacitance repair: [::slacks]"
 # net of _204094_ from 35.5 to 49.7 fF, net28197 from 48.7 to 72.5 fF), and the extracted setup
 # after routing was -373.7 ps. A flavour swap keeps every wire, so the extracted parasitics of
 # its nets stay true; the threshold round after routing (flow/eco_vt.tcl) swaps again on them.
-# Round 2 leaves setup to the threshold round and hold to round 1: its buffers only add delay.
+# Round 2 leaves setup to the threshold round. It repairs hold again on round 1's extracted
+# wires: on eco 41 round 1's routing took hold from the 10 ps margin to +3.9 ps and round 2's to
+# -0.9 ps at FF, and the same repair on round 1's extraction added 66 buffers at 57 endpoints
+# with setup unchanged.
 if {$eco_round == 1} {
     repair_timing -setup -sequence vt_swap -repair_tns 100 -max_iterations 400 -skip_last_gasp -verbose
     utl::info FLW 910 "after setup repair: [::slacks]"
-    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-    utl::info FLW 911 "after hold repair: [::slacks]"
 }
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+utl::info FLW 911 "after hold repair: [::slacks]"
 rename ::design_is_routed ""
 rename ::stock_design_is_routed ::design_is_routed
 
