@@ -385,8 +385,11 @@ covers each finding. Where that run does not exist yet, the column says so.
        ``u_sorterN_gate.wake_seen`` is unchanged.
      - medium
      - Timing of the four sorter wake registers is read at global routing
-       before the sorters' wakes are changed.
-     - not yet run (pass 41 at global routing)
+       before the sorters' wakes are changed. On grt 41 none of them is
+       among the worst endpoints after repair, which end at -1.3 ps in the
+       beat queue, and a placement estimate of that database puts them at
+       +91 to +184 ps, so they are left as they are.
+     - Runs, Pass 41 (grt 41)
    * - 30
      - The quiet assertion named lane 3's busy flag and flush read only, and
        the text said the stack is within two entries of full and that the

@@ -22,8 +22,13 @@ DRC, LVS and clocks failing, setup and slew open
 endpoints, hold is met at every corner, and the routing, DRC and LVS
 failures come from two faults of the flow found by that run and fixed
 after it (`1444ea4`, `0c5ab33`); see Status. The sorters' `beat_valid`,
-at the head of those setup misses, is a register since `a9f60fc`; pass 40,
-the whole flow on that RTL, has reached global routing.
+at the head of those setup misses, is a register since `a9f60fc`, and
+since `fca27a7` the lanes' and the prefix sum's clock-gate wakes skip the
+scheduler's push request, whose cone cost pass 40 56.7 ps at global
+routing. Pass 41, the whole flow on that RTL in a clean clone, ends global
+routing at -1.3 ps with no overflow (`runs/grt41_timing.txt`), and its
+detailed routing ends with 8 markers for the ECO stage, which has not run
+on it.
 
 ## Targets and results
 
@@ -97,7 +102,8 @@ Closed:
 - Global routing has no overflow with the spill store ungated (grt 32 to
   38), where the gated rows' gate copies overflowed grt 25 by 72 tracks.
 - The global routing stage repairs setup and hold on global-route
-  parasitics (grt 38: -22.6 ps, TNS -1.0 ns, hold +9.0 ps).
+  parasitics (grt 41: -1.3 ps, TNS -3.8 ps, hold +2.1 ps; grt 38:
+  -22.6 ps, TNS -1.0 ns).
 - The tree stage repairs the slew of the enable and scan enable nets after
   it has moved the gates and added the SRAM branches' gate copies (cts 38:
   3 pins over 320 ps after the stage, where 40 clock gate test enables
@@ -122,7 +128,12 @@ Closed:
   synchronizer by `make mutant-proofs` (17 proofs, PASS in 13.5 minutes).
   Two proofs were added since with the sorters' registered `beat_valid`
   (`a9f60fc`), its equality with the beat condition and a control that must
-  fail; the whole set of 19 passes on the RTL of `a9f60fc` (14.8 minutes).
+  fail, and seven with the lanes' and the prefix sum's near wakes
+  (`fca27a7`): each exact wake implies its near wake, and the units are
+  quiet in the cycles that only the near wakes add, each with a control
+  that fails. The whole set of 26 passes on the RTL of `fca27a7` (29.8
+  minutes, `runs/mutants.rst`). The wake change was reviewed from the
+  specification (design review rows 26 to 30).
 - `make check-skew` judges the specification's skew targets.
 - Hand-off views (`make views`, `runs/views32.rst`) of final 32: `make
   check-views` passes; the abstract matches the GDS outline and its 757
@@ -135,18 +146,18 @@ Closed:
   uncertainty that the integration notes give (`runs/clock_crossing24.rst`).
 - CI runs the function checks beside the flow through global placement
   (16.8 minutes in a rehearsal of `.ci/run` on a clean clone of `e9bc1bc`
-  at six threads; 24.1 minutes, PASS, on a clean clone of `22beec5` at
-  three threads beside a twelve-thread ECO run).
+  at six threads; 29.5 minutes, PASS, on a clean clone of `e8d82e2` at
+  three threads beside a twelve-thread run of the tree stage and global
+  routing).
 
 Open (each row of `signoff/pending` is among them):
 - The design is not signed off, and no release run has been made. A
   release run begins from an empty build and takes the whole flow, about
   seven hours on this machine (synthesis to the ECO stage and the sign-off
-  run). Pass 40 began from an empty build in a clean clone of `a9f60fc`
-  and has reached global routing with the tree stage of `f42379d`; its
-  content stamps let `make signoff` resume there, with routing (about two
-  hours at twelve threads), the ECO stage, the final stage and the
-  sign-off run still to come.
+  run). Pass 41 began from an empty build in a clean clone of `fca27a7`;
+  it has been routed (route 41, 8 markers), and its content stamps let
+  `make signoff` resume there, with the ECO stage (about two hours at
+  twelve threads), the final stage and the sign-off run still to come.
 - Routing, DRC (`drc:rule/V1.M2.EN.2`, `M2.S.6`, `M3.S.6`, `V1.S.3`):
   sign-off's routing check on final 39 found no wire with a patch and
   32,090 M2 minimum-area findings, and the kit's deck 32,433 V1 without an
@@ -187,13 +198,14 @@ Open (each row of `signoff/pending` is among them):
   -6.6 ps) share the cone. Since `a9f60fc` each sorter's `beat_valid` is
   a register, so the queue's pick and the ready that it returns start at a
   register (proved equal to the beat condition in every cycle by `make
-  mutant-proofs`; bench figures unchanged). Pass 40, the whole flow on that
-  RTL in a clean clone, has reached global routing: -56.7 ps after repair
-  (grt 38: -22.6 ps), at the wake registers of two clock gates
-  (`u_lane1_gate.wake_seen`, `u_prefix_gate.wake_seen`) and a stack
-  macro's write data, whose paths have not been read; the sorters' read
-  enables are not among the worst. Routing, the ECO stage and sign-off
-  have not run on it.
+  mutant-proofs`; bench figures unchanged). Pass 40 on that RTL ended
+  global routing at -56.7 ps, at the wake registers beside two clock gates
+  (`u_lane1_gate.wake_seen`, from `u_sorter3.run_valid` through the
+  scheduler's push request, and `u_prefix_gate.wake_seen`). Since `fca27a7`
+  those wakes read only registers and short compares, proved to cover the
+  exact wakes with the units quiet in the added cycles. Pass 41 ends
+  global routing at -1.3 ps (TNS -3.8 ps) at data registers of the beat
+  queue, with hold +2.1 ps; the ECO stage and sign-off have not run on it.
 - The tree stage stopped on pass 40's netlist (cts 40) at a load-only cell
   of the tree builder (`clkload*`), a buffer without an output net; since
   `f42379d` the stage removes those cells before the branch balance. Its
@@ -212,15 +224,18 @@ Open (each row of `signoff/pending` is among them):
   drivers, and some were rerouted after the ECO's legaliser moved a cell by
   two sites. A per-net repair with the wire RC scaled by each net's routed
   detour, in the ECO's first round (eco 41), left 58 pins over against 59.
-  The ECO stage now has a round 2 that repairs slew alone on round 1's
+  The ECO stage now has a round 2 that repairs slew on round 1's
   routed and extracted wires, each violator with its own routed detour
   (`PLOVER_ECO_ROUND2=0` leaves it out). On route 38 (eco 41) it repaired
   14 nets with 19 cells, and the flow's extracted view after the threshold
   round lists no pin over 320 ps, where round 1 alone left 58; setup
   -62.3 ps (the old RTL's sorter gate) and hold -0.9 ps at the fast
   corner, on three sorter entries whose paths its routing moved
-  (`runs/eco41_timing.txt`). Sign-off has not read that database, and no
-  whole run has used round 2.
+  (`runs/eco41_timing.txt`). Since `16511cd`
+  round 2 repairs hold too, with round 1's 10 ps margin; on eco 41's round
+  1 database that repair alone added 66 buffers at 57 endpoints with setup
+  unchanged (a probe without routing). Sign-off has not read eco 41's
+  database, and no whole run has used round 2.
 - Clock slew (`clocks:slew/*/TT`): 67.5 ps against 60 ps at one clock pin
   (`u_lane1.sweep_walk/CLK`) of 24,262 on final 39 (the tree of cts 38).
 - `clocks` fails in the run of final 39 also because the pending row of
@@ -275,6 +290,8 @@ by `scripts/check_utilization.tcl` and `scripts/check_floorplan.tcl`.
 | `c6a9910` | the gates' reset copy a library AND gate on the synchronizer's second stage | the crossings check of final 22 |
 | `54347b5` | every input port registered; each gate's own wake register and synchronizer; spill rows gated | final 24's worst setup path, wr_ready into the write port's gate |
 | `2388b05` | flush waits for every beat of the pass; 2:1 port outputs | the review of `54347b5` (row 19) and place 25a (-78.5 ps) |
+| `a9f60fc` | each sorter's `beat_valid` a register, taken on the next values of the registers that its condition reads | final 39's seven setup misses (-38.3 ps) from `u_sorter1.out_slot[1]` |
+| `fca27a7` | the lanes' and the prefix sum's clock-gate wakes without the push request (`dispatch_radix_near`, `error_near`) | grt 40: -56.7 ps into `u_lane1_gate.wake_seen` from `u_sorter3.run_valid` |
 
 ## Use
 
