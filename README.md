@@ -148,7 +148,8 @@ Closed:
   (16.8 minutes in a rehearsal of `.ci/run` on a clean clone of `e9bc1bc`
   at six threads; 29.5 minutes, PASS, on a clean clone of `e8d82e2` at
   three threads beside a twelve-thread run of the tree stage and global
-  routing).
+  routing; 17.2 minutes, PASS, on a clean clone of `682ca20` at twelve
+  threads).
 
 Open (each row of `signoff/pending` is among them):
 - The design is not signed off, and no release run has been made. A
@@ -205,7 +206,12 @@ Open (each row of `signoff/pending` is among them):
   those wakes read only registers and short compares, proved to cover the
   exact wakes with the units quiet in the added cycles. Pass 41 ends
   global routing at -1.3 ps (TNS -3.8 ps) at data registers of the beat
-  queue, with hold +2.1 ps; the ECO stage and sign-off have not run on it.
+  queue, with hold +2.1 ps. Extracted after detailed routing (a probe,
+  before any ECO repair) route 41 is at -67.3 ps (TNS -14.1 ns), as route
+  38 was at -67.1 ps after grt 38's -22.6 ps: the block loses 45 to 66 ps
+  between global routing's parasitics and extraction, and the global
+  routing stage repairs to zero slack on its own estimate. The ECO stage
+  and sign-off have not run on route 41.
 - The tree stage stopped on pass 40's netlist (cts 40) at a load-only cell
   of the tree builder (`clkload*`), a buffer without an output net; since
   `f42379d` the stage removes those cells before the branch balance. Its
