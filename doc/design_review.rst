@@ -152,7 +152,8 @@ covers each finding. Where that run does not exist yet, the column says so.
        pass.
      - the queue model, periodic keys with and without steering;
        ``+test=groups`` (key = index mod 256). Keys of the form (index / 4)
-       mod 256 still stall 35.6%, which the interface states as a limit
+       mod 256 still stall 36.20% of a scatter pass on 1M elements (pass stall
+       run), a miss that the pending list holds
    * - 11
      - A histogram pass whose scatter is skipped leaves its counts. The walk
        would clear them but overwrites the slot-3 records of open lines that

@@ -290,7 +290,8 @@ Write port
 
 A write stores the elements whose mask bits are set at ``wr_addr + 8i``. The
 address is ``base[buffer] + 8 * index`` rounded down to 32 bytes, so the first
-and last lines of a region can be partial. The slice never writes the table,
+and last lines of a region can be partial. Buffers A, B and the result must
+each end at or below 2^40 (base + 8 x ROWS). The slice never writes the table,
 and it writes buffers A, B and the result only within indices 0 to ROWS - 1.
 
 Scatter and flush beats have priority over sorter beats on the port, so the
@@ -308,12 +309,17 @@ or a later sorter group rewrites it. A writer that applies every write under
 its mask, in the order of acceptance, therefore holds the data that each fetch
 expects.
 
-The slice relies on one property of the writer: a write accepted before a
-descriptor is accepted is seen by that fetch. For every index that a fetch
-covers, the fetch names the buffer that holds the index's latest data, and
-every write of that data has been accepted before the descriptor is accepted.
-A write accepted in the same cycle as a descriptor counts as later, and the
-slice never needs that fetch to see it.
+The slice relies on two properties of the writer. The first is that a write
+accepted before a descriptor is accepted is seen by that fetch. For every
+index that a fetch covers, the fetch names the buffer that holds the index's
+latest data, and every write of that data has been accepted before the
+descriptor is accepted. A write accepted in the same cycle as a descriptor
+counts as later, and the slice never needs that fetch to see it.
+
+The second is that the writer must accept writes without waiting for the
+element stream or for a fetch to be answered. A scatter pass holds
+``s_axis_tready`` low while its writes drain, so a writer that waits for the
+stream stops the job for good.
 
 A write is held with ``wr_valid`` and unchanged until it is accepted. While
 ``wr_ready`` stays high the slice can present a new write in every cycle, so
@@ -411,12 +417,14 @@ returns 0. Every response is OKAY.
      - PASSES
      - RO
      - core
-     - histogram passes of the last job
+     - histogram passes of the last job, each counted when its group is
+       popped from the stack
    * - 0x038
      - SORTER_GROUPS
      - RO
      - core
-     - groups sent to the insertion sorters in the last job
+     - groups sent to the insertion sorters in the last job, each counted
+       when it is popped from the stack
    * - 0x03C
      - STACK_PEAK
      - RO
@@ -456,10 +464,12 @@ Jobs
 
 Writing 1 to START while BUSY is 0 copies ROWS, COLUMNS and the three base
 addresses into the core, clears END, TLAST_ERROR, PENDING and the counters, and
-sets BUSY. A job of no rows ends at once with END = SORTED and writes nothing.
-The job fields are read only at START. A write of ROWS, COLUMNS or a base
-address while a job runs changes the register, which reads back the new value,
-and takes effect at the next START.
+sets BUSY. A START of no rows or of more than 2^28 rows never sets BUSY. It
+sets END (SORTED or BAD_ROWS) and PENDING at once and fetches and writes
+nothing, so CYCLES, STACK_PEAK and the other counters read 0. The job fields
+are read only at START. A write of ROWS, COLUMNS or a base address while a job
+runs changes the register, which reads back the new value, and takes effect at
+the next START.
 
 Writing 1 to ABORT while BUSY is 1 ends the job with END = ABORTED.
 
@@ -639,10 +649,17 @@ Performance
 
 With ``wr_ready`` held high and a stream that is always valid, a histogram or
 scatter pass moves four elements a cycle on groups of 4,096 or more, with at
-most 0.1% of its cycles stalled. This holds for uniform, periodic (key = index
-mod 256) and sorted keys. It does not hold for keys whose scattered digit is
-the same for all four elements of every beat and changes from beat to beat
-(key = (index / 4) mod 256). Every lane then completes a line on the same
-beats, and the reference model stalls such a pass for 35.6% of its cycles.
+most 0.1% of its cycles stalled. A stalled cycle is one in which
+``s_axis_tvalid`` is high and ``s_axis_tready`` low, counted from the pass's
+first beat to its last, with every fetch answered at once. This holds for
+uniform, periodic (key = index mod 256) and sorted keys. It does not hold for
+keys whose scattered digit is the same for all four elements of every beat and
+changes from beat to beat (key = (index / 4) mod 256). Every lane then
+completes its line of a bucket on the same beats, and the RTL stalls the
+scatter pass of such keys for 36.20% of its cycles on 1M elements (21.8 GB/s),
+36.09% on 32,768 and 35.35% on 4,096, in the pass stall run. Specification,
+Performance, gives other keys that fill the spill store, of which key =
+(index mod 257) mod 256 also stalls a pass for more than 0.1% of its cycles.
+
 Each insertion sorter retires one element a cycle while the write port takes
 its beats.

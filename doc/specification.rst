@@ -933,28 +933,60 @@ histogram pass of 2,576 elements or more covers.
 The stated pass rate holds for these keys, not for every key. The backlog of
 a scatter pass is bounded by the total fill of the 1,024 open lines, at most
 768 beats, while the spill store holds 176. Keys that fill every lane's line
-of every bucket in step empty them together and stall the pass.
+of every bucket in step empty them together and stall the pass. The table
+gives the stalled share of the scatter pass of a whole one-column table, from
+the pass's first beat to its last, with every fetch answered at once. The RTL
+figures are from the pass stall run (``scripts/pass_stall.py``), and the queue
+model's from the same keys, the settings above and a group at index 0.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 14 36
+   :widths: 30 10 24 14 22
 
    * - Keys (digit 3)
-     - stall
-     - note
-   * - key = (index / 4) mod 256, 4,096 to 1M elements
-     - 35.6%
+     - elements
+     - RTL, stalled cycles
+     - queue model
+     - cause
+   * - key = (index / 4) mod 256
+     - 4,096
+     - 35.35% (560 of 1,584)
+     - 36.08%
      - all four elements of a beat in one bucket, so steering cannot spread
        them
-   * - key = index mod 257, 1M elements
-     - 0.25%
+   * - key = (index / 4) mod 256
+     - 32,768
+     - 36.09% (4,627 of 12,819)
+     - 36.18%
+     - as above
+   * - key = (index / 4) mod 256
+     - 1M
+     - 36.20% (148,715 of 410,859)
+     - 36.20%
+     - as above
+   * - key = (index mod 257) mod 256
+     - 1M
+     - 0.26% (690 of 262,834)
+     - 0.27%
      - spill store full
-   * - key = index mod 255, 1M elements
-     - 0.09%
+   * - key = index mod 255
+     - 1M
+     - 0.095% (248 of 262,392)
+     - 0.098%
      - spill store full
-   * - key = index mod 256, 16M elements
-     - 0.11%
+   * - key = index mod 256
+     - 16M
+     - 0.018% (769 of 4,195,073)
+     - 0.019%
      - spill store full
+
+Key = (index / 4) mod 256 and key = (index mod 257) mod 256 miss the 0.1%
+allowance, and the other two keys stay within it. At 36.20% the scatter pass
+moves 21.8 GB/s. With key = (index / 4) mod 256 all 1,024 open lines complete
+within 256 beats of every 1,024, and the 768 beats of backlog that this
+leaves are more than four times the spill store. Key = index mod 257 itself
+is scattered on digit 2 first, which reorders its large child, and that
+child's digit 3 pass does not stall.
 
 Floorplan
 ---------

@@ -192,6 +192,11 @@ indices fill the 192 rows and stall 0.09% and 0.25%. Keys that repeat every
 256 indices on a group of 16M elements reach the same limit (0.11%). None of
 these is covered by the pass rate, and the specification lists them.
 
+These figures were taken with 192 spill rows. The record Pass stall run gives
+them with the slice's 176 rows, a group at index 0 and on the RTL. There the
+16M figure was not reproduced (0.0185% in the model, 0.018% on the RTL), and
+keys that repeat every 255 indices stay within the 0.1% allowance.
+
 Not run
 -------
 
