@@ -59,12 +59,12 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=stalls +seed=3",
-      "+test=groups",
+      "+test=groups,flush_rate,prefix_overlap",
       "+test=sorters +seed=8",
       "+test=overflow",
       "+test=abort +seed=4",
       "+test=reset +seed=5",
-      "+test=reset_sweep +seed=6",
+      "+test=reset_sweep,reset_race +seed=6",
       "+test=axil +seed=7",
       "+test=workload"
     ]

@@ -8,6 +8,10 @@ module plover_rsu_tb;
   localparam int TRACK_LIMIT = 1 << 20;
   localparam int PRINT_LIMIT = 400;
   localparam real NOMINAL_PERIOD_NS = 0.9375;
+  // A scatter descriptor may follow the later of the histogram end plus 128 and the flush end by 12 cycles: the
+  // input register, the steering into the lane register, stages I and X, the drain, the prefix sum's five cycles
+  // after its last read, the issue and the presentation.
+  localparam int ISSUE_ALLOWANCE = 12;
 
   localparam logic [11:0] REG_ID = 12'h000;
   localparam logic [11:0] REG_CTRL = 12'h004;
@@ -217,6 +221,8 @@ module plover_rsu_tb;
   int unsigned key_table_rows = 0;
   int bucket_size [256];
   int bucket_of_row [];
+  int lane_of_row [];
+  longint open_lines [$];
 
   function automatic logic [31:0] key_of(int column, logic [31:0] row);
     logic [31:0] sequence_value;
@@ -339,6 +345,14 @@ module plover_rsu_tb;
   longint last_write_cycle = 0;
   longint job_start_cycle = 0;
   longint last_write_cycle_of [4];
+
+  // every write and fetch of the job with its cycle, kept while port_log is set
+  bit port_log = 0;
+  longint write_log_cycle [$];
+  logic [39:0] write_log_address [$];
+  logic [3:0] write_log_mask [$];
+  longint fetch_log_cycle [$];
+  logic [63:0] fetch_log [$];
 
   // radix fetches of the job in order, each with the cycle in which it was accepted
   logic [63:0] radix_log [$];
@@ -467,6 +481,10 @@ module plover_rsu_tb;
     buffer = descriptor[61:60];
     fetch_total++;
     last_activity_cycle = core_cycle;
+    if (port_log) begin
+      fetch_log.push_back(descriptor);
+      fetch_log_cycle.push_back(core_cycle);
+    end
     if (!job_armed)
       fail($sformatf("descriptor %h accepted while no job runs", descriptor));
     if (descriptor[63:62] != 0)
@@ -636,6 +654,11 @@ module plover_rsu_tb;
     write_total++;
     last_activity_cycle = core_cycle;
     last_write_cycle = core_cycle;
+    if (port_log) begin
+      write_log_cycle.push_back(core_cycle);
+      write_log_address.push_back(address);
+      write_log_mask.push_back(mask);
+    end
     if (!job_armed)
       fail($sformatf("write to %h accepted while no job runs", address));
     if (address[4:0] != 0)
@@ -1050,6 +1073,11 @@ module plover_rsu_tb;
     radix_log.delete();
     radix_log_cycle.delete();
     radix_end_cycle.delete();
+    write_log_cycle.delete();
+    write_log_address.delete();
+    write_log_mask.delete();
+    fetch_log_cycle.delete();
+    fetch_log.delete();
     sorter_group_of = new[(measure_sorters && job_tracking) ? job_rows : 0];
     foreach (sorter_group_of[i])
       sorter_group_of[i] = -1;
@@ -1852,6 +1880,362 @@ module plover_rsu_tb;
       run_job(4 * 65537, 1);
     endtask
 
+    // rows of the table whose top key byte is 0, the others uniform over 1 to 255, in random order, low bits random
+    static function automatic void deal_top_bytes(int unsigned rows, int unsigned zeros);
+      foreach (bucket_size[b])
+        bucket_size[b] = (b == 0) ? zeros : 0;
+      for (int unsigned r = zeros; r < rows; r++)
+        bucket_size[random_range(RNG_KEYS, 1, 255)]++;
+      void'(deal_buckets());
+      for (int unsigned r = 0; r < rows; r++)
+        key_table[r * 4] = {8'(bucket_of_row[r]), 24'(random32(RNG_KEYS))};
+    endfunction
+
+    // lane of each index in a pass over the table from index 0
+    static function automatic void steer_table(int unsigned rows);
+      logic [15:0] lfsr;
+      int rotations [8] = '{1, 0, 0, 0, 2, 3, 3, 1};
+      lane_of_row = new[rows];
+      lfsr = 16'hACE1;
+      for (int unsigned beat = 0; beat < (rows + 3) / 4; beat++) begin
+        if (beat < 8 && lfsr[1:0] != 2'(rotations[beat]))
+          fail($sformatf("steering model: rotation %0d of beat %0d, expected %0d", lfsr[1:0], beat, rotations[beat]));
+        for (int e = 0; e < 4; e++)
+          if (4 * beat + e < rows)
+            lane_of_row[4 * beat + e] = (e + lfsr[1:0]) % 4;
+        lfsr = {lfsr[0] ^ lfsr[2] ^ lfsr[3] ^ lfsr[5], lfsr[15:1]};
+      end
+    endfunction
+
+    // open lines that the table's scatter on digit 0 leaves, each as line * 16 + mask, in flush order
+    static function automatic void table_open_lines(int unsigned rows);
+      int counts [256][4];
+      longint position;
+      steer_table(rows);
+      for (int b = 0; b < 256; b++)
+        for (int l = 0; l < 4; l++)
+          counts[b][l] = 0;
+      for (int unsigned r = 0; r < rows; r++)
+        counts[key_table[r * 4][31:24]][lane_of_row[r]]++;
+      open_lines.delete();
+      position = 0;
+      for (int b = 0; b < 256; b++)
+        for (int l = 0; l < 4; l++) begin
+          longint finish;
+          finish = position + counts[b][l];
+          if (counts[b][l] != 0 && finish % 4 != 0) begin
+            longint line;
+            logic [3:0] mask;
+            line = (finish - 1) / 4;
+            mask = 0;
+            for (longint s = (position / 4 == line) ? position % 4 : 0; s <= (finish - 1) % 4; s++)
+              mask[s] = 1;
+            open_lines.push_back(line * 16 + mask);
+          end
+          position = finish;
+        end
+    endfunction
+
+    // One open line in every pointer word. In bucket 2w lane 3 holds 4n + 2 elements and in bucket 2w + 1 lane 0 does,
+    // and every other count is a multiple of 4, so lane 3's last line of bucket 2w is the only open line of the word.
+    // Bucket 0 has 512 more in each lane, so that its histogram covers the flush, and bucket 255 evens out lanes 1
+    // and 2.
+    static function automatic int unsigned build_sparse_flush_keys();
+      int unsigned rows;
+      int counts [256][4];
+      int labels [4][$];
+      int taken [4];
+      rows = 7168;
+      for (int b = 0; b < 256; b++)
+        for (int l = 0; l < 4; l++)
+          counts[b][l] = ((b % 2 == 0 && l == 3) || (b % 2 == 1 && l == 0)) ? 6 : 4;
+      for (int l = 0; l < 4; l++)
+        counts[0][l] += 512;
+      counts[255][1] += 256;
+      counts[255][2] += 256;
+      use_key_table(rows);
+      steer_table(rows);
+      for (int l = 0; l < 4; l++) begin
+        for (int b = 0; b < 256; b++)
+          repeat (counts[b][l])
+            labels[l].push_back(b);
+        for (int k = labels[l].size() - 1; k > 0; k--) begin
+          int other;
+          int swap;
+          other = random_range(RNG_KEYS, 0, k);
+          swap = labels[l][k];
+          labels[l][k] = labels[l][other];
+          labels[l][other] = swap;
+        end
+        taken[l] = 0;
+      end
+      for (int unsigned r = 0; r < rows; r++) begin
+        int l;
+        l = lane_of_row[r];
+        key_table[r * 4] = {8'(labels[l][taken[l]]), 24'(random32(RNG_KEYS))};
+        taken[l]++;
+      end
+      for (int l = 0; l < 4; l++)
+        if (taken[l] != labels[l].size())
+          fail($sformatf("sparse flush keys: lane %0d took %0d rows for %0d labels", l, taken[l], labels[l].size()));
+      bucket_size[0] = counts[0][0] + counts[0][1] + counts[0][2] + counts[0][3];
+      return rows;
+    endfunction
+
+    // The table's two passes and the first child's histogram, which must be fetched in that order, then ABORT once
+    // the child's scatter has been fetched.
+    static task automatic first_child_passes(input int unsigned rows, input int unsigned child_rows, output bit ok);
+      longint deadline;
+      logic [63:0] child;
+      set_models(0, 100, 0, 0, 0, 100, 0);
+      configure_job(rows, 1);
+      port_log = 1;
+      issue_start();
+      deadline = core_cycle + 4 * longint'(rows) + 40000;
+      while (radix_log.size() < 4 && core_cycle < deadline)
+        core_step();
+      abort_now();
+      finish_job(END_ABORTED);
+      port_log = 0;
+      child = {2'b0, 2'd1, 2'd1, 2'd0, 28'(child_rows - 1), 28'd0};
+      ok = radix_log.size() >= 4 && radix_end_cycle.size() >= 3 && radix_log[0] == radix_log[1] &&
+           radix_log[2] == child && radix_log[3] == child;
+      if (!ok)
+        fail($sformatf("%0d rows: %0d radix fetches, expected the table twice and then %h twice", rows, radix_log.size(),
+                       child));
+    endtask
+
+    // the first pass's flush: exactly its open lines, after its full lines, one beat a cycle
+    static task automatic flush_case(input string name, input int unsigned rows, input int unsigned child_rows);
+      longint expected [$];
+      longint seen [$];
+      longint pass_end;
+      longint scatter;
+      longint first;
+      longint last;
+      longint previous;
+      longint last_full;
+      int gaps;
+      int reported;
+      bit ok;
+      table_open_lines(rows);
+      expected = open_lines;
+      first_child_passes(rows, child_rows, ok);
+      if (!ok)
+        return;
+      pass_end = radix_end_cycle[1];
+      scatter = radix_log_cycle[3];
+      first = -1;
+      last = -1;
+      last_full = -1;
+      gaps = 0;
+      foreach (write_log_cycle[i]) begin
+        longint offset;
+        offset = longint'(write_log_address[i]) - longint'(job_base[1]);
+        if (write_log_cycle[i] <= pass_end || offset < 0 || offset >= 8 * longint'(rows))
+          continue;
+        if (write_log_mask[i][3]) begin
+          last_full = write_log_cycle[i];
+          continue;
+        end
+        if (first < 0)
+          first = write_log_cycle[i];
+        else if (write_log_cycle[i] > previous + 1)
+          gaps++;
+        previous = write_log_cycle[i];
+        last = write_log_cycle[i];
+        if (seen.size() > 0 && (offset >> 5) < (seen[$] >> 4))
+          fail($sformatf("flush %s: line %0d after line %0d", name, offset >> 5, seen[$] >> 4));
+        seen.push_back((offset >> 5) * 16 + write_log_mask[i]);
+      end
+      if (seen.size() == 0) begin
+        fail($sformatf("flush %s: no flush beat, %0d open lines expected", name, expected.size()));
+        return;
+      end
+
+      // the open lines themselves
+      if (seen.size() != expected.size())
+        fail($sformatf("flush %s: %0d flush beats for %0d open lines", name, seen.size(), expected.size()));
+      seen.sort();
+      expected.sort();
+      reported = 0;
+      for (int k = 0; k < seen.size() && k < expected.size() && reported < 4; k++)
+        if (seen[k] != expected[k]) begin
+          fail($sformatf("flush %s: beat to line %0d mask %b, expected line %0d mask %b", name, seen[k] >> 4,
+                         seen[k][3:0], expected[k] >> 4, expected[k][3:0]));
+          reported++;
+        end
+      if (last_full > first)
+        fail($sformatf("flush %s: full line of the pass at cycle %0d, after the first flush beat at %0d", name,
+                       last_full - job_start_cycle, first - job_start_cycle));
+      if (last >= scatter)
+        fail($sformatf("flush %s: last flush beat at cycle %0d, child's scatter fetched at %0d", name,
+                       last - job_start_cycle, scatter - job_start_cycle));
+
+      // one beat a cycle
+      if (last - first + 1 != seen.size())
+        fail($sformatf("flush %s: %0d beats took %0d cycles, %0d idle in %0d gaps", name, seen.size(),
+                       last - first + 1, last - first + 1 - seen.size(), gaps));
+      $display("flush rate %s: %0d open lines, %0d beats from cycle %0d to %0d (%0d cycles, %0d gaps), child histogram %0d to %0d",
+               name, expected.size(), seen.size(), first - job_start_cycle, last - job_start_cycle, last - first + 1,
+               gaps, radix_log_cycle[2] - job_start_cycle, radix_end_cycle[2] - job_start_cycle);
+    endtask
+
+    static task automatic test_flush_rate();
+      int unsigned rows;
+      deal_top_bytes(16384, 4200);
+      flush_case("4,200 of 16,384 in bucket 0", 16384, 4200);
+      rows = build_sparse_flush_keys();
+      flush_case("one open line a word", rows, bucket_size[0]);
+      if (open_lines.size() != 128)
+        fail($sformatf("flush one open line a word: the keys leave %0d open lines, not 128", open_lines.size()));
+      random_keys(1, 2000);
+      run_job(2000, 1);
+    endtask
+
+    // The child's scatter descriptor comes by the later of its histogram end plus the prefix sum and the end of the
+    // previous pass's flush, plus the issue allowance. The flush ends with the last write of the table's pass, into A.
+    static task automatic check_scatter_issue(input string name, input int unsigned rows, output longint histogram_end,
+                                               output longint flush_end);
+      longint scatter;
+      longint scatter_end;
+      longint bound;
+      histogram_end = radix_end_cycle[2];
+      scatter = radix_log_cycle[3];
+      scatter_end = (radix_end_cycle.size() > 3) ? radix_end_cycle[3] : core_cycle;
+      flush_end = -1;
+      foreach (write_log_cycle[i]) begin
+        longint offset;
+        offset = longint'(write_log_address[i]) - longint'(job_base[1]);
+        if (offset < 0 || offset >= 8 * longint'(rows))
+          continue;
+        if (write_log_cycle[i] < scatter && write_log_cycle[i] > flush_end)
+          flush_end = write_log_cycle[i];
+        if (write_log_cycle[i] >= scatter && write_log_cycle[i] <= scatter_end)
+          fail($sformatf("scatter issue %s: write to buffer A at cycle %0d, after the child's scatter descriptor at %0d",
+                         name, write_log_cycle[i] - job_start_cycle, scatter - job_start_cycle));
+      end
+      bound = ((histogram_end + 128 > flush_end) ? histogram_end + 128 : flush_end) + ISSUE_ALLOWANCE;
+      if (scatter > bound)
+        fail($sformatf("scatter issue %s: child's scatter descriptor at cycle %0d, %0d after its histogram end at %0d and %0d after the flush end at %0d, bound %0d",
+                       name, scatter - job_start_cycle, scatter - histogram_end, histogram_end - job_start_cycle,
+                       scatter - flush_end, flush_end - job_start_cycle, bound - job_start_cycle));
+      $display("scatter issue %s: histogram end %0d, flush end %0d, scatter descriptor %0d, %0d after the later of %0d and %0d",
+               name, histogram_end - job_start_cycle, flush_end - job_start_cycle, scatter - job_start_cycle,
+               scatter - bound + ISSUE_ALLOWANCE, histogram_end + 128 - job_start_cycle, flush_end - job_start_cycle);
+    endtask
+
+    static task automatic overlap_case(input int unsigned rows, input int unsigned zeros);
+      longint histogram_end;
+      longint flush_end;
+      bit ok;
+      deal_top_bytes(rows, zeros);
+      first_child_passes(rows, zeros, ok);
+      if (ok)
+        check_scatter_issue($sformatf("%0d of %0d in bucket 0", zeros, rows), rows, histogram_end, flush_end);
+    endtask
+
+    // A child of 1,024 rows in bucket 0 and DEPTH rows in every other bucket, which go to the sorters. The child's
+    // prefix sum ends long before the table's flush, so its own children are pushed while that flush goes on. Its
+    // lowest child, the grandchild, has 5 rows and is on top of the stack from then, and must wait for the child's
+    // scatter and flush.
+    static task automatic grandchild_case();
+      int unsigned rows;
+      int unsigned child_rows;
+      int placed;
+      longint histogram_end;
+      longint flush_end;
+      longint grandchild_fetch;
+      longint grandchild_written;
+      longint child_flush_end;
+      int early;
+      bit ok;
+      foreach (bucket_size[b])
+        bucket_size[b] = (b == 0) ? 1024 : DEPTH;
+      child_rows = bucket_size[0];
+      rows = deal_buckets();
+      placed = 0;
+      for (int unsigned r = 0; r < rows; r++) begin
+        logic [31:0] noise;
+        noise = random32(RNG_KEYS);
+        if (bucket_of_row[r] != 0)
+          key_table[r * 4] = {8'(bucket_of_row[r]), noise[23:0]};
+        else begin
+          key_table[r * 4] = {8'h00, (placed < 5) ? 8'h00 : 8'(random_range(RNG_KEYS, 1, 255)), noise[15:0]};
+          placed++;
+        end
+      end
+      set_models(0, 100, 0, 0, 0, 100, 0);
+      configure_job(rows, 1);
+      port_log = 1;
+      issue_start();
+      finish_job(END_SORTED);
+      port_log = 0;
+      if (radix_log.size() < 4 || radix_end_cycle.size() < 4 ||
+          radix_log[2] != {2'b0, 2'd1, 2'd1, 2'd0, 28'(child_rows - 1), 28'd0} || radix_log[3] != radix_log[2]) begin
+        fail($sformatf("grandchild case: %0d radix fetches, the third and fourth not the child of %0d rows",
+                       radix_log.size(), child_rows));
+        return;
+      end
+      check_scatter_issue("grandchild case", rows, histogram_end, flush_end);
+      if (histogram_end + 128 + ISSUE_ALLOWANCE >= flush_end)
+        fail($sformatf("grandchild case: child's prefix sum ends at cycle %0d, not under the flush that ends at %0d",
+                       histogram_end + 128 - job_start_cycle, flush_end - job_start_cycle));
+
+      // every fetch of B inside the child's range after every write of the child's pass into its lines
+      grandchild_fetch = -1;
+      grandchild_written = -1;
+      child_flush_end = -1;
+      early = 0;
+      foreach (fetch_log[f]) begin
+        longint start;
+        longint count;
+        start = fetch_log[f][27:0];
+        count = longint'(fetch_log[f][55:28]) + 1;
+        if (fetch_log[f][61:60] != 2 || start + count > child_rows)
+          continue;
+        if (grandchild_fetch < 0) begin
+          if (start != 0 || count != 5)
+            fail($sformatf("grandchild case: first fetch of the child's range in B is %h, expected 5 rows from 0",
+                           fetch_log[f]));
+          grandchild_fetch = fetch_log_cycle[f];
+        end
+        foreach (write_log_cycle[i]) begin
+          longint offset;
+          longint line;
+          offset = longint'(write_log_address[i]) - longint'(job_base[2]);
+          line = offset >> 5;
+          if (offset < 0 || 4 * line >= child_rows)
+            continue;
+          if (start == 0 && !write_log_mask[i][3] && write_log_cycle[i] > child_flush_end)
+            child_flush_end = write_log_cycle[i];
+          if (line < start / 4 || line > (start + count - 1) / 4)
+            continue;
+          if (start == 0 && write_log_cycle[i] > grandchild_written)
+            grandchild_written = write_log_cycle[i];
+          if (write_log_cycle[i] >= fetch_log_cycle[f]) begin
+            if (early < 4)
+              fail($sformatf("grandchild case: fetch %h at cycle %0d, write of line %0d of B at %0d", fetch_log[f],
+                             fetch_log_cycle[f] - job_start_cycle, line, write_log_cycle[i] - job_start_cycle));
+            early++;
+          end
+        end
+      end
+      if (early > 4)
+        fail($sformatf("grandchild case: %0d more writes after the fetch of their lines", early - 4));
+      if (grandchild_fetch < 0)
+        fail("grandchild case: no fetch of the grandchild");
+      $display("prefix overlap grandchild case: child scatter %0d, grandchild lines last written %0d, grandchild fetched %0d, child's flush ended %0d",
+               radix_log_cycle[3] - job_start_cycle, grandchild_written - job_start_cycle,
+               grandchild_fetch - job_start_cycle, child_flush_end - job_start_cycle);
+    endtask
+
+    static task automatic test_prefix_overlap();
+      overlap_case(14864, 2576);
+      overlap_case(14864, 6000);
+      grandchild_case();
+    endtask
+
     // chain keys: a group at level L splits on digit L into 255 side groups of DEPTH + 1 rows and one group of the
     // next level in bucket 0, whose child is popped first. Side groups above DEPTH wait for the single radix path,
     // which the chain keeps busy, so no sorter drains them. After four levels 1,020 groups wait under the fifth,
@@ -2327,6 +2711,157 @@ module plover_rsu_tb;
       end
       random_models();
       run_random_job(2000, 2);
+    endtask
+
+    // A write and a read of one register, presented together and held until their readies, with rst_core_n alone
+    // falling offset clk_core cycles after the clk_cfg edge that presents them. A negative offset falls before it.
+    static task automatic race_pair(input logic [11:0] address, input int offset, output bit failed, output bit delayed);
+      logic [31:0] old_value;
+      logic [31:0] new_value;
+      logic [31:0] value;
+      logic [31:0] data;
+      int writes;
+      int reads;
+      int responses;
+      int answers;
+      int quiet;
+      longint write_cycle;
+      longint read_cycle;
+      longint response_cycle;
+      longint answer_cycle;
+      longint fall_cycle;
+      longint rise_cycle;
+      longint presented;
+      string what;
+
+      // a fresh old value, then a different new one
+      reg_write(address, random32(RNG_TEST));
+      old_value = shadow_read(address);
+      do begin
+        value = random32(RNG_TEST);
+        shadow_write(address, value, 4'hF);
+        new_value = shadow_read(address);
+        shadow_write(address, old_value, 4'hF);
+      end while (new_value == old_value);
+      cfg_step(2);
+
+      writes = 0;
+      reads = 0;
+      responses = 0;
+      answers = 0;
+      write_cycle = -1;
+      read_cycle = -1;
+      response_cycle = -1;
+      answer_cycle = -1;
+      data = 0;
+      fork
+        sweep_reset_fall(1, 0, 10 + offset, fall_cycle, rise_cycle);
+        begin
+          core_step(10);
+          master_awaddr = address;
+          master_wdata = value;
+          master_wstrb = 4'hF;
+          master_araddr = address;
+          master_awvalid = 1;
+          master_wvalid = 1;
+          master_arvalid = 1;
+          master_bready = 1;
+          master_rready = 1;
+          -> drive_inputs;
+          presented = cfg_cycle;
+
+          // every handshake on the four channels, until 12 quiet cycles after both responses
+          quiet = 0;
+          for (int c = 0; c < 200 && quiet < 12; c++) begin
+            @(posedge clk_cfg);
+            if (s_axil_awvalid && s_axil_awready && s_axil_wvalid && s_axil_wready) begin
+              writes++;
+              write_cycle = cfg_cycle;
+            end
+            if (s_axil_arvalid && s_axil_arready) begin
+              reads++;
+              read_cycle = cfg_cycle;
+            end
+            if (s_axil_bvalid && s_axil_bready) begin
+              responses++;
+              response_cycle = cfg_cycle;
+            end
+            if (s_axil_rvalid && s_axil_rready) begin
+              answers++;
+              answer_cycle = cfg_cycle;
+              data = s_axil_rdata;
+            end
+            #(drive_delay);
+            master_awvalid = master_awvalid && writes == 0;
+            master_wvalid = master_wvalid && writes == 0;
+            master_arvalid = master_arvalid && reads == 0;
+            -> drive_inputs;
+            if (responses > 0 && answers > 0 && rst_core_n)
+              quiet++;
+          end
+          master_awvalid = 0;
+          master_wvalid = 0;
+          master_arvalid = 0;
+          master_bready = 0;
+          master_rready = 0;
+          -> drive_inputs;
+        end
+      join
+      if (writes > 0)
+        shadow_write(address, value, 4'hF);
+
+      what = $sformatf("reset race on %h, rst_core_n falling %0d clk_core cycles after the pair", address, offset);
+      failed = 0;
+      if (writes != 1 || reads != 1 || responses != 1 || answers != 1) begin
+        fail($sformatf("%s: %0d write, %0d read, %0d write response and %0d read data handshakes, expected one each",
+                       what, writes, reads, responses, answers));
+        failed = 1;
+      end
+      if (response_cycle <= write_cycle || answer_cycle <= read_cycle) begin
+        fail($sformatf("%s: write response %0d clk_cfg cycles after presentation for the write at %0d, read data at %0d for the read at %0d",
+                       what, response_cycle - presented, write_cycle - presented, answer_cycle - presented,
+                       read_cycle - presented));
+        failed = 1;
+      end
+      if (answers > 0 && reads > 0 && writes > 0) begin
+        logic [31:0] expected;
+        expected = (read_cycle <= write_cycle) ? old_value : new_value;
+        if (data != expected) begin
+          fail($sformatf("%s: read accepted %0d clk_cfg cycles after presentation, write at %0d, rdata %h, expected %h (before %h, after %h)%s",
+                         what, read_cycle - presented, write_cycle - presented, data, expected, old_value, new_value,
+                         (data == new_value) ? ", so the register took the write before its handshake" : ""));
+          failed = 1;
+        end
+      end
+      delayed = write_cycle > presented + 3 || read_cycle > presented + 3;
+      reg_check(address, new_value, what);
+    endtask
+
+    // reset falls from 8 cycles before the pair to 12 after, on ROWS and A_BASE_LO
+    static task automatic test_reset_race();
+      int failures;
+      int pairs;
+      int delays;
+      bit failed;
+      bit delayed;
+      set_models(0, 100, 1, 1, 0, 100, 0);
+      axil_random = 0;
+      failures = 0;
+      pairs = 0;
+      delays = 0;
+      foreach (REGISTER_OFFSETS[i])
+        if (REGISTER_OFFSETS[i] == REG_A_BASE_LO || REGISTER_OFFSETS[i] == REG_ROWS)
+          for (int offset = -8; offset <= 12; offset++) begin
+            race_pair(REGISTER_OFFSETS[i], offset, failed, delayed);
+            failures += failed;
+            delays += delayed;
+            pairs++;
+            cfg_step(4);
+          end
+      check_control_registers("after the reset race");
+      $display("reset race: %0d pairs, %0d taken after the port reopened, %0d failing", pairs, delays, failures);
+      random_keys(2, 500);
+      run_job(500, 2);
     endtask
 
     // both clock muxes switch while clk_core, clk_cfg and scan_clk are low, so that no edge is cut short
@@ -2956,6 +3491,27 @@ module plover_rsu_tb;
     master_rst_cfg_n = 1;
     -> drive_inputs;
     bench::cfg_step(3);
+
+    // a run can name several tests, separated by commas, each starting from the seed
+    for (int position = 0; test.len() > 0; position++) begin
+      string name;
+      int comma;
+      comma = 0;
+      while (comma < test.len() && test.getc(comma) != ",")
+        comma++;
+      name = test.substr(0, comma - 1);
+      test = (comma < test.len()) ? test.substr(comma + 1, test.len() - 1) : "";
+      if (position > 0) begin
+        seed_random(seed);
+        clear_keys();
+      end
+      run_test(name);
+    end
+    bench::cfg_step(10);
+    bench::finish_run();
+  end
+
+  task automatic run_test(input string test);
     case (test)
       "directed": bench::test_directed();
       "random": bench::test_random();
@@ -2969,11 +3525,12 @@ module plover_rsu_tb;
       "axil": bench::test_axil();
       "workload": bench::test_workload();
       "full_lines": bench::test_full_lines();
+      "reset_race": bench::test_reset_race();
+      "flush_rate": bench::test_flush_rate();
+      "prefix_overlap": bench::test_prefix_overlap();
       default: fail($sformatf("unknown test %s", test));
     endcase
-    bench::cfg_step(10);
-    bench::finish_run();
-  end
+  endtask
 
   initial begin : watchdog
     wait (clocks_running);
