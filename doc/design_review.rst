@@ -396,8 +396,7 @@ covers each finding. Where that run does not exist yet, the column says so.
        the text said the stack is within two entries of full and that the
        wakes read one compare.
      - low
-     - The assertion covers all four lanes' busy flags, takes and flush
-       reads. The documents say 1023 or 1024 entries and short compares.
-       The comment in ``rtl/scheduler.sv`` keeps its wording, since an edit
-       there reruns the flow from synthesis.
+     - The assertion covers all four lanes' busy flags, lines, beats,
+       takes and flush reads. The documents and the comment in
+       ``rtl/scheduler.sv`` say 1,023 or 1,024 entries and short compares.
      - ``make mutant-proofs`` (``lane3_gate_exact_wake``); the documents

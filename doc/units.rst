@@ -363,11 +363,14 @@ walk. For each row it issues a read to each lane with an open line, bucket 2w
 before bucket 2w + 1 and lane 0 to lane 3 within a bucket, one read a cycle.
 This is the order in which the children are popped, and the flush beats'
 lines never decrease. A read is issued only when the FIFO, the flush beats in
-flight and one more beat fit in ``ENTRIES``. The next row is read in the cycle
-of the current row's last issue. The lowest marked row is found from the marks
-of the previous cycle, so the first read waits one cycle after ``flush_start``.
-The marks never change in the cycle after a read, because a read is followed
-by a cycle without one. ``flush_done`` is a one-cycle pulse when every
+flight and one more beat fit in ``ENTRIES``. The next row's records are read
+into a second register while the current row issues, so they are at hand
+when its last read issues and the flush issues one read a cycle. A row is
+read only when that register will be free for its data. The lowest marked row
+is registered, and two answers are searched from the marks, the lowest row
+and the lowest but the one being read, so rows can be read in back-to-back
+cycles. The first read waits one cycle after ``flush_start``, when the walk
+has marked every row. ``flush_done`` is a one-cycle pulse when every
 marked row has been read, every flush beat has been accepted on the port, and
 no beat of the pass is left in the FIFO, the spill store, the refill register,
 the pick register or the ring. The ring's radix beats are read from the
@@ -489,7 +492,8 @@ Radix path
    * - ``RADIX_HISTOGRAM``
      - the fetch's last beat has left the lane registers
    * - ``RADIX_HISTOGRAM_DRAIN``
-     - the lanes are empty. When all keys are equal on a column that is not
+     - the lanes hold no element of the pass. Flush beats of the previous
+       pass do not count, so the prefix sum can overlap that flush. When all keys are equal on a column that is not
        the last, the group is pushed with the next column and digit 0 and a
        count-only clear follows. When the digits fall in one bucket and the
        keys differ, the group is pushed with the next digit and a count-only

@@ -401,13 +401,14 @@ Resets
 (``core_reset_seen``), on the clock ahead of its gate, and closes the port
 while that copy or its own reset is high. Every ready and valid output is then
 forced low and no transfer is taken, and every output comes from ``clk_cfg``
-registers. A core reset alone
+registers. A transfer is taken only when the synchronized core reset is low
+as well, because its ready pulse is shown a cycle later behind
+``core_reset_seen``. Every take is therefore followed by a visible ready
+pulse, and a request that meets the closing port has no effect and is taken
+when the port opens again. A core reset alone
 does not reset the slave, so a response already owed to the master is held and
-appears when the port opens again. A ready pulse hidden by the closing port
-took no handshake and leaves no response, so the master repeats the transfer.
-The register write behind it has already taken effect and is written again
-with the same value. A command toggle is cleared by the core reset, so a
-repeated START is not issued twice. The core reset and ``core_reset_seen``
+appears when the port opens again. A command toggle is cleared by the core
+reset. The core reset and ``core_reset_seen``
 also wake the clock gate of ``config_regs``, so the toggles are cleared at
 the edge after the port closes. A control reset drops the slave's state
 with the master's. The first request after the resets is taken at the first

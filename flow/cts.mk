@@ -19,10 +19,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # A 10 ps hold margin covers the gap between the flow's parasitics and extraction.
 export HOLD_SLACK_MARGIN = 10
 
-# Hold repair is off. After the tree, the slot-3 SRAMs' clock pins arrive up to 330 ps after the
-# queue registers that write them (fast corner), and 22,000 scan enable pins missed hold by the
-# insertion delay; a repair of 310 rounds added 1,158 buffers and moved the hold TNS from -361 to
-# -325 ns. The misses are left for the sign-off report until the macro clocking is reworked.
+# Hold is repaired after the tree with the margin above, so that global and detailed routing
+# place and route the hold buffers with the rest. 0 leaves hold to the later stages.
 export PLOVER_HOLD_REPAIR ?= 1
 
 # 0 stops the stage after the tree, before setup and hold repair, to judge a tree on its own.

@@ -1,5 +1,5 @@
 # The outline was fixed at RTL freeze: 56% utilization of the frozen netlist (13,136 um2 of cells
-# and 14,860 um2 of macros) at 1.5 to 1 gave a core of 5,098 sites by 679 rows, with a margin of
+# and 15,169 um2 of macros) at 1.5 to 1 gave a core of 5,098 sites by 679 rows, with a margin of
 # 2.16 um to the die.
 export DIE_AREA = 0 0 279.612 187.65
 export CORE_AREA = 2.16 2.16 277.452 185.49

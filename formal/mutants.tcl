@@ -380,7 +380,7 @@ proc lane_facts {kind {sweep_states "4'd1 || u_scheduler.radix_state == 4'd11"}}
 proc lane3_quiet {enable} {
     return [string map [list @ENABLE@ $enable] {
     if (lane3_rtl_enable != @ENABLE@) begin
-      assert (!lane_busy[3] && !u_lane3.take && !walk_start && !clear_start && !prefix_read && !prefix_write &&
+      assert (!lane_busy[3] && !u_lane3.line_valid && !u_lane3.beat_valid && !u_lane3.take && !walk_start && !clear_start && !prefix_read && !prefix_write &&
               !flush_read[3] && !slot3_enable);
     end
 }]
@@ -592,6 +592,8 @@ proc lanes_quiet {enable} {
     return [string map [list @ENABLE@ $enable] {
     if (lane3_rtl_enable != @ENABLE@) begin
       assert (lane_busy == 4'd0 && !u_lane0.take && !u_lane1.take && !u_lane2.take && !u_lane3.take &&
+              !u_lane0.line_valid && !u_lane1.line_valid && !u_lane2.line_valid && !u_lane3.line_valid &&
+              !u_lane0.beat_valid && !u_lane1.beat_valid && !u_lane2.beat_valid && !u_lane3.beat_valid &&
               !walk_start && !clear_start && !prefix_read && !prefix_write && flush_read == 4'd0 && !slot3_enable);
     end
 }]

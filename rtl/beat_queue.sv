@@ -192,6 +192,14 @@ module beat_queue #(
   logic [7:0]        pending_first;
   logic [2:0]        pending_pick;
   logic              record_read;
+  logic              current_ends;
+  logic              ahead_valid;
+  logic              ahead_after;
+  logic [6:0]        ahead_word;
+  logic [7:0][30:0]  ahead_records;
+  logic [7:0]        ahead_pending;
+  logic [7:0]        read_pending;
+  logic [7:0][30:0]  read_records;
   logic              flush_issue;
   logic [1:0]        flush_inflight;
   logic [5:0]        flush_outstanding;
@@ -634,8 +642,9 @@ module beat_queue #(
   assign flush_issue = flush_active && pending != 8'd0 && int'(count) + int'(flush_inflight) < ENTRIES;
   // only words holding an open line in some lane are read back
   // The lowest open word is registered, because the 128-bit search does not fit ahead of the
-  // slot-3 address. It is a cycle old, which is never seen: a read is followed by a cycle without
-  // one, and the first read waits a cycle after the flush starts, when the walk has set every word.
+  // slot-3 address. Both answers are searched from registers, the lowest word and the lowest but
+  // the one read now, and the read picks between them, so reads can follow in back-to-back
+  // cycles. The first read waits a cycle after the flush starts, when the walk has set every word.
   // The search is a tree of seven levels: each node passes on the lower half's index if that
   // half has an open word, else the upper half's with the level's bit set. A loop over the words
   // gave a priority chain of 64 gate levels, the worst placed path (Runs, place 10).
@@ -655,10 +664,24 @@ module beat_queue #(
   endfunction
 
   always_ff @(posedge clock) begin
-    next_word <= lowest_open(open_words);
+    next_word <= record_read ? lowest_open(open_words & ~(128'(1) << next_word)) : lowest_open(open_words);
   end
 
-  assign record_read = flush_settled && open_words != '0 && !record_wait && (pending == 8'd0 || (flush_issue && pending == pending_first));
+  // The next word's records are read into a second register while the current word issues, so
+  // they are at hand when its last beat issues and the flush writes one beat a cycle. A read is
+  // made only when that register will be free for its data.
+  assign current_ends = pending == 8'd0 || (flush_issue && pending == pending_first);
+  assign ahead_after = record_wait ? !current_ends : ahead_valid && !current_ends;
+  assign record_read = flush_settled && open_words != '0 && !ahead_after;
+
+  always_comb begin
+    for (int half = 0; half < 2; half++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        read_pending[4 * half + lane] = 4'(slot3_read_data[lane] >> (32 * half + 26)) != 4'd0;
+        read_records[4 * half + lane] = 31'(slot3_read_data[lane] >> (32 * half));
+      end
+    end
+  end
 
   always_ff @(posedge clock) begin
     if (reset || abort) begin
@@ -680,6 +703,7 @@ module beat_queue #(
       flush_settled <= 1'b0;
       record_wait <= 1'b0;
       pending <= '0;
+      ahead_valid <= 1'b0;
       flush_inflight <= '0;
       flush_outstanding <= '0;
       flush_read <= '0;
@@ -692,12 +716,11 @@ module beat_queue #(
       end
       flush_settled <= flush_active && !flush_done;
       record_wait <= record_read;
-      if (record_wait) begin
-        for (int half = 0; half < 2; half++) begin
-          for (int lane = 0; lane < 4; lane++) begin
-            pending[4 * half + lane] <= 4'(slot3_read_data[lane] >> (32 * half + 26)) != 4'd0;
-          end
-        end
+      ahead_valid <= ahead_after;
+      if (record_wait && current_ends) begin
+        pending <= read_pending;
+      end else if (ahead_valid && current_ends) begin
+        pending <= ahead_pending;
       end else if (flush_issue) begin
         pending <= pending & ~pending_first;
       end
@@ -706,7 +729,7 @@ module beat_queue #(
       for (int lane = 0; lane < 4; lane++) begin
         flush_read[lane] <= flush_issue && pending_pick[1:0] == 2'(lane);
       end
-      flush_done <= flush_active && !flush_done && open_words == '0 && !record_wait && pending == 8'd0 && flush_outstanding == '0 && !flush_issue &&
+      flush_done <= flush_active && !flush_done && open_words == '0 && !record_wait && !ahead_valid && pending == 8'd0 && flush_outstanding == '0 && !flush_issue &&
                     count == '0 && spill_used == '0 && !refill_held && !(pick_valid && pick_radix) && !radix_in_port;
     end
   end
@@ -715,13 +738,17 @@ module beat_queue #(
     if (record_read) begin
       read_word <= next_word;
     end
-    if (record_wait) begin
+    if (record_wait && current_ends) begin
       pending_word <= read_word;
-      for (int half = 0; half < 2; half++) begin
-        for (int lane = 0; lane < 4; lane++) begin
-          records[4 * half + lane] <= 31'(slot3_read_data[lane] >> (32 * half));
-        end
-      end
+      records <= read_records;
+    end else if (ahead_valid && current_ends) begin
+      pending_word <= ahead_word;
+      records <= ahead_records;
+    end
+    if (record_wait && !current_ends) begin
+      ahead_word <= read_word;
+      ahead_pending <= read_pending;
+      ahead_records <= read_records;
     end
     if (flush_issue) begin
       flush_row <= {pending_word, pending_pick[2]};

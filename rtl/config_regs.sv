@@ -65,6 +65,7 @@ module config_regs (
 
   logic        closed;
   logic        core_reset_seen;
+  logic        take_open;
 
   logic [11:0] awaddr;
   logic        awvalid;
@@ -126,11 +127,14 @@ module config_regs (
   // either reset closes the port, so no transfer is taken while the core or the registers behind
   // it are in reset. The core reset is sampled on the free-running clock, so the port closes at
   // the next clk_cfg edge whatever the unit's clock gate does.
+  // A take also needs the core reset low in its own cycle, because its ready pulse follows a
+  // cycle later behind core_reset_seen. A take is then always followed by a visible ready pulse.
   always_ff @(posedge port_clock) begin
     core_reset_seen <= core_reset;
   end
 
   assign closed = reset || core_reset_seen;
+  assign take_open = !closed && !core_reset;
   assign unused_byte_offset = ^{awaddr[1:0], araddr[1:0]};
 
   // write channel
@@ -138,15 +142,14 @@ module config_regs (
   // command toggle has been sampled by the core before the response rises. In the two cycles
   // after the pulse the registered valids can still show the old request, and the response
   // blocks a second take there.
-  assign write_take = !write_ready && !write_response && awvalid && wvalid && write_seen && !closed;
+  assign write_take = !write_ready && !write_response && awvalid && wvalid && write_seen && take_open;
   assign write_address = awaddr[11:2];
   assign write_bytes = {{8{wstrb[3]}}, {8{wstrb[2]}}, {8{wstrb[1]}}, {8{wstrb[0]}}};
 
   // bready is registered too, so a response shown in one cycle is known to be taken in the next,
   // and bvalid falls in that cycle from registers alone.
   // A core reset alone holds a waiting response and hides it until the port opens again, because
-  // the slave itself is not reset. A ready pulse hidden by the core reset took no handshake, so it
-  // leaves no response and the master repeats the transfer.
+  // the slave itself is not reset.
   always_ff @(posedge clock) begin
     if (reset) begin
       write_ready <= 1'b0;
@@ -217,7 +220,7 @@ module config_regs (
   // read channel
   // the data is registered at the take edge, so a read and a write taken together both act at
   // that edge and the read returns the value from before the write
-  assign read_take = !read_ready && !read_response && arvalid && read_seen && !closed;
+  assign read_take = !read_ready && !read_response && arvalid && read_seen && take_open;
   assign read_address = araddr[11:2];
 
   assign a_base_low = {a_base[31:5], 5'd0};

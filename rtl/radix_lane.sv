@@ -254,6 +254,8 @@ module radix_lane (
     end
   end
 
-  assign busy = loop_valid || line_valid || beat_valid || sweep_active || walk_read_valid || walk_record_valid;
+  // flush lines are left out, so the next pass's prefix sum can overlap the previous pass's flush
+  assign busy = loop_valid || (line_valid && !line_flush) || (beat_valid && !beat_flush) || sweep_active || walk_read_valid ||
+                walk_record_valid;
 
 endmodule

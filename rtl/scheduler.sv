@@ -239,8 +239,8 @@ module scheduler #(
   assign job_active = busy || start_command || start_next;
   // The lanes' and the prefix sum's wakes read only registers and one compare, because their
   // wake registers are clocked at the top of the tree. Each near term is true whenever the exact
-  // one is, and also in some cycles in which the stack is pushed or is within two entries of
-  // full, so the gates then pass edges that the units do not use.
+  // one is, and also in some cycles in which the stack is pushed or holds 1,023 or 1,024
+  // entries, so the gates then pass edges that the units do not use.
   assign dispatch_radix_near = busy && !failing && head_settled && desc_room && !pop_hold && !head_small && radix_state == RADIX_IDLE;
   assign error_near = busy && !failing && (abort_command || stack_depth >= 11'd1023);
   assign radix_active = radix_state != RADIX_IDLE || tracking || initial_push || dispatch_radix_near || error_near || abort;
