@@ -5,6 +5,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_repair.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR = 1
+export PLOVER_GRT_SETUP_MARGIN = 50
 
 # Global routing of the first full pass (grt 14) still overflowed after its tenth round, 6,930
 # tracks, and rose from the fifth; the router is let through with its overflow, after ten

@@ -29,7 +29,10 @@ utl::info FLW 995 "before setup and hold repair: [::slacks]"
 ::report_corners $report "after slew repair"
 report_checks -path_delay min -scenes fast -format full_clock_expanded -fields {cap slew fanout} \
     -digits 1 >> $report
-repair_timing -setup -repair_tns 100 -max_iterations 1000 -skip_last_gasp -verbose
+# Setup is repaired to a margin, the slack that the block lost between these parasitics and
+# extraction of the routed wires (route 38: 44.5 ps, route 41: 66.0 ps).
+repair_timing -setup -setup_margin $::env(PLOVER_GRT_SETUP_MARGIN) -repair_tns 100 -max_iterations 1000 -skip_last_gasp \
+    -verbose
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 global_route -start_incremental
