@@ -19,7 +19,9 @@ of 4,096 elements or more is printed with its stalled cycles, those in which
 to its last, and the run stops after the scatter pass that is measured. The
 queue model's ``run_case`` is then run on the same keys with a group at index
 0 and its defaults (16 entries, spill above 4, refill below 3, 176 rows). The
-RTL is that of ``fca27a7``, in a checkout of ``25f91fb``.
+RTL is that of ``fca27a7``, in a checkout of ``25f91fb``. The run was made
+again on the RTL of ``b4deb62`` (the configuration take, flush read-ahead and
+prefix sum overlap), in 3.4 minutes, and printed the same table.
 
 .. code-block:: console
 

@@ -48,7 +48,7 @@ coverage and mutant figures are from the whole run of final 39.
 | Clock `clk_core` | 937.5 ps at SS, 0.63 V, 100 C, 5% OCV | -38.3 ps at SS over 7 of 50,971 endpoints (TNS -0.098 ns), at the enables of two clock gates that synthesis infers in the sorters from their read enables; +167.8 ps at TT, +219.6 ps at FF; shift mode +743.7 ps at SS. Final 32 (the last whole run before): -216.8 ps over 2,025 endpoints | final 39 sign-off |
 | Hold | met at every corner | met in both modes at SS, TT and FF, +0.4 ps at worst (FF, a scan input of lane 1 behind two hold buffers) | final 39 sign-off |
 | Pass rate | 34,100 MB/s | 34,128 MB/s (`bench_pass_mbps`) | final 39 sign-off |
-| Pass rate on keys (index / 4) mod 256 | 34,100 MB/s, at most 0.1% of a pass stalled | missed: the scatter pass stalls 36.20% of its cycles on 1M elements (21.8 GB/s), 36.09% on 32,768 and 35.35% on 4,096, because all four elements of every beat fall in one bucket, so every lane completes its lines on the same beats and the backlog of 768 beats outgrows the 176-row spill store | pass stall run on `25f91fb` (`runs/pass_stall.rst`) |
+| Pass rate on keys (index / 4) mod 256 | 34,100 MB/s, at most 0.1% of a pass stalled | missed: the scatter pass stalls 36.20% of its cycles on 1M elements (21.8 GB/s), 36.09% on 32,768 and 35.35% on 4,096, because all four elements of every beat fall in one bucket, so every lane completes its lines on the same beats and the backlog of 768 beats outgrows the 176-row spill store | pass stall run on `b4deb62` (`runs/pass_stall.rst`) |
 | Gate-level simulation | every bench run on the final netlist | 24 of 24 runs pass on the final netlist | final 39 sign-off |
 | Equivalence | RTL to final netlist | passes, with `scan_en` = 0 | final 39 sign-off |
 | Cells | about 50,000 (estimate); 100,000 planned in the limits | 117,572 after synthesis, 132,881 placed on final 39 | final 39 sign-off |
@@ -275,13 +275,13 @@ Open (each row of `signoff/pending` is among them):
   for all four elements of every beat and changes every beat (key =
   (index / 4) mod 256) the RTL stalls the scatter pass for 36.20% of its
   cycles on 1M elements (21.8 GB/s), 36.09% on 32,768 and 35.35% on 4,096
-  (pass stall run on `25f91fb`). Every lane completes its line of the beat's
+  (pass stall run on `b4deb62`). Every lane completes its line of the beat's
   bucket on the same beats, so all 1,024 open lines complete within 256
   beats and leave a backlog of 768 beats, over four times the 176-row spill
   store.
 - Pass rate (`pass-rate-mod257`): key = (index mod 257) mod 256 stalls the
   scatter pass for 0.26% of its cycles on 1M elements, against at most 0.1%
-  (pass stall run on `25f91fb`). The queue model fills its 176-row spill
+  (pass stall run on `b4deb62`). The queue model fills its 176-row spill
   store on these keys; the RTL's spill occupancy was not read.
 - A core reset shorter than the 8 `clk_core` edges of the reset chain can
   leave a job unwritten (a 7-edge reset fails the reset sweep); the
