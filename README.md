@@ -136,6 +136,26 @@ Closed:
   minutes, `runs/mutants.rst`). The wake change was reviewed from the
   specification (design review rows 26 to 30).
 - `make check-skew` judges the specification's skew targets.
+- A read and a write of one register taken together across a core reset
+  return the value from before the write: a take needs the synchronized
+  core reset low as well, so every take is followed by a visible ready
+  pulse (`b4deb62`, `+test=reset_race`, 42 pairs around the reset's fall).
+- The open-line flush writes one beat a cycle: the next word's records are
+  read ahead into a second register (`+test=flush_rate`: 770 beats in 770
+  cycles, and 128 in 128 with one open line a word, where `fca27a7` took
+  897 and 255).
+- The prefix sum overlaps the previous pass's flush, because the lanes'
+  busy leaves out flush lines (`+test=prefix_overlap`: the scatter
+  descriptor within 12 cycles of the later of the histogram end plus 128
+  and the flush end, and a grandchild popped during the flush fetched only
+  after the child's pass has written its lines). On `b4deb62` the bench
+  passes 17 of 17 with the pass rate unchanged (34,128 MB/s) and the
+  bench's cycles down from 689,211 to 655,689; coverage (99.8% of lines,
+  99.1% of branches), the mutant check (29 of 30, 18 of 20, the same three
+  survivors) and the 26 proofs of `make mutant-proofs` pass.
+- Interface states that a START of no rows or of more than 2^28 rows never
+  sets BUSY, when PASSES and SORTER_GROUPS count, that every buffer ends at
+  or below 2^40, and that the writer must not wait for the element stream.
 - Hand-off views (`make views`, `runs/views32.rst`) of final 32: `make
   check-views` passes; the abstract matches the GDS outline and its 757
   signal pins, no shape lies above M7, and every port arc of the SS, TT
@@ -287,7 +307,8 @@ Open (each row of `signoff/pending` is among them):
   leave a job unwritten (a 7-edge reset fails the reset sweep); the
   specified minimum is 16 cycles.
 - The bench runs take 80 s of Verilator time together in the run of final
-  39, over the 40 s that `signoff` aims at.
+  39, over the 40 s that `signoff` aims at (34.6 s in a function run of
+  `b4deb62` at three threads, with the three new tests).
 - The hand-off views are built from final 32, which is not closed; they
   are to be built again from a closed database.
 
@@ -308,6 +329,7 @@ by `scripts/check_utilization.tcl` and `scripts/check_floorplan.tcl`.
 | `2388b05` | flush waits for every beat of the pass; 2:1 port outputs | the review of `54347b5` (row 19) and place 25a (-78.5 ps) |
 | `a9f60fc` | each sorter's `beat_valid` a register, taken on the next values of the registers that its condition reads | final 39's seven setup misses (-38.3 ps) from `u_sorter1.out_slot[1]` |
 | `fca27a7` | the lanes' and the prefix sum's clock-gate wakes without the push request (`dispatch_radix_near`, `error_near`) | grt 40: -56.7 ps into `u_lane1_gate.wake_seen` from `u_sorter3.run_valid` |
+| `b4deb62` | a configuration take needs the synchronized core reset low; the flush reads the next word's records ahead; the lanes' busy leaves out flush lines | `+test=reset_race`, `flush_rate` and `prefix_overlap`, which fail on `fca27a7` (Interface, AXI4-Lite behaviour; Specification, Walk, flush and count clear, and Write ordering) |
 
 ## Use
 
