@@ -11,24 +11,22 @@ to M7 only.
 
 ![routed layout](runs/routed_small.png)
 
-The picture is the GDS of final 39, the main build's pass 38 after its
-ECO stage (macros dark grey, standard-cell rows light blue; `runs/routed.png`
+The picture is the GDS of final 42, pass 42 through the ECO and final
+stages (macros dark grey, standard-cell rows light blue; `runs/routed.png`
 adds the M6 and M7 supply straps in green and red). **The block is not
 signed off.** No release run has been made. The last whole sign-off run
 is that of final 39 (`make signoff` in the main build: RTL of `2388b05`,
 flow of `e717bec`): SIGNOFF FAIL, with 22 checks passing and routing,
 DRC, LVS and clocks failing, setup and slew open
-(`runs/final39_signoff.txt`). Setup misses by 38.3 ps on 7 of 50,971
-endpoints, hold is met at every corner, and the routing, DRC and LVS
-failures come from two faults of the flow found by that run and fixed
-after it (`1444ea4`, `0c5ab33`); see Status. The sorters' `beat_valid`,
-at the head of those setup misses, is a register since `a9f60fc`, and
-since `fca27a7` the lanes' and the prefix sum's clock-gate wakes skip the
-scheduler's push request, whose cone cost pass 40 56.7 ps at global
-routing. Pass 41, the whole flow on that RTL in a clean clone, ends global
-routing at -1.3 ps with no overflow (`runs/grt41_timing.txt`), and its
-detailed routing ends with 8 markers for the ECO stage, which has not run
-on it.
+(`runs/final39_signoff.txt`). Pass 42 takes the RTL of `b4deb62` (the
+three RTL faults of Status mended) and the flow of `8a83ee1`, whose global
+routing stage repairs setup to a 50 ps margin, from an empty build in a
+clean clone to the GDS: grt 42 -7.2 ps with no overflow, route 42 -42.2 ps
+extracted with 20 markers, and after the ECO stage final 42 -90.8 ps (TNS
+-5.8 ns), hold +7.6 ps and no marker (`runs/final42_timing.txt`). The ECO
+stage's routing cost the setup that the margin had gained. Sign-off's
+timing and layout checks on final 42 are under Status; its whole run has
+not been made.
 
 ## Targets and results
 
@@ -176,10 +174,10 @@ Open (each row of `signoff/pending` is among them):
 - The design is not signed off, and no release run has been made. A
   release run begins from an empty build and takes the whole flow, about
   seven hours on this machine (synthesis to the ECO stage and the sign-off
-  run). Pass 41 began from an empty build in a clean clone of `fca27a7`;
-  it has been routed (route 41, 8 markers), and its content stamps let
-  `make signoff` resume there, with the ECO stage (about two hours at
-  twelve threads), the final stage and the sign-off run still to come.
+  run). Pass 42 began from an empty build in a clean clone with the RTL
+  and flow of `8a83ee1` and reached the GDS (final 42) in 3 h 28 min at
+  twelve threads; its content stamps hold at this README's commit, so
+  `make signoff` resumes there with the sign-off run alone.
 - Routing, DRC (`drc:rule/V1.M2.EN.2`, `M2.S.6`, `M3.S.6`, `V1.S.3`):
   sign-off's routing check on final 39 found no wire with a patch and
   32,090 M2 minimum-area findings, and the kit's deck 32,433 V1 without an
@@ -231,8 +229,20 @@ Open (each row of `signoff/pending` is among them):
   before any ECO repair) route 41 is at -67.3 ps (TNS -14.1 ns), as route
   38 was at -67.1 ps after grt 38's -22.6 ps: the block loses 45 to 66 ps
   between global routing's parasitics and extraction, and the global
-  routing stage repairs to zero slack on its own estimate. The ECO stage
-  and sign-off have not run on route 41.
+  routing stage repairs to zero slack on its own estimate. Since `8a83ee1`
+  that repair aims 50 ps above zero: grt 42 ends at -7.2 ps (TNS -78.6 ps),
+  and route 42 extracted is at -42.2 ps, a loss of 35.0 ps against 66.0 ps
+  on pass 41. The ECO stage then takes final 42 to -90.8 ps (TNS -5.8 ns):
+  its rounds' routing of the changed nets reads -133.9 and -194.7 ps
+  extracted, and the worst path runs from the core reset synchronizer into
+  `u_beat_queue.watermark` through two long-wire buffers that the stage's
+  repair added. Before the ECO stage the worst endpoints are the enables
+  of clock gates that synthesis infers, whose paths run from the lanes'
+  busy flags through `lanes_idle` and the push request (grt 42, route 42).
+  Setup has now been missed by many different, reasoned attempts (the
+  sorters' registered `beat_valid`, the near wakes, the threshold-only ECO
+  repair, the repair margin at global routing); it stays listed with its
+  best figure, final 39's -38.3 ps in the whole sign-off run.
 - The tree stage stopped on pass 40's netlist (cts 40) at a load-only cell
   of the tree builder (`clkload*`), a buffer without an output net; since
   `f42379d` the stage removes those cells before the branch balance. Its
