@@ -25,8 +25,12 @@ clean clone to the GDS: grt 42 -7.2 ps with no overflow, route 42 -42.2 ps
 extracted with 20 markers, and after the ECO stage final 42 -90.8 ps (TNS
 -5.8 ns), hold +7.6 ps and no marker (`runs/final42_timing.txt`). The ECO
 stage's routing cost the setup that the margin had gained. Sign-off's
-timing and layout checks on final 42 are under Status; its whole run has
-not been made.
+checks of timing, parasitics, corners, electrical, clocks, LVS and DRC,
+run alone on final 42 (`runs/final42_signoff.txt`), read setup -48.1 ps
+over 24 of 51,515 endpoints (TNS -0.39 ns) and hold +4.3 ps; LVS (7 of
+7), DRC (3 of 3), parasitics and corners pass, clock slew is met, and the
+port register skew of `clk_core` misses by 4.3 ps at 2 registers. Its
+whole run has not been made.
 
 ## Targets and results
 
@@ -43,8 +47,8 @@ coverage and mutant figures are from the whole run of final 39.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock `clk_core` | 937.5 ps at SS, 0.63 V, 100 C, 5% OCV | -38.3 ps at SS over 7 of 50,971 endpoints (TNS -0.098 ns), at the enables of two clock gates that synthesis infers in the sorters from their read enables; +167.8 ps at TT, +219.6 ps at FF; shift mode +743.7 ps at SS. Final 32 (the last whole run before): -216.8 ps over 2,025 endpoints | final 39 sign-off |
-| Hold | met at every corner | met in both modes at SS, TT and FF, +0.4 ps at worst (FF, a scan input of lane 1 behind two hold buffers) | final 39 sign-off |
+| Clock `clk_core` | 937.5 ps at SS, 0.63 V, 100 C, 5% OCV | -38.3 ps at SS over 7 of 50,971 endpoints (TNS -0.098 ns), at the enables of two clock gates that synthesis infers in the sorters from their read enables; +167.8 ps at TT, +219.6 ps at FF; shift mode +743.7 ps at SS. Final 32 (the last whole run before): -216.8 ps over 2,025 endpoints; final 42: -48.1 ps over 24 of 51,515 endpoints (TNS -0.391 ns), from the core reset synchronizer into `u_beat_queue.watermark` | final 39 sign-off; final 42 checks |
+| Hold | met at every corner | met in both modes at SS, TT and FF, +0.4 ps at worst (FF, a scan input of lane 1 behind two hold buffers); final 42: +4.3 ps | final 39 sign-off; final 42 checks |
 | Pass rate | 34,100 MB/s | 34,128 MB/s (`bench_pass_mbps`) | final 39 sign-off |
 | Pass rate on keys (index / 4) mod 256 | 34,100 MB/s, at most 0.1% of a pass stalled | missed: the scatter pass stalls 36.20% of its cycles on 1M elements (21.8 GB/s), 36.09% on 32,768 and 35.35% on 4,096, because all four elements of every beat fall in one bucket, so every lane completes its lines on the same beats and the backlog of 768 beats outgrows the 176-row spill store | pass stall run on `b4deb62` (`runs/pass_stall.rst`) |
 | Gate-level simulation | every bench run on the final netlist | 24 of 24 runs pass on the final netlist | final 39 sign-off |
@@ -53,13 +57,13 @@ coverage and mutant figures are from the whole run of final 39.
 | Outline | fixed at freeze, 52,465 to 52,475 um2 | die 279.612 x 187.650 um (52,469 um2), held by `make check-util` | final 39 sign-off |
 | Utilization | 56% at freeze, on the fixed outline | 61.2% at the floorplan, +5.2 points since the freeze; 69.5% routed with taps | final 32a; final 39 sign-off |
 | Routing | no overflow at global routing, no marker | no overflow (grt 38); no marker from the detailed router after the ECO stage (eco 39). Sign-off's routing check on final 39 fails: 32,090 M2 minimum-area and 450 corner-spacing findings on M2 to M5, because the ECO stage's threshold round wrote its database after extracting it, which drops the router's patch shapes (fixed in `1444ea4`). Final 39b (that fix by hand on eco 39): the routing check passes | grt 38; eco 39; final 39 sign-off; final 39b |
-| DRC | the kit's deck, no class beyond a stock block's | fails on final 39 in the 107 of 532 windows that the command draws: 32,433 V1 without an M2 end cap, 48 M2 and 24 M3 corner spacings, 7 V1 spacings (the lost patches), and 26 M2 wire ends missing from the GDS (`0c5ab33`); 83,074 markers in 15 rules that stock blocks break too are not judged. Final 32 passed, and so does final 39b | final 39 sign-off; final 32 sign-off; final 39b |
-| LVS | clean | 6 of 7 items pass on final 39 (the kit has no LVS deck: the check traces the GDS's metal and vias to the cells' pins); 26 M2 wire ends of the database are missing from the GDS (`0c5ab33`). Final 39b: 7 of 7 pass | final 39 sign-off; final 39b |
+| DRC | the kit's deck, no class beyond a stock block's | fails on final 39 in the 107 of 532 windows that the command draws: 32,433 V1 without an M2 end cap, 48 M2 and 24 M3 corner spacings, 7 V1 spacings (the lost patches), and 26 M2 wire ends missing from the GDS (`0c5ab33`); 83,074 markers in 15 rules that stock blocks break too are not judged. Final 32 passed, and so does final 39b; final 42: passes (3 of 3 items) | final 39 sign-off; final 32 sign-off; final 39b; final 42 checks |
+| LVS | clean | 6 of 7 items pass on final 39 (the kit has no LVS deck: the check traces the GDS's metal and vias to the cells' pins); 26 M2 wire ends of the database are missing from the GDS (`0c5ab33`). Final 39b: 7 of 7 pass; final 42: 7 of 7 pass | final 39 sign-off; final 39b; final 42 checks |
 | Static IR drop | at most 3% | 2.89% (20.3 mV) on VDD, 2.85% on VSS | final 39 sign-off |
 | Power | none given | 192.7 mW in the workload (163.4 mW of it in the SRAM macros' typical views) | final 39 sign-off |
-| Slew | 320 ps | 54 pins over at SS, worst 489.4 ps (`_189852_/A1` and 8 other loads of one net); 30 at TT, 21 at FF. Final 32: 168 pins | final 39 sign-off |
-| Clock slew | 60 ps at TT | 67.5 ps at one pin (`u_lane1.sweep_walk/CLK`) of 24,262; final 32: 112.5 ps at 44 pins | final 39 sign-off |
-| Port register skew | 46.9 ps from the mean | met at every corner (final 32: 48.6 ps at SS) | final 39 sign-off |
+| Slew | 320 ps | 54 pins over at SS, worst 489.4 ps (`_189852_/A1` and 8 other loads of one net); 30 at TT, 21 at FF. Final 32: 168 pins; final 42: 56 pins over at SS, worst 449.7 ps (`_197708_/B`), 44 at TT and FF | final 39 sign-off; final 42 checks |
+| Clock slew | 60 ps at TT | 67.5 ps at one pin (`u_lane1.sweep_walk/CLK`) of 24,262; final 32: 112.5 ps at 44 pins; final 42: met | final 39 sign-off; final 42 checks |
+| Port register skew | 46.9 ps from the mean | met at every corner (final 32: 48.6 ps at SS); final 42: `clk_core` 51.2 ps at SS at `u_stack.depth[4]`, 2 of 1,010 port registers over | final 39 sign-off; final 42 checks |
 | Clock skew | 40 ps at SS, 25 ps at FF; 20 and 10 ps within a gated branch | 162.0 ps at SS, 135.3 ps at FF within `clk_core` on cts 38 (`make check-skew` in `make signoff` of final 39); 21 of 368 gated branches over 20 ps at SS, worst 86.1 ps at `_204106__copy_2`; 66 over 10 ps at FF | cts 38 (final 39) |
 | SLVT share | at most 35% of cells | 10.3% of 132,881 cells (`make check-vt`) | final 39 |
 | No shape above M7 | none | none in the final GDS (`make check-gds-layers`) | final 39 |
@@ -84,8 +88,6 @@ Closed:
   by 128.6 ps. Scan chains take the flops of one clock gate after another,
   with the synchronizers inside and off the chain ends, and every port has
   a buffer after stitching.
-- Port register skew: met at every corner on final 39 (final 32: 48.6 ps
-  against 46.9 ps).
 - The ECO stage no longer costs setup as it did: its setup repair swaps
   threshold flavours only, and a flavour swap keeps its cell's wires and
   locks its neighbours (`e717bec`). On route 38 it took setup from -67.1 ps
@@ -253,9 +255,10 @@ Open (each row of `signoff/pending` is among them):
   `wire37125`, a buffer that its slew repair added on a placement
   estimate, whose new net came out at 49.0 fF with 416.5 ps of slew at
   its far load.
-- Slew (`electrical:slew/*`): 54 pins over 320 ps at SS on final 39, worst
-  489.4 ps at 9 loads of one net; 30 at TT, 21 at FF (final 32: 168 at
-  SS). The nets were read (runs, eco 41): the router took them round the
+- Slew (`electrical:slew/*`): 56 pins over 320 ps at SS on final 42,
+  worst 449.7 ps at `_197708_/B`, 44 at TT and FF, after the ECO stage's
+  round 2 repaired 28 nets (final 39: 54 at SS, worst 489.4 ps; final 32:
+  168). The nets were read (runs, eco 41): the router took them round the
   macros and through congestion, up to 2.6 times the capacitance that the
   repair estimated; some are the ECO's own long-wire buffers and resized
   drivers, and some were rerouted after the ECO's legaliser moved a cell by
@@ -273,8 +276,11 @@ Open (each row of `signoff/pending` is among them):
   1 database that repair alone added 66 buffers at 57 endpoints with setup
   unchanged (a probe without routing). Sign-off has not read eco 41's
   database, and no whole run has used round 2.
-- Clock slew (`clocks:slew/*/TT`): 67.5 ps against 60 ps at one clock pin
-  (`u_lane1.sweep_walk/CLK`) of 24,262 on final 39 (the tree of cts 38).
+- Port register skew (`clocks:port_skew/func/SS/clk_core`): 51.2 ps
+  against 46.9 ps from the mean at `u_stack.depth[4]`, 2 of 1,010 port
+  registers, on final 42 (the tree of cts 42); final 39 met it at every
+  corner. Clock slew, 67.5 ps at one pin on final 39, is met on final 42,
+  and its pending rows are removed.
 - `clocks` fails in the run of final 39 also because the pending row of
   the port register skew had nothing under it; the row is removed.
 - Clock skew (`check-skew`): `clk_core` 162.0 ps at SS against 40 ps
