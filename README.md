@@ -30,7 +30,12 @@ run alone on final 42 (`runs/final42_signoff.txt`), read setup -48.1 ps
 over 24 of 51,515 endpoints (TNS -0.39 ns) and hold +4.3 ps; LVS (7 of
 7), DRC (3 of 3), parasitics and corners pass, clock slew is met, and the
 port register skew of `clk_core` misses by 4.3 ps at 2 registers. Its
-whole run has not been made.
+whole run has not been made. The other checks run alone on final 42 pass
+(gate-level simulation 24 of 24, equivalence, power, placement, macros,
+grid, crossings, structure, SDC, constraints, exceptions), and of `make
+checks` check-skew fails (113.4 ps at SS on cts 42) and check-clock-slew
+could not run without the whole run's SPEF; routing, IR drop and the
+function checks were not run on final 42.
 
 ## Targets and results
 
