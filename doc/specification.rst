@@ -624,46 +624,44 @@ tree builder, ``flow/cts_timing.tcl`` after it).
 
 Results against the targets, from the run records (Runs). The tree stage
 figures use estimated parasitics; the routed ones are from the whole
-sign-off run of final 32, whose tree is that of cts 32, before the tree
-nets were split for slew (cts 33) and the branches balanced both ways
-(cts 34), and from the whole sign-off run of final 39, routed on the tree
-of cts 38 and taken through the ECO stage.
+sign-off runs of final 39, routed on the tree of cts 38, and of final 42,
+routed on the tree of cts 42, both taken through the ECO stage.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 22 22 22
 
    * - Target
-     - Tree stage, cts 34 (cts 36 and 38 alike)
-     - Routed: final 32 sign-off; final 39 sign-off
+     - Tree stage, cts 34 (cts 36 and 38 alike); cts 42
+     - Routed: final 39 sign-off; final 42 sign-off
      - Met
    * - clock slew, 60 ps at TT
      - 50.8 ps at worst
-     - 112.5 ps, 44 pins over; 67.5 ps at one pin (``u_lane1.sweep_walk``) of 24,262
-     - no (one pin)
+     - 67.5 ps at one pin (``u_lane1.sweep_walk``) of 24,262; 54.3 ps, no pin over
+     - yes, in the whole run of final 42
    * - port registers, 46.9 ps from the mean
      - within 42.1 ps at SS (33.7 TT, 29.5 FF)
-     - 48.6 ps at SS, 5 of 1,010 over; 37.1 ps at SS, 28.7 ps at TT, 23.8 ps at FF
-     - yes, in the whole run of final 39
+     - 37.1 ps at SS, 28.7 ps at TT, 23.8 ps at FF; 51.2 ps at SS, 2 of 1,010 over, 40.5 ps at TT, 35.4 ps at FF
+     - no (final 42 at SS)
    * - ``clk_core`` insertion, latest register, 375 ps at SS
-     - 469 to 653 ps (cts 32)
+     - 469 to 653 ps (cts 32); 552 to 666 ps (cts 42)
      - not read
      - no
    * - skew within a gated branch, 20 / 10 ps
-     - 26 of 368 branches over 20 ps at SS (cts 32)
+     - 26 of 368 branches over 20 ps at SS (cts 32); 15 of 376 (cts 42)
      - not read
      - no
    * - skew within each clock, 40 / 25 ps
-     - 160.7 ps at SS, 134.3 ps at FF (``make check-skew``)
+     - 160.7 ps at SS, 134.3 ps at FF (``make check-skew``); 113.4 and 98.3 ps (cts 42)
      - not read
      - no
    * - hold repair of hundreds of cells
-     - 5,207 (cts 34), 5,206 (cts 36), 5,207 (cts 38)
-     - hold met at every corner after the ECO stage (final 39: +0.4 ps at FF)
+     - 5,207 (cts 34), 5,206 (cts 36), 5,207 (cts 38); 5,438 (cts 42)
+     - hold met at every corner after the ECO stage (+0.4 ps at FF; +4.3 ps)
      - no (thousands)
 
 The skew and insertion targets are missed by every tree built so far (cts
-25 to 38). The spread comes from the gated branches' different depths below
+25 to 42). The spread comes from the gated branches' different depths below
 a mux at the core centre, with the ``clk_core`` pin at x 48.8 um on the
 south edge; moving the clock pins to the middle of the south edge has not
 been tried.

@@ -11,70 +11,55 @@ to M7 only.
 
 ![routed layout](runs/routed_small.png)
 
-The picture is the GDS of final 42, pass 42 through the ECO and final
-stages (macros dark grey, standard-cell rows light blue; `runs/routed.png`
-adds the M6 and M7 supply straps in green and red). **The block is not
-signed off.** No release run has been made. The last whole sign-off run
-is that of final 39 (`make signoff` in the main build: RTL of `2388b05`,
-flow of `e717bec`): SIGNOFF FAIL, with 22 checks passing and routing,
-DRC, LVS and clocks failing, setup and slew open
-(`runs/final39_signoff.txt`). Pass 42 takes the RTL of `b4deb62` (the
-three RTL faults of Status mended) and the flow of `8a83ee1`, whose global
-routing stage repairs setup to a 50 ps margin, from an empty build in a
-clean clone to the GDS: grt 42 -7.2 ps with no overflow, route 42 -42.2 ps
-extracted with 20 markers, and after the ECO stage final 42 -90.8 ps (TNS
--5.8 ns), hold +7.6 ps and no marker (`runs/final42_timing.txt`). The ECO
-stage's routing cost the setup that the margin had gained. Sign-off's
-checks of timing, parasitics, corners, electrical, clocks, LVS and DRC,
-run alone on final 42 (`runs/final42_signoff.txt`), read setup -48.1 ps
-over 24 of 51,515 endpoints (TNS -0.39 ns) and hold +4.3 ps; LVS (7 of
-7), DRC (3 of 3), parasitics and corners pass, clock slew is met, and the
-port register skew of `clk_core` misses by 4.3 ps at 2 registers. Its
-whole run has not been made. The other checks run alone on final 42 pass
-(gate-level simulation 24 of 24, equivalence, power, placement, macros,
-grid, crossings, structure, SDC, constraints, exceptions), and of `make
-checks` check-skew fails (113.4 ps at SS on cts 42) and check-clock-slew
-could not run without the whole run's SPEF; routing, IR drop and the
-function checks were not run on final 42.
+The picture is the GDS of final 42 (macros dark grey, standard-cell rows
+light blue; `runs/routed.png` adds the M6 and M7 supply straps in green and
+red). **The block is not signed off.** No release run has been made. The
+last whole sign-off run is that of final 42 (`make signoff NUM_CORES=12
+SIGNOFF_ARGS=--record` at `046b02d`, in the clean clone in which pass 42
+had built the RTL of `b4deb62` and the flow of `8a83ee1` to the GDS, with
+content stamps equal to that commit's): SIGNOFF OPEN, with 25 checks
+passing and slack, clocks and electrical open, every miss under a row of
+`signoff/pending` (`runs/signoff42.txt`). Setup misses by 48.1 ps over 24
+of 51,515 endpoints (TNS -0.39 ns), slew by 56 pins at SS, and the port
+register skew of `clk_core` by 4.3 ps at 2 registers. Hold (+4.3 ps),
+routing, DRC, LVS, IR drop, gate-level simulation and equivalence pass. Of
+`make checks` in the same make, check-skew fails (113.4 ps at SS on cts 42)
+and the other seven pass. The rtl, constraints and flow of this README's
+commit are those of that run.
 
 ## Targets and results
 
 Figures name their run of `runs/runs.rst` in the last column. The sign-off
-figures are from the whole sign-off run of final 39 (`make signoff
-NUM_CORES=12 SIGNOFF_ARGS=--record` in the main build, from the content
-stamps of synthesis to route 38, with the ECO stage and the final stage of
-`e717bec`; `runs/signoff.csv` holds its recorded figures). The flow has
-changed since in the final stage (`0c5ab33`) and in the ECO stage's
-extraction (`1444ea4`). Final 39b, eco 39's routed database taken through
-those two changes by hand in a worktree, passes sign-off's LVS, DRC and
-routing checks run alone (`runs/final39b_signoff.txt`). The bench,
-coverage and mutant figures are from the whole run of final 39.
+figures are from the whole sign-off run of final 42 (`runs/signoff42.txt`;
+`runs/signoff.csv` holds its recorded figures). Pass 42 took the flow from
+an empty build to the GDS in 3 h 28 min at twelve threads, and the sign-off
+run took 59 minutes.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock `clk_core` | 937.5 ps at SS, 0.63 V, 100 C, 5% OCV | -38.3 ps at SS over 7 of 50,971 endpoints (TNS -0.098 ns), at the enables of two clock gates that synthesis infers in the sorters from their read enables; +167.8 ps at TT, +219.6 ps at FF; shift mode +743.7 ps at SS. Final 32 (the last whole run before): -216.8 ps over 2,025 endpoints; final 42: -48.1 ps over 24 of 51,515 endpoints (TNS -0.391 ns), from the core reset synchronizer into `u_beat_queue.watermark` | final 39 sign-off; final 42 checks |
-| Hold | met at every corner | met in both modes at SS, TT and FF, +0.4 ps at worst (FF, a scan input of lane 1 behind two hold buffers); final 42: +4.3 ps | final 39 sign-off; final 42 checks |
-| Pass rate | 34,100 MB/s | 34,128 MB/s (`bench_pass_mbps`) | final 39 sign-off |
+| Clock `clk_core` | 937.5 ps at SS, 0.63 V, 100 C, 5% OCV | -48.1 ps at SS over 24 of 51,515 endpoints (TNS -0.391 ns), from the core reset synchronizer into `u_beat_queue.watermark` through two long-wire buffers that the ECO stage added; +149.3 ps at TT, +220.6 ps at FF; shift mode +731.5 ps at SS. The best whole run is final 39's, -38.3 ps over 7 of 50,971 endpoints (TNS -0.098 ns) | final 42 sign-off; final 39 sign-off |
+| Hold | met at every corner | met in both modes at SS, TT and FF, +4.3 ps at worst (shift mode at SS, a scan input of lane 0); func mode +6.0 ps at FF | final 42 sign-off |
+| Pass rate | 34,100 MB/s | 34,128 MB/s (`bench_pass_mbps`) | final 42 sign-off |
 | Pass rate on keys (index / 4) mod 256 | 34,100 MB/s, at most 0.1% of a pass stalled | missed: the scatter pass stalls 36.20% of its cycles on 1M elements (21.8 GB/s), 36.09% on 32,768 and 35.35% on 4,096, because all four elements of every beat fall in one bucket, so every lane completes its lines on the same beats and the backlog of 768 beats outgrows the 176-row spill store | pass stall run on `b4deb62` (`runs/pass_stall.rst`) |
-| Gate-level simulation | every bench run on the final netlist | 24 of 24 runs pass on the final netlist | final 39 sign-off |
-| Equivalence | RTL to final netlist | passes, with `scan_en` = 0 | final 39 sign-off |
-| Cells | about 50,000 (estimate); 100,000 planned in the limits | 117,572 after synthesis, 132,881 placed on final 39 | final 39 sign-off |
-| Outline | fixed at freeze, 52,465 to 52,475 um2 | die 279.612 x 187.650 um (52,469 um2), held by `make check-util` | final 39 sign-off |
-| Utilization | 56% at freeze, on the fixed outline | 61.2% at the floorplan, +5.2 points since the freeze; 69.5% routed with taps | final 32a; final 39 sign-off |
-| Routing | no overflow at global routing, no marker | no overflow (grt 38); no marker from the detailed router after the ECO stage (eco 39). Sign-off's routing check on final 39 fails: 32,090 M2 minimum-area and 450 corner-spacing findings on M2 to M5, because the ECO stage's threshold round wrote its database after extracting it, which drops the router's patch shapes (fixed in `1444ea4`). Final 39b (that fix by hand on eco 39): the routing check passes | grt 38; eco 39; final 39 sign-off; final 39b |
-| DRC | the kit's deck, no class beyond a stock block's | fails on final 39 in the 107 of 532 windows that the command draws: 32,433 V1 without an M2 end cap, 48 M2 and 24 M3 corner spacings, 7 V1 spacings (the lost patches), and 26 M2 wire ends missing from the GDS (`0c5ab33`); 83,074 markers in 15 rules that stock blocks break too are not judged. Final 32 passed, and so does final 39b; final 42: passes (3 of 3 items) | final 39 sign-off; final 32 sign-off; final 39b; final 42 checks |
-| LVS | clean | 6 of 7 items pass on final 39 (the kit has no LVS deck: the check traces the GDS's metal and vias to the cells' pins); 26 M2 wire ends of the database are missing from the GDS (`0c5ab33`). Final 39b: 7 of 7 pass; final 42: 7 of 7 pass | final 39 sign-off; final 39b; final 42 checks |
-| Static IR drop | at most 3% | 2.89% (20.3 mV) on VDD, 2.85% on VSS | final 39 sign-off |
-| Power | none given | 192.7 mW in the workload (163.4 mW of it in the SRAM macros' typical views) | final 39 sign-off |
-| Slew | 320 ps | 54 pins over at SS, worst 489.4 ps (`_189852_/A1` and 8 other loads of one net); 30 at TT, 21 at FF. Final 32: 168 pins; final 42: 56 pins over at SS, worst 449.7 ps (`_197708_/B`), 44 at TT and FF | final 39 sign-off; final 42 checks |
-| Clock slew | 60 ps at TT | 67.5 ps at one pin (`u_lane1.sweep_walk/CLK`) of 24,262; final 32: 112.5 ps at 44 pins; final 42: met | final 39 sign-off; final 42 checks |
-| Port register skew | 46.9 ps from the mean | met at every corner (final 32: 48.6 ps at SS); final 42: `clk_core` 51.2 ps at SS at `u_stack.depth[4]`, 2 of 1,010 port registers over | final 39 sign-off; final 42 checks |
-| Clock skew | 40 ps at SS, 25 ps at FF; 20 and 10 ps within a gated branch | 162.0 ps at SS, 135.3 ps at FF within `clk_core` on cts 38 (`make check-skew` in `make signoff` of final 39); 21 of 368 gated branches over 20 ps at SS, worst 86.1 ps at `_204106__copy_2`; 66 over 10 ps at FF | cts 38 (final 39) |
-| SLVT share | at most 35% of cells | 10.3% of 132,881 cells (`make check-vt`) | final 39 |
-| No shape above M7 | none | none in the final GDS (`make check-gds-layers`) | final 39 |
-| M6 and M7 grid share | at most 40% | M6 34.1%, M7 34.5% (`make check-grid-share`) | final 39 |
-| Coverage | 90% of lines and branches | 99.8% of lines, 99.2% of branches | final 39 sign-off |
-| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 18 of 20; every survivor is killed by a case or proved equivalent (`make mutant-proofs`) | final 39 sign-off; mutant run on `9bc16b6` |
+| Gate-level simulation | every bench run on the final netlist | 24 of 24 runs pass on the final netlist | final 42 sign-off |
+| Equivalence | RTL to final netlist | passes, with `scan_en` = 0 | final 42 sign-off |
+| Cells | about 50,000 (estimate); 100,000 planned in the limits | 119,611 after synthesis, 133,695 placed on final 42 | final 42 sign-off |
+| Outline | fixed at freeze, 52,465 to 52,475 um2 | die 279.612 x 187.650 um (52,469 um2), held by `make check-util` | final 42 sign-off |
+| Utilization | 56% at freeze, on the fixed outline | 61.6% at the floorplan, +5.6 points since the freeze; 69.7% routed with taps | final 42 sign-off (`make check-util`) |
+| Routing | no overflow at global routing, no marker | no overflow (grt 42); no marker from the detailed router after the ECO stage (eco 42); sign-off's routing check passes (7 of 7 items) | grt 42; eco 42; final 42 sign-off |
+| DRC | the kit's deck, no class beyond a stock block's | passes (3 of 3 items) in the 107 of 532 windows that the command draws; 84,435 markers in 15 rules that stock blocks break too are not judged | final 42 sign-off |
+| LVS | clean | 7 of 7 items pass (the kit has no LVS deck: the check traces the GDS's metal and vias to the cells' pins) | final 42 sign-off |
+| Static IR drop | at most 3% | 2.88% (20.2 mV) on VDD, 2.87% on VSS | final 42 sign-off |
+| Power | none given | 191.7 mW in the workload (163.4 mW of it in the SRAM macros' typical views) | final 42 sign-off |
+| Slew | 320 ps | 56 pins over at SS, worst 449.7 ps (`_197708_/B`); 44 at TT and FF. Final 39: 54 at SS, worst 489.4 ps | final 42 sign-off |
+| Clock slew | 60 ps at TT | 54.3 ps at `u_lane1.beat_flush/CLK`, 0 of 24,530 clock pins over; `make check-clock-slew` on the run's SPEF finds no clock pin over its Liberty limit (worst 131.5 ps at SS, 78.5 ps at FF) | final 42 sign-off |
+| Port register skew | 46.9 ps from the mean | `clk_core` 51.2 ps at SS at `u_stack.depth[4]`, 2 of 1,010 port registers over; met at TT and FF and for `clk_cfg`. Final 39 met it at every corner | final 42 sign-off |
+| Clock skew | 40 ps at SS, 25 ps at FF; 20 and 10 ps within a gated branch | 113.4 ps at SS, 98.3 ps at FF within `clk_core` on cts 42 (`make check-skew` in `make signoff` of final 42); 15 of 376 gated branches over 20 ps at SS, worst 66.1 ps at `_207866__copy_2`; 64 over 10 ps at FF | cts 42 (final 42) |
+| SLVT share | at most 35% of cells | 10.8% of 133,695 cells (`make check-vt`) | final 42 |
+| No shape above M7 | none | none in the final GDS (`make check-gds-layers`) | final 42 |
+| M6 and M7 grid share | at most 40% | M6 34.1%, M7 34.5% (`make check-grid-share`) | final 42 |
+| Coverage | 90% of lines and branches | 99.8% of lines, 99.1% of branches | final 42 sign-off |
+| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 18 of 20; every survivor is killed by a case or proved equivalent (`make mutant-proofs`, 26 of 26 on `b4deb62`) | final 42 sign-off; mutant proofs on `b4deb62` |
 
 ## Status
 
@@ -88,23 +73,25 @@ Closed:
   is fixed (`2388b05`) and `+test=directed` now fails on the RTL before the
   fix. The ports' outputs are 2:1 muxes of registered candidates. No port
   path is among the worst on final 39.
-- Hold: met at every corner in both modes in the sign-off run of final 39
-  (+0.4 ps at worst, FF) and of final 32 (+7.3 ps), where final 24 missed
-  by 128.6 ps. Scan chains take the flops of one clock gate after another,
+- Hold: met at every corner in both modes in the whole sign-off runs of
+  final 42 (+4.3 ps at worst), final 39 (+0.4 ps) and final 32 (+7.3 ps),
+  where final 24 missed by 128.6 ps. Scan chains take the flops of one clock gate after another,
   with the synchronizers inside and off the chain ends, and every port has
   a buffer after stitching.
-- The ECO stage no longer costs setup as it did: its setup repair swaps
-  threshold flavours only, and a flavour swap keeps its cell's wires and
-  locks its neighbours (`e717bec`). On route 38 it took setup from -67.1 ps
-  (TNS -20.7 ns) to -56.5 ps (TNS -0.7 ns) in the flow's view, with no
-  marker left, where eco 35 had taken route 35 from -116.4 to -243.6 ps;
-  sign-off read -38.3 ps over 7 endpoints (final 35: -198.2 ps over
-  1,499).
 - The equivalence of the RTL and the final netlist, gate-level simulation
-  of every bench run on the final netlist, static IR drop (2.89%) and the
-  mutant check pass in the whole run of final 39; LVS, DRC and the
-  routing check pass on final 39b, in sign-off's run of those checks
-  alone.
+  of every bench run on the final netlist (24 of 24), static IR drop
+  (2.88%), the mutant check, LVS (7 of 7), DRC (3 of 3) and sign-off's
+  routing check (7 of 7) pass in the whole run of final 42.
+- Routing, DRC and LVS, which failed in the whole run of final 39, pass in
+  the whole run of final 42. On final 39 the router's patch shapes were in
+  the ECO's routed database and gone from the threshold round's, which
+  extracted the database in the session that wrote it, and 26 M2 wire ends
+  of the database were missing from its GDS, where KLayout's DEF reader
+  joins a run that ends in a 3 nm stub of extension 0 into one path and
+  streams only its two end extensions. Since `1444ea4` every extraction of
+  the ECO stage runs in a session that writes only the SPEF, and since
+  `0c5ab33` the final stage writes each such end as the point where the
+  metal ends (`scripts/def_wire_ends.py`).
 - Global routing has no overflow with the spill store ungated (grt 32 to
   38), where the gated rows' gate copies overflowed grt 25 by 72 tracks.
 - The global routing stage repairs setup and hold on global-route
@@ -157,7 +144,10 @@ Closed:
   passes 17 of 17 with the pass rate unchanged (34,128 MB/s) and the
   bench's cycles down from 689,211 to 655,689; coverage (99.8% of lines,
   99.1% of branches), the mutant check (29 of 30, 18 of 20, the same three
-  survivors) and the 26 proofs of `make mutant-proofs` pass.
+  survivors) and the 26 proofs of `make mutant-proofs` pass. The three
+  mends were laid out by a new run of the whole flow (pass 42) rather than
+  by an ECO or a metal patch, so no such script exists, and the whole
+  sign-off run of final 42 reads the result (`runs/signoff42.txt`).
 - Interface states that a START of no rows or of more than 2^28 rows never
   sets BUSY, when PASSES and SORTER_GROUPS count, that every buffer ends at
   or below 2^40, and that the writer must not wait for the element stream.
@@ -179,42 +169,9 @@ Closed:
 
 Open (each row of `signoff/pending` is among them):
 - The design is not signed off, and no release run has been made. A
-  release run begins from an empty build and takes the whole flow, about
-  seven hours on this machine (synthesis to the ECO stage and the sign-off
-  run). Pass 42 began from an empty build in a clean clone with the RTL
-  and flow of `8a83ee1` and reached the GDS (final 42) in 3 h 28 min at
-  twelve threads; its content stamps hold at this README's commit, so
-  `make signoff` resumes there with the sign-off run alone.
-- Routing, DRC (`drc:rule/V1.M2.EN.2`, `M2.S.6`, `M3.S.6`, `V1.S.3`):
-  sign-off's routing check on final 39 found no wire with a patch and
-  32,090 M2 minimum-area findings, and the kit's deck 32,433 V1 without an
-  M2 end cap. The router's patch shapes were in the ECO's routed database
-  (4,957 in its first 3,000 nets) and gone from the threshold round's,
-  which extracted the database in the session that wrote it; final 32's
-  DEF held 215,758 such patches and its DRC passed. Since `1444ea4` every
-  extraction of the ECO stage runs in a session that writes only the
-  SPEF. Final 39b (eco 39's routed database through that extraction and
-  threshold round, and the final stage, by hand in a worktree of
-  `1444ea4`) passes the routing check (7 of 7 items), DRC (3 of 3 items,
-  on 107 of 532 windows, no class beyond a stock block's) and LVS (7 of 7) in
-  sign-off's run of those checks alone (`runs/final39b_signoff.txt`), so
-  the corner spacings went with the patches too. The pending rows of
-  these checks are removed; a whole run of the current flow has not
-  confirmed it.
-- LVS and DRC `gds/wires`: 26 M2 wire ends of final 39's database are
-  missing from its GDS. The database ended those paths with a 3 nm stub of
-  extension 0 in line with the segment before it, whose own extension
-  reaches 6 nm further; OpenDB and the DEF rules keep that metal, and
-  KLayout's DEF reader joins the run into one path ("Joining path ...
-  short-edged begin or end segments") and streams only its two end
-  extensions. Since `0c5ab33` the final stage writes each such end as the
-  point where the metal ends before KLayout streams the DEF
-  (`scripts/def_wire_ends.py`: 26 ends on final 39's DEF, and KLayout's
-  reading of the rewritten DEF has M2 at the five points that sign-off
-  named). On final 39b, whose threshold round did not extract in its
-  writing session, the script found no such end and KLayout joined no
-  path, which points to the extraction as the source of these stubs as
-  well.
+  release run begins from an empty build and takes the whole flow and the
+  sign-off run, about 4 h 30 min at twelve threads on this machine (pass 42:
+  3 h 28 min to the GDS, then 59 minutes of sign-off).
 - Setup at SS (`slack:setup/func/SS`): -38.3 ps over 7 endpoints (TNS
   -0.098 ns) on final 39, at the enables of clock gates that synthesis
   infers in the sorters from their read enables (`_204053_` in
@@ -246,24 +203,31 @@ Open (each row of `signoff/pending` is among them):
   repair added. Before the ECO stage the worst endpoints are the enables
   of clock gates that synthesis infers, whose paths run from the lanes'
   busy flags through `lanes_idle` and the push request (grt 42, route 42).
-  Setup has now been missed by many different, reasoned attempts (the
-  sorters' registered `beat_valid`, the near wakes, the threshold-only ECO
-  repair, the repair margin at global routing); it stays listed with its
-  best figure, final 39's -38.3 ps in the whole sign-off run.
+  The whole sign-off run of final 42 reads -48.1 ps over 24 endpoints
+  (TNS -0.39 ns) on that path. Setup has now been missed by many different,
+  reasoned attempts (the sorters' registered `beat_valid`, the near wakes,
+  the threshold-only ECO repair, the repair margin at global routing); it
+  stays listed with its best figure, final 39's -38.3 ps in the whole
+  sign-off run.
 - The tree stage stopped on pass 40's netlist (cts 40) at a load-only cell
   of the tree builder (`clkload*`), a buffer without an output net; since
   `f42379d` the stage removes those cells before the branch balance. Its
   comment still says that their origin has not been traced.
-- The ECO stage still loses setup in its routing, less than before: -56.4 ps
-  estimated, -161.0 ps extracted after routing (eco 39), recovered to
-  -56.5 ps by the threshold round. The worst routed path runs through
+- The ECO stage loses setup in its routing. Its setup repair swaps
+  threshold flavours only, and a flavour swap keeps its cell's wires and
+  locks its neighbours (`e717bec`). On route 38 (eco 39) the stage took
+  setup from -67.1 ps to -56.5 ps in the flow's view (-56.4 ps estimated,
+  -161.0 ps extracted after its routing, recovered by the threshold round).
+  On route 42 it took setup from -42.2 ps to -90.8 ps: its rounds' routing
+  read -133.9 and -194.7 ps extracted. A stage that repairs hold, slew and
+  markers alone on route 42 has not been tried. The worst routed path runs through
   `wire37125`, a buffer that its slew repair added on a placement
   estimate, whose new net came out at 49.0 fF with 416.5 ps of slew at
   its far load.
 - Slew (`electrical:slew/*`): 56 pins over 320 ps at SS on final 42,
   worst 449.7 ps at `_197708_/B`, 44 at TT and FF, after the ECO stage's
   round 2 repaired 28 nets (final 39: 54 at SS, worst 489.4 ps; final 32:
-  168). The nets were read (runs, eco 41): the router took them round the
+  168), in the whole sign-off run of final 42. The nets were read (runs, eco 41): the router took them round the
   macros and through congestion, up to 2.6 times the capacitance that the
   repair estimated; some are the ECO's own long-wire buffers and resized
   drivers, and some were rerouted after the ECO's legaliser moved a cell by
@@ -283,25 +247,23 @@ Open (each row of `signoff/pending` is among them):
   database, and no whole run has used round 2.
 - Port register skew (`clocks:port_skew/func/SS/clk_core`): 51.2 ps
   against 46.9 ps from the mean at `u_stack.depth[4]`, 2 of 1,010 port
-  registers, on final 42 (the tree of cts 42); final 39 met it at every
-  corner. Clock slew, 67.5 ps at one pin on final 39, is met on final 42,
-  and its pending rows are removed.
-- `clocks` fails in the run of final 39 also because the pending row of
-  the port register skew had nothing under it; the row is removed.
-- Clock skew (`check-skew`): `clk_core` 162.0 ps at SS against 40 ps
-  and 135.3 ps at FF against 25 ps on cts 38 (the check in `make signoff`
-  of final 39), 21 of 368 gated branches over 20 ps at SS; insertion
-  620 to 782 ps at SS; hold cells in thousands rather than hundreds.
-  Missed by cts 25, 27, 29, 32,
-  33, 34, 36 and 38; moving the clock pins to the middle of the south edge
+  registers, in the whole sign-off run of final 42 (the tree of cts 42);
+  it is met at TT and FF, and final 39 met it at every corner. Clock slew,
+  67.5 ps at one pin on final 39, is met on final 42 (54.3 ps).
+- Clock skew (`check-skew`): `clk_core` 113.4 ps at SS against 40 ps
+  and 98.3 ps at FF against 25 ps on cts 42 (the check in `make signoff`
+  of final 42), 15 of 376 gated branches over 20 ps at SS; late arrivals
+  552.4 to 665.7 ps at SS; hold cells in thousands rather than hundreds
+  (5,438 at cts 42). Missed by cts 25, 27, 29, 32, 33, 34, 36, 38 and 42
+  (cts 38: 162.0 ps at SS); moving the clock pins to the middle of the south edge
   has not been tried. The check estimates clock wires with the platform's
   resistance, where the flow uses M5's.
-- The floorplan utilization is 61.2% on the outline fixed at freeze,
-  5.2 points over the 56% of the frozen netlist, with the spill store
+- The floorplan utilization is 61.6% on the outline fixed at freeze
+  (final 42), 5.6 points over the 56% of the frozen netlist, with the spill store
   ungated (its gated rows overflowed global routing). The port slices and
   the gates' own registers add 1,123 flops, and the rest of the growth
   since freeze is ABC's mapping, which has not been read.
-- The cell count is 117,572 after synthesis, 2.4 times the estimate, with
+- The cell count is 119,611 after synthesis (final 42), 2.4 times the estimate, with
   `DEPTH` at its smallest accepted value.
 - The SDC drives the clock pins through `BUFx4_ASAP7_75t_L` like every
   input, and the heavier `clk_core` pin net makes that driver 32 to 37 ps
@@ -327,9 +289,8 @@ Open (each row of `signoff/pending` is among them):
 - A core reset shorter than the 8 `clk_core` edges of the reset chain can
   leave a job unwritten (a 7-edge reset fails the reset sweep); the
   specified minimum is 16 cycles.
-- The bench runs take 80 s of Verilator time together in the run of final
-  39, over the 40 s that `signoff` aims at (34.6 s in a function run of
-  `b4deb62` at three threads, with the three new tests).
+- The bench runs take 48 s of Verilator time together in the whole run of
+  final 42, over the 40 s that `signoff` aims at (final 39: 80 s).
 - The hand-off views are built from final 32, which is not closed; they
   are to be built again from a closed database.
 
