@@ -175,7 +175,14 @@ rule in full.
 
 A histogram or scatter pass moves four elements a cycle, 34.1 GB/s, the
 channel's rate, so the reader must sustain one beat a cycle and the writer
-one write a cycle to keep it.
+one write a cycle to keep it. The scatter pass stalls beyond the
+specification's 0.1% on keys whose scattered digit is the same for all four
+elements of a beat and changes every beat, such as (index / 4) mod 256:
+36.20% of its cycles on 1M elements (21.8 GB/s), because every lane
+completes its line of that bucket on the same beats and the backlog
+outgrows the spill store. Keys (index mod 257) mod 256 stall it 0.26%.
+Both figures are from the pass stall run on ``b4deb62``, and the slice does
+not meet its pass rate on such keys.
 
 Port budgets
 ------------
@@ -231,8 +238,9 @@ Power
 -----
 
 The slice has one supply pair, VDD and VSS, at 0.70 V nominal. The workload
-of the final routed database draws 188.4 mW, 80 mW of it in the 24 macros by
-the specification's figures, so each rail carries about 270 mA.
+draws 191.7 mW at the typical corner in the whole sign-off run of final 42,
+163.4 mW of it in the 24 macros, so each rail carries about 274 mA. The
+macros' share rests on their typical views alone and is an estimate.
 
 The grid is built on M1 to M7 and nothing is drawn above M7. The chip feeds
 each supply at a square array of points on the block's M7 straps of that
@@ -255,11 +263,11 @@ supply, 40 um apart. The block's static drop is measured from these points.
 
 Each point lies on the M7 strap of its supply nearest to the array's grid
 position. The limit of 3% of 0.70 V (21 mV) on each rail holds at the
-cells, and the block itself drops 2.89% (20.2 mV) on VDD and 2.85%
-(20.0 mV) on VSS at the typical corner (sign-off run of final 32; final 24
-gave 2.84% and 2.90%). The chip's grid and package up to the feed points
-therefore have 0.11% (0.8 mV) on VDD and 0.15% (1.0 mV) on VSS left, since
-the two drops add.
+cells, and the block itself drops 2.88% (20.2 mV) on VDD and 2.87%
+(20.1 mV) on VSS at the typical corner (whole sign-off run of final 42;
+final 32 gave 2.89% and 2.85%). The chip's grid and package up to the feed
+points therefore have 0.12% (0.8 mV) on VDD and 0.13% (0.9 mV) on VSS left,
+since the two drops add.
 
 Scan
 ----
@@ -279,12 +287,13 @@ inverted output, so each chain inverts its data once per flop.
      - Flops
    * - 0 to 6
      - ``clk_core``
-     - 3,279 to 3,281 each
+     - 3,464 to 3,479 each
    * - 7
      - ``clk_cfg``
-     - 180
+     - 248
 
-A load takes 3,281 shift cycles, 16.4 us. Capture (``scan_mode`` 1,
+The chain lengths are those of final 42. A load takes 3,479 shift cycles,
+17.4 us. Capture (``scan_mode`` 1,
 ``scan_en`` 0) runs the slice's own logic on ``scan_clk`` with the clock gates
 under their functional enables and the synchronized resets inactive. Capture
 is not a timed mode: its paths are the functional ones at a 5 ns period, but
