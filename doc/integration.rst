@@ -304,12 +304,13 @@ Hand-off views
 
 ``make views`` builds every view from the final routed database into
 ``build/views``, and ``make check-views`` holds them to the layout. The
-delivered set was built from final 32, the best routed database so far:
-no routing marker, DRC and LVS passing and hold met at every corner in its
-whole sign-off run. It is not closed: it misses setup by 216.8 ps at SS,
-and 168 pins are over the slew limit (README, Targets and results). Every
-figure of the views is from that database (run record, Hand-off views of
-final 32).
+delivered set was built from final 42, the database of the last whole
+sign-off run: no routing marker, routing, DRC and LVS passing and hold met
+at every corner. It is not closed: it misses setup by 48.1 ps at SS, 56
+pins are over the slew limit and the port register skew of ``clk_core``
+misses by 4.3 ps at SS (README, Targets and results). The views' figures
+are from that database (run record, Hand-off views of final 42) unless a
+limit below names another.
 
 .. list-table::
    :header-rows: 1
@@ -345,19 +346,20 @@ insertion as clock tree arcs, so the top must time the models with
 propagated clocks; with an ideal clock the timer takes the insertion off the
 arcs. Every port arc of each model matches the routed block's own timing
 with its SPEF at that corner within 0.01 ps at the budgets' 10 fF (run
-record, Hand-off views of final 32).
+record, Hand-off views of final 42).
 
 Limits of the views:
 
 * The default model alone overstates the earliest clock-to-output arrival
   by up to 277.7 ps at SS (``s_axil_awready``) and 129.4 ps at FF
-  (``s_axil_bvalid``). Hold at the top on paths from this block's outputs
+  (``s_axil_bvalid``) on final 32's views, not measured again on final
+  42's. Hold at the top on paths from this block's outputs
   needs the min model.
 * The clock-to-output and transition tables hold the routed block's own
   arrivals and transitions at the port with 0, 5, 10, 20, 40 and 80 fF of
   external load. Between those loads the top interpolates, within 0.3 ps of the block at
   15 fF and 1.2 ps at 30 fF at SS on final 24's views (not measured again
-  on final 32's), and beyond 80 fF it extrapolates from the last two.
+  on later views), and beyond 80 fF it extrapolates from the last two.
 * The models carry no on-chip-variation derate. A top that derates the
   models' delay arcs by 5% late and early, as it does its cells, gets
   exactly the block's own derated clock-to-output arrivals (38 to 55 ps at
@@ -366,10 +368,10 @@ Limits of the views:
   models' check arcs reproduces, because such a derate scales the margin as
   a whole. The top must add those figures to the models' setup and hold
   arcs. These derate figures were measured on final 24's views and not
-  again on final 32's.
+  again on later views.
 * The models do not contain the input drivers. The top's own driver meets the
   model's pin capacitance.
-* The hand-off SDC names registers of the final 32 netlist as reference pins,
+* The hand-off SDC names registers of the final 42 netlist as reference pins,
   so it applies to that netlist and its SPEF only.
 * The kit has a typical view only of the SRAM macros, so every timing figure
   that passes through a macro rests on that view with a 10% derate and is an

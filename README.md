@@ -93,7 +93,7 @@ Closed:
   `0c5ab33` the final stage writes each such end as the point where the
   metal ends (`scripts/def_wire_ends.py`).
 - Global routing has no overflow with the spill store ungated (grt 32 to
-  38), where the gated rows' gate copies overflowed grt 25 by 72 tracks.
+  42), where the gated rows' gate copies overflowed grt 25 by 72 tracks.
 - The global routing stage repairs setup and hold on global-route
   parasitics (grt 41: -1.3 ps, TNS -3.8 ps, hold +2.1 ps; grt 38:
   -22.6 ps, TNS -1.0 ns).
@@ -151,13 +151,14 @@ Closed:
 - Interface states that a START of no rows or of more than 2^28 rows never
   sets BUSY, when PASSES and SORTER_GROUPS count, that every buffer ends at
   or below 2^40, and that the writer must not wait for the element stream.
-- Hand-off views (`make views`, `runs/views32.rst`) of final 32: `make
-  check-views` passes; the abstract matches the GDS outline and its 757
-  signal pins, no shape lies above M7, and every port arc of the SS, TT
-  and FF models matches the routed block's own timing with its SPEF within
-  0.01 ps (`runs/views32_port_arcs.txt`). Each model is written in a
-  session of its own from an SDC without driving cells, and the SDC by
-  mode stands alone with plain budgets.
+- Hand-off views (`make views`, `runs/views42.rst`) of final 42, the
+  database of the last whole sign-off run: `make check-views` passes; the
+  abstract matches the GDS outline and its 757 signal pins, no shape lies
+  above M7, and every port arc of the SS, TT and FF models matches the
+  routed block's own timing with its SPEF within 0.01 ps
+  (`runs/views42_port_arcs.txt`). Each model is written in a session of
+  its own from an SDC without driving cells, and the SDC by mode stands
+  alone with plain budgets.
 - The path between `clk_core` and `clk_cfg` is timed with the edges and
   uncertainty that the integration notes give (`runs/clock_crossing24.rst`).
 - CI runs the function checks beside the flow through global placement
@@ -165,7 +166,10 @@ Closed:
   at six threads; 29.5 minutes, PASS, on a clean clone of `e8d82e2` at
   three threads beside a twelve-thread run of the tree stage and global
   routing; 17.2 minutes, PASS, on a clean clone of `682ca20` at twelve
-  threads).
+  threads; 15.8 minutes, PASS, on a clean clone of `8b65988` at six threads
+  beside an eight-thread `make views`: function checks 571 s beside the
+  flow to global placement 557 s, then the flow checks 112 s beside the
+  early sign-off run 388 s).
 
 Open (each row of `signoff/pending` is among them):
 - The design is not signed off, and no release run has been made. A
@@ -291,7 +295,7 @@ Open (each row of `signoff/pending` is among them):
   specified minimum is 16 cycles.
 - The bench runs take 48 s of Verilator time together in the whole run of
   final 42, over the 40 s that `signoff` aims at (final 39: 80 s).
-- The hand-off views are built from final 32, which is not closed; they
+- The hand-off views are built from final 42, which is not closed; they
   are to be built again from a closed database.
 
 ## RTL freeze and changes since
